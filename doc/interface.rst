@@ -1,0 +1,518 @@
+.. ==========================================================================
+.. interface.rst
+.. Naknek-SPM ports, registers and ordering rules
+.. ==========================================================================
+
+==============================
+Naknek-SPM Interface Datasheet
+==============================
+
+1. Overview
+===========
+
+Naknek-SPM is the 32 KB scratchpad of one processing tile. Four core ports
+load and store 64-bit words, a fill port writes 128-bit gather beats that
+arrive out of order, a write-back port streams regions out at thread handoff,
+and an AHB-Lite slave on the fabric clock holds configuration and status.
+Data lives in sixteen word-interleaved banks of 256 words of 64 bits. A line
+of 64 bytes can be used by the cores only while its valid bit is set, which
+happens when a DMA fill has delivered all four of its beats or when the host
+validates it.
+
+The level is ``naknek_spm``. Its one parameter, ``NUM_TAGS``, sets the number
+of fill tags (16 to 48, default 32).
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table lists the clock, reset and test ports.
+
+============  =====  =====  ==================================================
+Port          Dir    Width  Description
+============  =====  =====  ==================================================
+clk           in     1      core clock, 850 MHz
+rst_n         in     1      core domain reset, active low, asynchronous assert
+hclk          in     1      fabric clock, 400 MHz, asynchronous to ``clk``
+hresetn       in     1      fabric domain reset, active low
+scan_en       in     1      scan shift enable
+test_mode     in     1      held high in every test mode; bypasses reset
+                            synchronizers and forces clock gates open
+scan_in       in     8      scan chain inputs
+scan_out      out    8      scan chain outputs
+============  =====  =====  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are low. Until the scan
+chains are stitched, ``scan_out`` is driven low.
+
+2.2 Core ports
+--------------
+
+Each core port ``coreN_`` (N = 0 to 3) has the signals below. All are
+synchronous to ``clk``.
+
+==================  =====  =====  ============================================
+Port                Dir    Width  Description
+==================  =====  =====  ============================================
+coreN_req_valid     in     1      request valid
+coreN_req_ready     out    1      request ready, driven from a register
+coreN_req_write     in     1      1 for a store, 0 for a load
+coreN_req_addr      in     12     word address (one word is 8 bytes)
+coreN_req_mask      in     8      byte enables of a store, bit i for byte i
+coreN_req_wdata     in     64     store data, byte i in bits 8i+7 to 8i
+coreN_rsp_valid     out    1      response valid, driven from a register
+coreN_rsp_ready     in     1      response ready
+coreN_rsp_rdata     out    64     load data, driven from a register
+coreN_rsp_error     out    1      access failed, driven from a register
+==================  =====  =====  ============================================
+
+2.3 Fill port
+-------------
+
+The fill port takes one 128-bit beat per handshake. All signals are
+synchronous to ``clk``.
+
+==============  =====  =====  ================================================
+Port            Dir    Width  Description
+==============  =====  =====  ================================================
+fill_valid      in     1      beat valid
+fill_ready      out    1      beat ready, driven from a register
+fill_tag        in     6      transfer tag
+fill_line       in     9      line number
+fill_beat       in     2      beat number within the line
+fill_data       in     128    two words: bits 63:0 are word 8L+2b, bits 127:64
+                              are word 8L+2b+1
+==============  =====  =====  ================================================
+
+2.4 Write-back port
+-------------------
+
+The write-back port carries one 128-bit beat per handshake. All outputs are
+driven from registers and are synchronous to ``clk``.
+
+============  =====  =====  ==================================================
+Port          Dir    Width  Description
+============  =====  =====  ==================================================
+wb_valid      out    1      beat valid
+wb_ready      in     1      beat ready
+wb_line       out    9      line number
+wb_beat       out    2      beat number within the line
+wb_data       out    128    same word order as ``fill_data``
+wb_last       out    1      last beat of the FLUSH region
+============  =====  =====  ==================================================
+
+2.5 AHB-Lite slave
+------------------
+
+The AHB-Lite slave is 32 bits wide and synchronous to ``hclk``. Only the
+signals below are present. ``hburst``, ``hprot`` and ``hmastlock`` are not
+used by a register slave and are left out.
+
+=========  =====  =====  =====================================================
+Port       Dir    Width  Description
+=========  =====  =====  =====================================================
+hsel       in     1      slave select
+haddr      in     12     byte address within the register window
+htrans     in     2      transfer type, NONSEQ and SEQ start a transfer
+hwrite     in     1      1 for a write
+hsize      in     3      transfer size, only 3'b010 (word) is accepted
+hwdata     in     32     write data, in the data phase
+hready     in     1      previous transfer complete on the bus
+hreadyout  out    1      this slave's transfer complete
+hresp      out    1      0 OKAY, 1 ERROR
+hrdata     out    32     read data
+=========  =====  =====  =====================================================
+
+2.6 Drivers and loads
+---------------------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` through the abutting or
+neighbouring block, and every output drives 4 fF, which is about two cell
+inputs and the short wire to the neighbouring block. Input and output delays
+are the budgets of the specification in section 9.
+
+3. Address Map and Banking
+==========================
+
+A core address is a word address ``W``. Word ``W`` lies in bank ``W[3:0]`` at
+row ``W[11:4]``. Line ``L`` holds words ``8L`` to ``8L+7``, so ``L = W[11:3]``.
+Even lines use banks 0 to 7 and odd lines banks 8 to 15, all at row ``L >> 1``.
+Beat ``b`` of line ``L`` is words ``8L+2b`` and ``8L+2b+1``, which always lie
+in the bank pair ``(2k, 2k+1)`` with ``k = 4(L & 1) + b``, at row ``L >> 1``.
+
+4. Line State
+=============
+
+Each of the 512 lines has a valid bit, a pending bit and four beat-arrival
+bits. After ``rst_n`` every bit is clear.
+
+The state of a line decides every core access to it, at the cycle in which
+the access is arbitrated:
+
+=======  =======  ===========================================================
+valid    pending  Outcome of a core access
+=======  =======  ===========================================================
+1        0        proceeds: the load reads or the store writes
+0        1        parks: the access waits and decides again later
+0        0        fails at once: ``rsp_error`` is high, ``rsp_rdata`` is zero,
+                  nothing is written
+=======  =======  ===========================================================
+
+A line is never valid and pending at once.
+
+5. Core Ports
+=============
+
+5.1 Requests and responses
+--------------------------
+
+A request is taken on a rising edge of ``clk`` at which ``req_valid`` and
+``req_ready`` are both high. Every request gets exactly one response, and a
+port returns its responses in the order of its requests. A response is held
+until a rising edge at which ``rsp_ready`` is high.
+
+A load returns the 64-bit word at ``req_addr``, and ``req_mask`` is ignored.
+A store writes the bytes that ``req_mask`` selects and returns a response with
+``rsp_rdata`` zero. A store with a zero mask writes nothing and is otherwise a
+store. A failed access returns ``rsp_error`` high and ``rsp_rdata`` zero, and
+a failed store writes nothing.
+
+``req_ready`` can drop when responses are not taken, when a bank is busy, and
+while an access is parked. It never depends combinationally on any input.
+
+5.2 Load latency
+----------------
+
+A load to a valid line that meets no bank conflict has its response valid
+four cycles after its request: with the request taken at edge 0, ``rsp_valid``
+rises just after edge 3 and the response can be taken at edge 4. The limit in
+the specification is five cycles.
+
+5.3 Throughput
+--------------
+
+Each port takes one request per cycle while the banks that it uses are not
+wanted by another source and its responses are taken. This holds for loads,
+for stores with a full mask, and for runs of partial stores that complete
+their words.
+
+Each bank has a one-entry write buffer (row, word, byte mask, data). A store
+to a valid line is taken into the buffer with no bank access when the buffer
+is empty or holds the same word, and its bytes merge there. A store to
+another word first writes the old entry: in the same cycle when its mask is
+full, or by a read and then a write when it is not. A bank with no other
+grant in a cycle uses it to do the same. A load of a word in the buffer reads
+the SRAM and takes the buffered bytes in their place. Sustained partial
+stores that leave each word incomplete, to different words of one bank, are
+therefore taken at one every two cycles. This is the single-port limit.
+
+5.4 Parking
+-----------
+
+An access to a pending line parks. A parked access holds its port, and later
+requests of that port wait behind it. It decides again, with the rules of
+section 4, in the cycle after its line becomes valid or stops being pending.
+The parked state of each port can be read in ``PARK_STATUS``.
+
+6. Fill Port
+============
+
+6.1 Intake
+----------
+
+A beat is taken on a rising edge at which ``fill_valid`` and ``fill_ready``
+are both high. ``fill_ready`` does not depend on the beat's tag, line or
+checks. A beat is accepted when its tag is open, its line lies in the tag's
+range and its arrival bit is clear. The arrival bit and the tag's count of
+outstanding beats are updated when the beat is accepted, so that a repeat of
+the beat one cycle later is caught.
+
+A beat is dropped, and logged in ``ERR_LOG`` and ``ERR_COUNT``, when:
+
+====  ========================================================================
+Code  Cause
+====  ========================================================================
+1     the tag is ``NUM_TAGS`` or above, or is not open (free, cancelling or
+      fenced)
+2     the line lies outside the tag's range
+3     the beat's arrival bit is already set (a repeat)
+====  ========================================================================
+
+6.2 Completion
+--------------
+
+An accepted beat is written to its bank pair as soon as arbitration grants
+the pair. A line becomes valid, and stops being pending, on the edge at which
+the last of its four beats is written. A tag closes, and its done bit in
+``TAG_DONE`` is set, on the edge at which its last beat is written, which is
+the edge at which its last line becomes valid. A closed tag is free.
+
+6.3 Throughput
+--------------
+
+The fill port takes one beat per cycle while the bank pairs that the beats
+use are not wanted by a pending buffer write-back. Fill writes have priority
+over core accesses.
+
+7. Write-back Port
+==================
+
+A FLUSH streams its region line by line in ascending order, and the four
+beats of each line in ascending order. ``wb_valid`` stays high, and the beat
+stays unchanged, until a rising edge at which ``wb_ready`` is high.
+``wb_last`` is high on the last beat of the region only. The region's done
+bit is set on the edge at which that beat is taken.
+
+8. Registers
+============
+
+8.1 Access
+----------
+
+Registers are 32-bit words at byte offsets within the 4 KB window. Every
+access crosses to the core clock domain and back, so a transfer takes a
+number of wait states (about 8 ``hclk`` cycles, more for a tag command). The
+response is:
+
+======================================================  ======================
+Condition                                               Response
+======================================================  ======================
+``hsize`` other than word                               ERROR, no effect
+core domain in reset, as seen by the bridge             ERROR, no effect
+any other address, mapped or not                        OKAY
+======================================================  ======================
+
+Unmapped addresses read as zero, and writes to them and to read-only
+registers are ignored.
+
+8.2 Register map
+----------------
+
+The registers are listed below.
+
+======  ==============  ====  ================================================
+Offset  Name            Type  Description
+======  ==============  ====  ================================================
+0x000   ID              RO    [31:16] 0x5350, [15:8] version 1, [7:0]
+                              ``NUM_TAGS``
+0x004   TAG_CMD         WO    tag command, section 8.3
+0x008   REGION_CMD      WO    region command, section 8.4
+0x00C   CMD_STATUS      RO    [3:0] result of the last TAG_CMD or REGION_CMD
+0x010   REGION_STATUS   RW    [0] busy, [1] done (write 1 to clear), [2] kind
+                              of the last command (0 FLUSH, 1 VALIDATE)
+0x014   ERR_LOG         RW    first dropped beat since cleared: [31] valid
+                              (write 1 to clear the register), [29:28] code,
+                              [25:20] tag, [18:10] line, [1:0] beat
+0x018   ERR_COUNT       RW    [15:0] dropped beats, saturating; any write
+                              clears it
+0x01C   PARK_STATUS     RO    bit N: port N has a parked access
+0x020   TAG_DONE0       RW    done bits of tags 0 to 31, write 1 to clear
+0x024   TAG_DONE1       RW    done bits of tags 32 to 47, write 1 to clear
+0x028   TAG_OPEN0       RO    open bits of tags 0 to 31
+0x02C   TAG_OPEN1       RO    open bits of tags 32 to 47
+0x030   TAG_FENCE0      RO    fenced bits of tags 0 to 31
+0x034   TAG_FENCE1      RO    fenced bits of tags 32 to 47
+0x040   PARK_LINE0      RO    [8:0] line of port 0's parked access
+0x044   PARK_LINE1      RO    port 1, as PARK_LINE0
+0x048   PARK_LINE2      RO    port 2
+0x04C   PARK_LINE3      RO    port 3
+0x100   TAG_INFO[t]     RO    at 0x100 + 4t for tag t below ``NUM_TAGS``:
+                              [31:30] state (0 free, 1 open, 2 cancelling, 3
+                              fenced), [29:19] beats outstanding, [18:10]
+                              first line, [9:0] line count
+======  ==============  ====  ================================================
+
+Bits of tags at or above ``NUM_TAGS`` read as zero.
+
+8.3 Tag commands
+----------------
+
+A write to ``TAG_CMD`` carries ``[31:29]`` the operation, ``[27:22]`` the tag,
+``[20:12]`` the first line and ``[9:0]`` the line count. The operations are:
+
+==  ===========  =============================================================
+Op  Name         Effect
+==  ===========  =============================================================
+1   OPEN         open the tag on lines first to first + count - 1
+2   CANCEL       cancel an open tag
+3   RELEASE      free a fenced tag
+4   RELEASE_ALL  free every fenced tag; tag and range are ignored
+==  ===========  =============================================================
+
+Each command sets ``CMD_STATUS`` to one of the result codes below, checked in
+the order shown. Other operation codes give code 9 and no effect.
+
+====  =========================================================================
+Code  Meaning
+====  =========================================================================
+0     accepted
+1     tag at or above ``NUM_TAGS``
+2     OPEN: tag not free (open, cancelling or fenced)
+3     OPEN: count zero, or first + count beyond 512
+4     OPEN: range overlaps the range of an open or cancelling tag
+5     OPEN: range overlaps the region of a running FLUSH or VALIDATE
+6     CANCEL: tag not open; RELEASE: tag not fenced
+7     REGION_CMD: a region command is running
+8     REGION_CMD: region overlaps the range of an open or cancelling tag
+9     unknown operation
+====  =========================================================================
+
+An accepted OPEN takes these steps, in this order, before its AHB transfer
+completes:
+
+1. Clear the valid bit, set the pending bit and clear the arrival bits of
+   each line of the range. From here on an access to the range parks.
+2. Wait until no write buffer holds a word of the range. Such buffers write
+   back ahead of every other request of their bank.
+3. Set the tag open, with its range and an outstanding count of four beats
+   a line, and complete the AHB transfer.
+
+The gather engine may send beats for the tag once the host has seen the
+response. A load or store to the range that is taken by a port while the
+OPEN is in progress finds the line either valid, with its old data, or
+pending; the order is free.
+
+An accepted CANCEL stops the tag from accepting beats at once (state
+cancelling), waits until no accepted beat of the tag is still waiting to be
+written, then clears the pending and arrival bits of each of its lines that
+is not valid, and sets the tag fenced. Accesses parked on those lines then
+fail. The AHB transfer completes after these steps.
+
+A fenced tag accepts no beats and cannot be opened. The host frees it with
+RELEASE or RELEASE_ALL once the gather engine has confirmed that no beat of
+the cancelled transfer is still on its way, so that a late beat of that
+transfer can never be taken by a new one. After ``rst_n`` every tag below
+``NUM_TAGS`` is fenced, for the same reason.
+
+8.4 Region commands
+-------------------
+
+A write to ``REGION_CMD`` carries ``[31:29]`` the operation, ``[20:12]`` the
+first line and ``[9:0]`` the line count. Operation 1 is FLUSH and 2 is
+VALIDATE. The result codes are those of section 8.3, checked in the order 9,
+7, 3, 8. The AHB transfer completes when the command is accepted or rejected,
+and ``REGION_STATUS`` shows its progress.
+
+VALIDATE sets the valid bit of each line of the region, one line a cycle, and
+then sets done. Lines already valid stay valid.
+
+FLUSH takes the lines of its region in ascending order. For each line it
+clears the valid bit, waits until no write buffer holds a word of the line
+(such buffers write back ahead of every other request of their bank), reads
+the four beats and sends them on the write-back port. Every store to the line
+that was decided before the clear is in the written-back data, and every
+access decided after it fails. The lines of the region stay neither valid
+nor pending. Done is set when the last beat is taken.
+
+Only one region command runs at a time.
+
+9. Ordering Rules
+=================
+
+Where requests can meet on one word, line or resource, the outcome is as
+follows.
+
+==================================  ==========================================
+Case                                Outcome
+==================================  ==========================================
+one port, store then load or store  in request order; a load sees every
+to the same word                    earlier store of its port
+two ports on one word in the same   order free; the result equals some serial
+or nearby cycles                    order that keeps each port's own order
+store against a fill                cannot meet: a fill writes only pending
+                                    lines, and a store to a pending line parks
+                                    until the line is valid
+store or load against a FLUSH       decided by the line's clear: before it,
+                                    the store is in the written-back data;
+                                    after it, the access fails
+fill against FLUSH on a bank pair   both proceed; the fill beat wins the pair,
+                                    and the FLUSH read waits at most eight
+                                    cycles
+tag OPEN or CANCEL against a        OPEN overlapping the region is rejected
+running FLUSH or VALIDATE           (code 5); CANCEL cannot overlap, since the
+                                    region cannot overlap an open tag
+REGION_CMD against a running one    rejected (code 7)
+register read against a running     the read returns the state at the cycle
+operation                           in which the core domain serves it
+==================================  ==========================================
+
+Every requester of a bank (four cores, fill, FLUSH) that has waited eight
+cycles is served next. A write buffer that an OPEN or a FLUSH waits on writes
+back ahead of every requester. Per bank, the order is otherwise: the second
+cycle of a buffer write-back, a fill beat, the cores in round-robin order,
+a FLUSH read.
+
+10. Resets
+==========
+
+10.1 Core reset
+---------------
+
+``rst_n`` is sampled by a two-flop synchronizer. The core domain is in reset
+from the edge at which the synchronized reset is first seen low, which is the
+third ``clk`` edge after ``rst_n`` falls, or the fourth if the first stage
+resolves late. It leaves reset on the third or fourth edge after ``rst_n``
+rises. While it is in reset:
+
+- ``req_ready``, ``fill_ready``, ``rsp_valid`` and ``wb_valid`` are low;
+- every accepted request, response, fill beat, write-buffer entry and parked
+  access is discarded, with no response;
+- the line state is cleared, every tag is fenced, ``TAG_DONE``, ``ERR_LOG``,
+  ``ERR_COUNT`` and ``CMD_STATUS`` are cleared, and a running region command
+  is abandoned;
+- the SRAM contents are kept, except that a write under way at reset entry
+  may be lost.
+
+The bridge answers ERROR from its own synchronized copy of the core reset,
+which follows the core domain's state within three ``hclk`` edges.
+
+10.2 Fabric reset
+-----------------
+
+``hresetn`` resets the AHB bridge and its half of the mailbox only. While the
+fabric domain is in reset ``hreadyout`` is high and ``hresp`` is OKAY. A
+register access that the core domain has already started is finished there,
+and its acknowledge is not mistaken for the answer to a later access.
+
+10.3 Both resets
+----------------
+
+Each reset acts alone as above, and the two together leave the block in the
+state that both describe.
+
+10.4 Minimum lengths
+--------------------
+
+Each reset pin must stay low for at least 24 ``clk`` cycles and 12 ``hclk``
+cycles, whichever is longer (30 ns at the functional clocks). This covers the
+synchronizers of both domains and the mailbox's last capture on either side.
+
+10.5 First access after a reset
+-------------------------------
+
+A core port or the fill port takes its first transfer at the first edge at
+which its ``ready`` is high. An AHB transfer whose address phase starts six
+or more ``hclk`` cycles after ``rst_n`` rises is served normally. One started
+earlier may get ERROR.
+
+11. Measurement in the Testbench
+================================
+
+The workload run keeps all four core ports and the fill port busy on banks
+that do not collide, with 32-bit store streams among the loads, over a window
+of at least 2,000 cycles after the lines are filled. It prints:
+
+==========================  ==================================================
+Figure                      Definition
+==========================  ==================================================
+``core_accepts_per_cycle``  core request handshakes in the window, all ports,
+                            divided by the window's cycles
+``fill_beats_per_cycle``    fill handshakes in the window divided by the
+                            window's cycles
+``load_latency_cycles``     the largest number of edges from a load's request
+                            handshake to the edge at which its response is
+                            taken, over loads to valid lines with no bank
+                            conflict and ``rsp_ready`` high
+==========================  ==================================================
