@@ -1,0 +1,138 @@
+.. ==========================================================================
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ==========================================================================
+
+=========================
+Naknek-SPM Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who took no part in
+it, working concrete cases through the pipeline, the fill protocol, the
+resets, the budgets and the floorplan. A second reading added cases 11 to 15.
+Each row below gives the failing case, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. Run names
+are the testbench's plusargs (Naknek-SPM Verification, section 2) or the flow
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Each partial store read its bank and held the next cycle, so one port
+       alone took two stores in three cycles and a load right behind a store
+       to the same word took five cycles.
+     - high
+     - One-entry write buffer per bank with byte merge and load forwarding.
+       Only a partial store that leaves its word incomplete costs a second
+       bank cycle (the single-port limit, Interface Datasheet section 5.3).
+     - ``test=workload`` (``core_accepts_per_cycle``), ``test=partial``
+   * - 2
+     - The last beat of a tag arrives while its bank pair is busy with a
+       write-back, so the tag closed before the line was written and a load in
+       between failed.
+     - high
+     - Tag close, done bit and line valid all happen on the edge of the last
+       beat's write. A per-line pending bit decides park or error from the
+       same cycle's state.
+     - ``test=fill``, pipeline model
+   * - 3
+     - A beat repeated on the next cycle passed the repeat check, because the
+       arrival bits were set at the write. The tag closed early and a later
+       beat was dropped, hanging a parked load.
+     - high
+     - Arrival bits and the tag's count are updated when a beat is accepted.
+     - ``test=errors``, message model
+   * - 4
+     - A FLUSH or VALIDATE over a line of an open tag cleared or validated it
+       behind the tag's back, hanging a parked load or turning later beats
+       into repeats.
+     - high
+     - A region overlapping an open tag's range is rejected (code 8), and an
+       OPEN overlapping a running region is rejected (code 5).
+     - ``test=errors``, message model
+   * - 5
+     - An OPEN at line 510 with count 4, a count of zero, or a tag number of
+       ``NUM_TAGS`` or more left a tag that could never close.
+     - medium
+     - Range and tag checks on every command and beat, and CANCEL for a
+       stuck transfer.
+     - ``test=errors``
+   * - 6
+     - ``req_ready`` cannot drop at the reset pin's edge, because the reset is
+       synchronized, and the bridge learns of a core reset later still.
+     - medium
+     - Reset entry is defined from the synchronized reset, with its edge
+       bounds (Interface Datasheet section 10).
+     - ``test=resets``, ``test=reset_random``
+   * - 7
+     - ``NUM_TAGS`` would be raised only to reach an instance count.
+     - medium
+     - None to the rule: every tag is a real fill context, and the range is
+       the specification's. The count at 32 tags and at the chosen value are
+       recorded.
+     - synthesis sizing record
+   * - 8
+     - The outline sized from the synthesized netlist reads about 54% once
+       flops become scan flops and taps are placed.
+     - medium
+     - Starting utilization is measured on the floorplan database after the
+       scan swap and tap placement.
+     - ``make check-floorplan``
+   * - 9
+     - A small netlist would not fit two rows of four facing pairs at 52%.
+     - medium
+     - The floorplan script stops when the outline is below 192 x 128 um.
+     - ``make floorplan``
+   * - 10
+     - SRAMs on their own clock tree are clocked early and eat the
+       arbitration cycle.
+     - medium
+     - SRAM clock pins hang on the register tree of ``clk``.
+     - clock tree stage report (not yet run)
+   * - 11
+     - An OPEN found the write buffers empty, then a store entered a buffer
+       on the edge that cleared valid, and its later write-back overwrote the
+       filled word.
+     - high
+     - OPEN clears valid and sets pending first, then waits until no buffer
+       holds a word of its range, then completes (Interface Datasheet
+       section 8.3).
+     - ``test=errors`` (OPEN racing a store), pipeline model
+   * - 12
+     - A late beat of a cancelled transfer was taken by the next transfer on
+       the same tag, after a reopen or a core reset.
+     - high
+     - A cancelled tag, and every tag after ``rst_n``, is fenced until the
+       host releases it.
+     - ``test=errors``, ``test=resets``, message model
+   * - 13
+     - Steady loads to one bank kept a write buffer from draining, so an OPEN
+       or FLUSH waiting on it never finished.
+     - high
+     - A buffer that an OPEN or FLUSH waits on writes back ahead of every
+       requester of its bank.
+     - ``test=errors`` (steady loads during OPEN and FLUSH), pipeline model
+   * - 14
+     - Supply via stacks from M8 down to M6 landed on M7 tracks reserved for
+       the tile mesh.
+     - high
+     - M7 via stacks stand only on unreserved tracks, and the floorplan check
+       finds no metal on reserved tracks.
+     - ``make check-floorplan``
+   * - 15
+     - A reset of one domain changed the mailbox payload while the other side
+       was reading it.
+     - high
+     - Payload registers have no reset and load only for a new transfer.
+       Each reset's minimum length covers the other side's last capture.
+     - ``test=resets`` (reset in each cycle of a register access)

@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. spec.rst
+.. Naknek-SPM block specification
+.. ==========================================================================
+
+==========================
+Naknek-SPM Specification
+==========================
+
+1. Design
+=========
+
+Naknek-SPM is the shared scratchpad of one processing tile of a CXL memory
+expander. Four RV32 near-memory cores load and store through it, a gather
+engine fills it by DMA with beats that arrive out of order, and the host
+streams regions back out at thread handoff. The block is placed sixteen times
+on the die, and is implemented flat as one level, ``naknek_spm``, on the
+ASAP7 kit.
+
+The block holds 32 KB in sixteen banks of 256 words of 64 bits, each one
+``fakeram_256x64`` macro. Words are interleaved across the banks, so four
+cores that touch different banks are served in the same cycle, together with
+one fill beat. Ports, registers and every externally visible rule are given in
+the Naknek-SPM Interface Datasheet. This document gives the structure, the
+clocking, the budgets and the sizes behind them.
+
+2. Units
+========
+
+The RTL has one module per file. The units are listed below in the order of
+the data flow.
+
+=====================  =========  ============================================
+Unit                   Instances  Contents
+=====================  =========  ============================================
+``spm_core_port``      4          request skid buffer and register, park and
+                                  replay, error response, response buffer
+``spm_bank_arbiter``   16         six-way select (four cores, fill, FLUSH),
+                                  write buffer with merge and forwarding,
+                                  SRAM pin drive
+``spm_sram``           16         wrapper of ``fakeram_256x64``
+``spm_return_path``    1          bank read data to the ports and the FLUSH
+                                  engine
+``spm_line_state``     1          valid, pending and four arrival bits for
+                                  each of 512 lines, four read ports
+``spm_fill_tracker``   1          ``NUM_TAGS`` tags, beat intake and checks,
+                                  line and tag completion, error log
+``spm_region_engine``  1          FLUSH and VALIDATE
+``spm_regs``           1          register file in the ``clk`` domain
+``spm_mailbox``        1          four-phase crossing of register accesses
+``spm_ahb_bridge``     1          AHB-Lite slave in the ``hclk`` domain
+``spm_clock_gate``     several    wrapper of the kit's integrated clock gate
+``spm_sync``           several    two-flop synchronizer
+``spm_reset_sync``     2          reset synchronizer with test bypass
+=====================  =========  ============================================
+
+3. Clocks and Resets
+====================
+
+3.1 Clocks
+----------
+
+The block has two functional clocks and one test mode. The clocks in each
+mode are listed below.
+
+=======  ======  ==========  ==============  =================================
+Clock    Mode    Period      Uncertainty     Domain
+=======  ======  ==========  ==============  =================================
+clk      func    1.176 ns    35 ps setup,    datapath, line state, tags,
+                             8 ps hold       region engine, register file
+hclk     func    2.5 ns      75 ps setup,    AHB-Lite bridge and the fabric
+                             8 ps hold       half of the mailbox
+clk      shift   10 ns       as in func      every ``clk`` flop
+hclk     shift   10 ns       as in func      every ``hclk`` flop
+=======  ======  ==========  ==============  =================================
+
+The two clocks are asynchronous. The only crossings are the mailbox's request
+and acknowledge levels, each through a two-flop synchronizer, the bridge's
+copy of the core reset, and the held payloads, which are read only while the
+handshake keeps them stable. The constraints bound each crossing with a
+maximum delay of one period of the receiving clock and no hold check.
+
+3.2 Clock gating
+----------------
+
+Every register group with a common enable sits behind an integrated clock
+gate, instantiated through ``spm_clock_gate`` or inferred by synthesis. The
+gate's test enable is driven by ``scan_en`` or ``test_mode``, so every gate
+is open in both test modes.
+
+3.3 Resets
+----------
+
+Both resets are sampled as data by two flops, so every flop of the design can
+be a scan flop (the kit has no scan flop with an asynchronous reset). Every
+register has a synchronous reset or none. With ``test_mode`` high the
+internal resets follow the pins directly. The behaviour and minimum lengths
+are in the Interface Datasheet, section 10.
+
+4. Pipeline and Timing Budget
+=============================
+
+4.1 Load pipeline
+-----------------
+
+A load to a valid line without a bank conflict moves through the stages below.
+Edges are counted from the request handshake.
+
+====  =========================================================================
+Edge  Stage
+====  =========================================================================
+0     request handshake, request register loaded
+1     arbitration, line-state lookup and SRAM address in one cycle, sampled
+      by the SRAM
+2     SRAM read data, merged with the write buffer's bytes, in the return
+      register
+3     response register loaded, ``rsp_valid`` high
+4     response taken by the core
+====  =========================================================================
+
+The load latency is therefore four cycles against the limit of five. The
+spare cycle is kept for a return-path stage if the routed timing needs it.
+
+4.2 Arbitration cycle
+---------------------
+
+The arbitration cycle cannot be split, because a core must see a bank
+conflict and the line state within the latency limit. Its budget at the slow
+corner is derived below.
+
+==================================================  ==========
+Item                                                ps
+==================================================  ==========
+clock period                                        1176
+setup uncertainty                                   -35
+SRAM address setup, 50 ps with a 10% derate         -55
+OCV on the launch path, 5% of about 700 ps           -35
+available for clock-to-output, decode, select,      1051
+line-state lookup and wire
+==================================================  ==========
+
+The lookup of a 512-entry bitmap is a nine-level multiplexer tree, and the
+six-way select with a precomputed round-robin pointer is three to four levels,
+so the logic depth fits with room for the wires across the spine to the bank
+channels.
+
+4.3 Return path
+---------------
+
+The SRAM's clock-to-output is 218 ps in its typical view, taken with a 10%
+derate because no slow view exists (240 ps). The sixteen-way select into each
+port's return register, the write-buffer merge and the wire from the farthest
+bank (about 150 um) then have about 850 ps.
+
+4.4 Port budgets
+----------------
+
+Every input is registered at the port, and every output is driven from a
+register. The budgets below follow from the specification's port delays.
+
+==============  ============  ===========================================
+Ports           Delay (ps)    Remaining for the block's side (ps)
+==============  ============  ===========================================
+core*           470           671 after uncertainty
+fill_*, wb_*    590           551 after uncertainty
+h*              1100          1325 after uncertainty, on ``hclk``
+==============  ============  ===========================================
+
+The core ports sit on the south edge and their registers in the south part
+of the spine, about 50 um away, so the wire takes well under 100 ps of these
+budgets.
+
+5. Sizing
+=========
+
+``NUM_TAGS`` sets the number of fill tags within the specification's range of
+16 to 48. The first synthesis counted cells at 32 tags, and the value was then
+set nearest the planned 50,000 instances. The counts and the chosen value are
+in the synthesis sizing record in runs/.
+
+6. Floorplan, Power and Test
+============================
+
+The outline, macro arrangement, pins, power grid, M7 reservation and bump
+sites are derived in the Naknek-SPM Floorplan document. Full scan uses eight
+chains of nearly equal length, stitched by location after the first global
+placement. The ``hclk`` flops form one segment of a chain, joined to the
+``clk`` flops through a lockup latch.
+
+7. Verification
+===============
+
+The protocol models, the reference model and the testbench runs are
+described in the Naknek-SPM Verification document and the Naknek-SPM
+Protocol Models document.

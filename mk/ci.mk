@@ -1,0 +1,32 @@
+# ============================================================================
+# ci.mk
+# Landing checks run by continuous integration
+# ============================================================================
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/results.txt
+	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
+	@$(MAKE) --no-print-directory ci-step STEP=place      CMD="$(MAKE) --no-print-directory place-ci"
+	@$(MAKE) --no-print-directory ci-step STEP=equivalence CMD="$(MAKE) --no-print-directory eq"
+	@$(MAKE) --no-print-directory ci-step STEP=early      CMD="signoff run signoff/$(TOP).toml --early $(CI_EARLY_INPUT) --out $(BUILD)/signoff/ci-early -j $(THREADS)"
+	@$(MAKE) --no-print-directory ci-step STEP=floorplan  CMD="$(MAKE) --no-print-directory check-floorplan"
+	@cat $(CI_OUT)/results.txt
+	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt || true); \
+	 failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt || true); \
+	 echo "$$passed passed, $$failed failed"; \
+	 test "$$failed" -eq 0
+
+# one landing check, recorded whatever its result
+.PHONY: ci-step
+ci-step:
+	@echo "=== $(STEP)"
+	@if $(CMD) > $(CI_OUT)/$(STEP).log 2>&1; then \
+	     echo "$(STEP) PASS" >> $(CI_OUT)/results.txt; \
+	 else \
+	     echo "$(STEP) FAIL" >> $(CI_OUT)/results.txt; \
+	 fi
+	@tail -n 25 $(CI_OUT)/$(STEP).log
