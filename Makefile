@@ -18,4 +18,5 @@ help:
 	@echo "make bench | model | synth | floorplan | place | check-floorplan | ci | signoff"
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
+include mk/tech.mk
+include $(filter-out mk/tech.mk,$(sort $(wildcard mk/*.mk)))

@@ -1,0 +1,50 @@
+# ============================================================================
+# layer_rc.tcl
+# Wire resistance and capacitance before routing
+# ============================================================================
+#
+# Units are the ASAP7 Liberty's: kohm and fF per micron. The starting values
+# are the kit's fitted per-layer figures; the table is refitted against
+# extraction on this block.
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# The kit's fit gives M1 no capacitance. M1 carries only pin stubs here, so
+# M2's value is used to avoid counting those stubs as free.
+set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.84542e-01
+set_layer_rc -layer M2 -resistance 4.62311e-02 -capacitance 1.84542e-01
+set_layer_rc -layer M3 -resistance 3.63251e-02 -capacitance 1.53955e-01
+set_layer_rc -layer M4 -resistance 2.03083e-02 -capacitance 1.89434e-01
+set_layer_rc -layer M5 -resistance 1.93005e-02 -capacitance 1.71593e-01
+set_layer_rc -layer M6 -resistance 1.18619e-02 -capacitance 1.76146e-01
+set_layer_rc -layer M7 -resistance 1.25311e-02 -capacitance 1.47030e-01
+
+# Power-only layers. The grid's drop analysis stops on a layer without
+# resistance (PSM-0021), and the kit gives M8 and M9 none.
+set_layer_rc -layer M8 -resistance 8.40e-03
+set_layer_rc -layer M9 -resistance 8.90e-03
+
+# ----------------------------------------------------------------------------
+# Vias
+# ----------------------------------------------------------------------------
+
+set_layer_rc -via V1 -resistance 1.72e-02
+set_layer_rc -via V2 -resistance 1.72e-02
+set_layer_rc -via V3 -resistance 1.72e-02
+set_layer_rc -via V4 -resistance 1.18e-02
+set_layer_rc -via V5 -resistance 1.18e-02
+set_layer_rc -via V6 -resistance 8.20e-03
+set_layer_rc -via V7 -resistance 8.20e-03
+set_layer_rc -via V8 -resistance 6.30e-03
+
+# ----------------------------------------------------------------------------
+# Estimates before global routing
+# ----------------------------------------------------------------------------
+
+# Signal wires keep the kit's fitted mean over M2 to M7. Clock wires are
+# estimated on M5, where the tree is routed; the kit's clock figure
+# (51 ohm/um) is nearly three times M5's resistance.
+set_wire_rc -signal -resistance 3.23151e-02 -capacitance 1.73323e-01
+set_wire_rc -clock -layer M5
