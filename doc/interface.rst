@@ -160,7 +160,11 @@ valid    pending  Outcome of a core access
                   nothing is written
 =======  =======  ===========================================================
 
-A line is never valid and pending at once.
+A line is never valid and pending at once. The arrival bits of a line stay
+set after the line becomes valid and are cleared only by OPEN, by CANCEL (for
+lines that are not valid) and by ``rst_n``, so a repeat of a beat of a
+completed line is dropped with code 3 while its tag is open. FLUSH and
+VALIDATE leave them as they are.
 
 5. Core Ports
 =============
@@ -208,12 +212,21 @@ the SRAM and takes the buffered bytes in their place. Sustained partial
 stores that leave each word incomplete, to different words of one bank, are
 therefore taken at one every two cycles. This is the single-port limit.
 
+A store that merges into the buffer, or fills an empty one, needs no SRAM
+cycle and is decided without a bank grant. A load, or a store that must first
+write back another word, is decided in the cycle in which it is granted the
+bank. A store to the word whose write-back is in its second cycle waits one
+cycle. A store to another word is taken into the buffer in that second cycle,
+while the old word is written.
+
 5.4 Parking
 -----------
 
 An access to a pending line parks. A parked access holds its port, and later
 requests of that port wait behind it. It decides again, with the rules of
-section 4, in the cycle after its line becomes valid or stops being pending.
+section 4, once its line becomes valid or stops being pending. A replayed
+access needs its bank grant like a new request, and decides on the line state
+of the cycle in which it is granted.
 The parked state of each port can be read in ``PARK_STATUS``.
 
 6. Fill Port
@@ -245,9 +258,17 @@ Code  Cause
 
 An accepted beat is written to its bank pair as soon as arbitration grants
 the pair. A line becomes valid, and stops being pending, on the edge at which
-the last of its four beats is written. A tag closes, and its done bit in
-``TAG_DONE`` is set, on the edge at which its last beat is written, which is
-the edge at which its last line becomes valid. A closed tag is free.
+a beat of it is written while all four of its arrival bits are set and no
+other accepted beat of it is still waiting to be written. A tag closes, and
+its done bit in ``TAG_DONE`` is set, on the edge at which its last beat is
+written, which is the edge at which its last line becomes valid. A closed tag
+is free. A cancelling tag never closes and its done bit is not set, even when
+its last beat is written during the cancel.
+
+The host must not open a closed tag again until the gather engine has
+confirmed that no beat of the completed transfer, a repeat included, is still
+on its way, because the block cannot tell such a beat from a beat of the new
+transfer.
 
 6.3 Throughput
 --------------
@@ -281,6 +302,8 @@ Condition                                               Response
 ======================================================  ======================
 ``hsize`` other than word                               ERROR, no effect
 core domain in reset, as seen by the bridge             ERROR, no effect
+                                                        that survives the
+                                                        reset
 any other address, mapped or not                        OKAY
 ======================================================  ======================
 
@@ -365,7 +388,9 @@ completes:
 1. Clear the valid bit, set the pending bit and clear the arrival bits of
    each line of the range. From here on an access to the range parks.
 2. Wait until no write buffer holds a word of the range. Such buffers write
-   back ahead of every other request of their bank.
+   back ahead of every other request of their bank. The wait starts in the
+   cycle after the clear, so that it also sees a store decided in the clear's
+   own cycle.
 3. Set the tag open, with its range and an outstanding count of four beats
    a line, and complete the AHB transfer.
 
@@ -399,8 +424,9 @@ VALIDATE sets the valid bit of each line of the region, one line a cycle, and
 then sets done. Lines already valid stay valid.
 
 FLUSH takes the lines of its region in ascending order. For each line it
-clears the valid bit, waits until no write buffer holds a word of the line
-(such buffers write back ahead of every other request of their bank), reads
+clears the valid bit, waits from the next cycle until no write buffer holds
+a word of the line (such buffers write back ahead of every other request of
+their bank), reads
 the four beats and sends them on the write-back port. Every store to the line
 that was decided before the clear is in the written-back data, and every
 access decided after it fails. The lines of the region stay neither valid
@@ -438,11 +464,11 @@ register read against a running     the read returns the state at the cycle
 operation                           in which the core domain serves it
 ==================================  ==========================================
 
-Every requester of a bank (four cores, fill, FLUSH) that has waited eight
-cycles is served next. A write buffer that an OPEN or a FLUSH waits on writes
-back ahead of every requester. Per bank, the order is otherwise: the second
-cycle of a buffer write-back, a fill beat, the cores in round-robin order,
-a FLUSH read.
+Per bank the order is: the second cycle of a buffer write-back, a write-back
+that an OPEN or FLUSH waits on, a requester (core, fill or FLUSH) that has
+waited eight cycles, a fill beat, the cores in round-robin order, a FLUSH
+read, and a write-back in an otherwise idle cycle. An OPEN or FLUSH therefore
+waits at most three cycles on the buffers.
 
 10. Resets
 ==========
@@ -473,8 +499,12 @@ which follows the core domain's state within three ``hclk`` edges.
 
 ``hresetn`` resets the AHB bridge and its half of the mailbox only. While the
 fabric domain is in reset ``hreadyout`` is high and ``hresp`` is OKAY. A
-register access that the core domain has already started is finished there,
-and its acknowledge is not mistaken for the answer to a later access.
+register access whose request was raised before the fabric domain entered
+reset, even in its last cycle, may still be executed by the core domain,
+although the master never gets its response. Its acknowledge is never
+mistaken for the answer to a later access. The first transfer after
+``hresetn`` is taken at once but waits until such an access has finished,
+which for a tag OPEN can be over 500 ``clk`` cycles.
 
 10.3 Both resets
 ----------------
@@ -487,7 +517,22 @@ state that both describe.
 
 Each reset pin must stay low for at least 24 ``clk`` cycles and 12 ``hclk``
 cycles, whichever is longer (30 ns at the functional clocks). This covers the
-synchronizers of both domains and the mailbox's last capture on either side.
+synchronizers of both domains and the mailbox's last capture on either side,
+with about twice the margin that the derivation below needs.
+
+The derivation uses Tc = 1.176 ns and Th = 2.5 ns.
+
+=========  ==================================================  ===========
+Reset      Bound                                               Length
+=========  ==================================================  ===========
+rst_n      the bridge sees the core reset (Th + Tc)            3.7 ns
+rst_n      a request raised as the bridge sees the reset is    14.7 ns
+           withdrawn (3Th + Th) and seen low by the core
+           (3Tc), plus one Tc for a late first stage
+hresetn    the core's busy level, raised within 3Tc of the     15.0 ns
+           last request, reaches the fabric side (5 Th edges)
+           plus one edge for a late first stage
+=========  ==================================================  ===========
 
 10.5 First access after a reset
 -------------------------------
