@@ -212,12 +212,11 @@ the SRAM and takes the buffered bytes in their place. Sustained partial
 stores that leave each word incomplete, to different words of one bank, are
 therefore taken at one every two cycles. This is the single-port limit.
 
-A store that merges into the buffer, or fills an empty one, needs no SRAM
-cycle and is decided without a bank grant. A load, or a store that must first
-write back another word, is decided in the cycle in which it is granted the
-bank. A store to the word whose write-back is in its second cycle waits one
-cycle. A store to another word is taken into the buffer in that second cycle,
-while the old word is written.
+Every core access, a store into the buffer included, takes its bank's grant
+for the cycle and is decided in the cycle in which it is granted. The word
+read for a partial write-back is merged into the buffer, which then holds a
+full word and writes it in a later cycle, so the second cycle of an ordinary
+write-back gives way to any other grant and no load waits for it.
 
 5.4 Parking
 -----------
@@ -273,9 +272,11 @@ transfer.
 6.3 Throughput
 --------------
 
-The fill port takes one beat per cycle while the bank pairs that the beats
-use are not wanted by a pending buffer write-back. Fill writes have priority
-over core accesses.
+Accepted beats are written in the order of acceptance from a queue of four,
+so a beat that waits for its bank pair holds back later beats. The fill port
+takes one beat per cycle while the bank pairs that the beats use are not
+wanted by a write-back that an OPEN or FLUSH waits on, or by an aged
+requester. Fill writes have priority over core accesses.
 
 7. Write-back Port
 ==================
@@ -284,7 +285,8 @@ A FLUSH streams its region line by line in ascending order, and the four
 beats of each line in ascending order. ``wb_valid`` stays high, and the beat
 stays unchanged, until a rising edge at which ``wb_ready`` is high.
 ``wb_last`` is high on the last beat of the region only. The region's done
-bit is set on the edge at which that beat is taken.
+bit is set on the edge at which that beat is taken. With ``wb_ready`` held
+high, a FLUSH sends about two beats every three cycles.
 
 8. Registers
 ============
@@ -344,7 +346,8 @@ Offset  Name            Type  Description
 0x100   TAG_INFO[t]     RO    at 0x100 + 4t for tag t below ``NUM_TAGS``:
                               [31:30] state (0 free, 1 open, 2 cancelling, 3
                               fenced), [29:19] beats outstanding, [18:10]
-                              first line, [9:0] line count
+                              first line, [9:0] line count; the count of beats
+                              outstanding saturates at 2,047
 ======  ==============  ====  ================================================
 
 Bits of tags at or above ``NUM_TAGS`` read as zero.
@@ -464,11 +467,12 @@ register read against a running     the read returns the state at the cycle
 operation                           in which the core domain serves it
 ==================================  ==========================================
 
-Per bank the order is: the second cycle of a buffer write-back, a write-back
-that an OPEN or FLUSH waits on, a requester (core, fill or FLUSH) that has
-waited eight cycles, a fill beat, the cores in round-robin order, a FLUSH
-read, and a write-back in an otherwise idle cycle. An OPEN or FLUSH therefore
-waits at most three cycles on the buffers.
+Per bank the order is: a write-back that an OPEN or FLUSH waits on (both
+of its cycles), a requester that has waited long enough to be aged (FLUSH,
+then fill, then the cores), a fill beat, the cores in round-robin order, a
+FLUSH read, and a write-back in an otherwise idle cycle. A core counts as
+aged after six lost cycles, so that every requester is served within eight
+cycles. An OPEN or FLUSH waits at most three cycles on the buffers.
 
 10. Resets
 ==========

@@ -21,7 +21,18 @@ module spm_reset_sync (
         stage2 <= stage1;
     end
 
-    // Scan bypass
-    assign reset = test_mode ? ~reset_n_in : stage2;
+    // Scan bypass. The kit's AO22 is instantiated because synthesis builds a
+    // plain mux with a consensus term that keeps the pin wired to the domain
+    // even in functional mode, which breaks the reset's crossing structure.
+    wire pin_reset  = ~reset_n_in;
+    wire functional = ~test_mode;
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (stage2),
+        .A2 (functional),
+        .B1 (pin_reset),
+        .B2 (test_mode),
+        .Y  (reset)
+    );
 
 endmodule
