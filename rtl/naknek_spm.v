@@ -4,7 +4,7 @@
 // ============================================================================
 
 module naknek_spm #(
-    parameter NUM_TAGS = 22
+    parameter NUM_TAGS = 28
 ) (
     // Clocks, resets and test
     input          clk,

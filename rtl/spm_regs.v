@@ -4,7 +4,7 @@
 // ============================================================================
 
 module spm_regs #(
-    parameter NUM_TAGS = 22
+    parameter NUM_TAGS = 28
 ) (
     input                 clk,
     input                 reset,

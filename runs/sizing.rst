@@ -29,8 +29,8 @@ and are not in these figures. The commands were:
 .. code-block:: sh
 
    make synth NUM_TAGS=32
-   make synth NUM_TAGS=22      # and 16, 20, 21, 23, 24, 25, 26
-   make eq NUM_TAGS=22
+   make synth NUM_TAGS=28      # and 16 to 48 as in the table
+   make eq
 
 A run with ``NUM_TAGS`` on the command line writes to
 ``build/synth/tags_N/`` and leaves the netlist of the RTL default in
@@ -41,38 +41,41 @@ A run with ``NUM_TAGS`` on the command line writes to
 
 The table below gives each run's instance count, register count and cell
 area (SRAMs included, 16 x 702.2 um2) and the setup margin that synthesis
-estimated for the 1.176 ns clock.
+estimated for the 1.176 ns clock. All runs are of the RTL at the commit that
+set the default to 28, with 4 threads.
 
 ========  =========  =========  ===========  ==========
 NUM_TAGS  Instances  Registers  Area (um2)   Est. slack
 ========  =========  =========  ===========  ==========
-16        48,595     8,726      17,709.9     0 ps
-20        49,879     8,898      17,877.1     +3 ps
-21        49,394     8,941      17,867.4     +2 ps
-**22**    **50,052** 8,986      17,916.2     +7 ps
-23        50,352     9,029      17,904.6     +4 ps
-24        51,180     9,072      18,023.4     +5 ps
-25        51,280     9,115      18,046.0     +5 ps
-26        51,725     9,158      18,083.8     +17 ps
-32        51,813     9,418      18,189.3     +4 ps
+16        49,166     8,726      17,756.0     0 ps
+20        47,955     8,898      17,791.7     +2 ps
+22        47,800     8,986      17,778.7     +2 ps
+24        48,814     9,072      17,889.6     +1 ps
+26        49,513     9,158      17,991.9     +5 ps
+27        48,912     9,201      17,936.2     +1 ps
+**28**    **49,552** 9,244      18,009.2     +8 ps
+29        52,091     9,289      18,213.0     +1 ps
+30        50,666     9,332      18,123.0     +1 ps
+32        50,823     9,418      18,168.1     +14 ps
+40        54,217     9,762      18,531.2     +4 ps
+48        55,955     10,106     18,796.5     +5 ps
 ========  =========  =========  ===========  ==========
 
-A tag costs 43 registers. Between 16 and 32 tags the count grows by 201
-instances a tag on average, but single steps scatter by several hundred
-instances (21 tags came out below 20), because synthesis trades every spare
-picosecond for area and each run lands a few picoseconds from the clock.
-Neighbouring points were therefore measured rather than extrapolated from
-the count at 32.
+A tag costs 43 registers. Between 16 and 48 tags the count grows by about
+210 instances a tag on average, but single steps scatter by up to 2,500
+instances (29 tags came out 2,500 above 28), because synthesis trades every
+spare picosecond for area and each run lands a few picoseconds from the
+clock. Neighbouring points were therefore measured rather than extrapolated
+from the count at 32.
 
 4. Choice
 =========
 
-``NUM_TAGS = 22`` gives 50,052 instances, 52 over the plan, and is the
-nearest of the points measured (20 tags gives 49,879, 121 under). The
-netlist at 22 tags was proved equivalent to the RTL at the same setting.
+``NUM_TAGS = 28`` gives 49,552 instances, 448 under the plan, and is the
+nearest of the points measured (26 tags gives 49,513 and 30 tags 50,666).
+The RTL default is 28.
 
-An earlier revision of the RTL gave 51,737 instances at 32 tags and pointed
-to 24 tags (50,348). The figures above are from the RTL as it stood at the
-end of the study. A later RTL change moves them, and the runs at 32 and at
-the chosen value should then be repeated. The RTL default is still 32 and is
-to be changed in the RTL.
+An earlier revision of the RTL gave 51,813 instances at 32 tags and 50,052 at
+22, and pointed to 22. The RTL then changed, among other things gaining resets on two control outputs and
+an instantiated reset bypass, and the counts above were taken again on the
+revision that sets the default.
