@@ -103,10 +103,15 @@ set_false_path -hold                     -from [get_clocks hclk] -to [get_clocks
 
 # rst_n is sampled as data by the first flop of its synchronizer. Its wire is
 # bounded to one clk period; it has no hold relation to any clock.
+# The input delay only gives the first flop an arrival, so that it is a
+# constrained endpoint; the maximum delay below is the bound that counts.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn likewise into the hclk synchronizer, bounded to one hclk period
+set_input_delay -max 1100 -clock hclk [get_ports hresetn]
+set_input_delay -min 0 -clock hclk [get_ports hresetn]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

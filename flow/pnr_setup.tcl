@@ -1,0 +1,139 @@
+# ============================================================================
+# pnr_setup.tcl
+# Shared paths, views and helpers of the layout stages
+# ============================================================================
+
+set flow_dir [file normalize [file dirname [info script]]]
+set root_dir [file dirname $flow_dir]
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs and outputs
+# ----------------------------------------------------------------------------
+
+set platform_tcl [setting PNR_PLATFORM $root_dir/build/tech/platform.tcl]
+set netlist      [setting PNR_NETLIST  $root_dir/build/synth/naknek_spm.v]
+set sdc_file     [setting PNR_SDC      $root_dir/constraints/naknek_spm.func.sdc]
+set out_dir      [setting PNR_OUT      $root_dir/build/pnr]
+set report_dir   $out_dir/reports
+set top          naknek_spm
+set threads      [setting THREADS 4]
+
+foreach path [list $platform_tcl] {
+    if {![file exists $path]} {
+        error "missing input $path"
+    }
+}
+source $platform_tcl
+file mkdir $out_dir $report_dir
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+set target_utilization 0.52
+set aspect_ratio       1.5
+set core_margin        2.16
+set min_core_width     192.0
+set min_core_height    128.0
+set channel_width      20.0
+set macro_halo         2.0
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+    read_lef $::TECH_LEF
+    foreach lef $::SC_LEFS {
+        read_lef $lef
+    }
+    read_lef $::MACRO_LEF
+}
+
+proc read_slow_views {} {
+    foreach lib $::SLOW_LIB_FILES {
+        read_liberty $lib
+    }
+}
+
+proc load_checkpoint {odb} {
+    if {![file exists $odb]} {
+        error "missing checkpoint $odb"
+    }
+    read_slow_views
+    read_db $odb
+}
+
+proc write_checkpoint_files {stem} {
+    write_db  $::out_dir/$stem.odb
+    write_def $::out_dir/$stem.def
+}
+
+# ----------------------------------------------------------------------------
+# Database queries
+# ----------------------------------------------------------------------------
+
+proc dbu {} {
+    return [[ord::get_db_block] getDefUnits]
+}
+
+proc to_um {value} {
+    return [expr {double($value) / [dbu]}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * [dbu])}]
+}
+
+proc sram_insts {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::MACRO_NAME} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_physical_only {master_name} {
+    foreach pattern $::PHYSICAL_ONLY_CELLS {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Areas in um2: standard cells (taps apart), taps, macros
+proc cell_areas {} {
+    set cells 0.0
+    set taps  0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[string match TAPCELL* $name]} {
+            set taps [expr {$taps + $area}]
+        } elseif {![is_physical_only $name]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $taps $macros]
+}
+
+proc core_area_um2 {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+}

@@ -1,0 +1,96 @@
+# ============================================================================
+# pnr.mk
+# Floorplan, grid, placement and their checks
+# ============================================================================
+
+PNR_OUT     ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
+PNR_SDC     ?= constraints/$(TOP).func.sdc
+PNR_LOGS    := $(PNR_OUT)/logs
+
+export PNR_OUT PNR_NETLIST PNR_SDC THREADS
+
+PNR_COMMON  := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a newer date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(PNR_OUT)/floorplan.stamp: $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl $(PNR_NETLIST) FORCE
+	$(stamp)
+
+$(PNR_OUT)/grid.stamp: $(PNR_COMMON) flow/pdn.tcl $(PNR_OUT)/floorplan.stamp FORCE
+	$(stamp)
+
+$(PNR_OUT)/place.stamp: $(PNR_COMMON) flow/place.tcl flow/scan.tcl $(PNR_SDC) $(PNR_OUT)/grid.stamp FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PNR_OUT)/1_floorplan.odb: $(PNR_OUT)/floorplan.stamp
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(PNR_LOGS)/1_floorplan.log
+
+$(PNR_OUT)/1_grid.odb: $(PNR_OUT)/grid.stamp $(PNR_OUT)/1_floorplan.odb
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(PNR_LOGS)/1_grid.log
+
+$(PNR_OUT)/2_place.odb: $(PNR_OUT)/place.stamp $(PNR_OUT)/1_grid.odb
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PNR_LOGS)/2_place.log
+	@test -f $@
+
+.PHONY: floorplan grid place place-ci
+floorplan: $(PNR_OUT)/1_floorplan.odb
+grid: $(PNR_OUT)/1_grid.odb
+place: $(PNR_OUT)/2_place.odb
+
+# Through global placement and the scan stitch, every finding fatal
+place-ci: $(PNR_OUT)/1_grid.odb
+	@mkdir -p $(PNR_LOGS)
+	PNR_STOP_AFTER=global $(PNR_RUN) flow/place.tcl 2>&1 | tee $(PNR_LOGS)/2_1_global.log
+	@grep -q "^0 findings" $(PNR_OUT)/reports/place_checks.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_BAD_DEF := $(PNR_OUT)/check/turned_macro.def
+
+# The placed design must pass, and a copy with one macro turned must fail.
+.PHONY: check-floorplan
+check-floorplan: $(PNR_OUT)/2_place.odb
+	@mkdir -p $(PNR_OUT)/check
+	CHECK_DEF=$(PNR_OUT)/2_place.def $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log
+	@grep -q "^check_floorplan: PASS" $(PNR_LOGS)/check_floorplan.log
+	python3 tests/cases/turned_macro.py $(PNR_OUT)/2_place.def $(CHECK_BAD_DEF)
+	@if CHECK_DEF=$(CHECK_BAD_DEF) $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
+	     echo "check_floorplan passed a turned macro"; exit 1; \
+	 fi
+	@grep "FAIL" $(PNR_LOGS)/check_floorplan_bad.log
+	@grep -q "^check_floorplan: FAIL" $(PNR_LOGS)/check_floorplan_bad.log
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(PNR_OUT)/2_place.odb
+	@mkdir -p doc/img $(PNR_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_OUT)/2_place.def PICTURE_PNG=$(PNR_OUT)/placed_full.png \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/picture.log
+	magick $(PNR_OUT)/placed_full.png -resize 900x -colors 64 doc/img/placed.png
+	@test -s doc/img/placed.png
