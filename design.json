@@ -18,28 +18,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5,   "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_naknek_spm",
-    "files": ["model/spm_model.sv", "tb/spm_tb_pkg.sv", "tb/tb_naknek_spm.sv"],
+    "files": [
+      "tb/spm_ahb_if.sv",
+      "model/spm_model.sv",
+      "tb/spm_tb_pkg.sv",
+      "tb/tb_naknek_spm.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fill",
+      "+test=flush",
+      "+test=errors",
+      "+test=partial",
+      "+test=resets",
+      "+test=reset_random +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/spm_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/naknek_spm.func.sdc"]
+    "sdc": [
+      "constraints/naknek_spm.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
