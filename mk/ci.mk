@@ -3,7 +3,9 @@
 # Landing checks run by continuous integration
 # ============================================================================
 
-CI_OUT := $(BUILD)/ci
+CI_OUT             := $(BUILD)/ci
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
+CI_EARLY_INPUT     := $(BUILD)/pnr/2_1_global.def
 
 .PHONY: ci
 ci:

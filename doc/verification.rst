@@ -1,0 +1,116 @@
+.. ==========================================================================
+.. verification.rst
+.. Naknek-SPM testbench, reference model and checks
+.. ==========================================================================
+
+=========================
+Naknek-SPM Verification
+=========================
+
+1. Testbench
+============
+
+The testbench ``tb_naknek_spm`` drives every port of ``naknek_spm`` and
+checks every core response, write-back beat and register read against a
+transaction-level reference model (``spm_model``). Both were written from the
+Naknek-SPM Interface Datasheet alone. The clocks run at their functional
+periods (``clk`` at the period given by ``+period_ns``, ``hclk`` at 2.5 ns),
+and every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The model holds the memory image, the line state, the tags, the region
+command and the error log. Where the datasheet leaves the order free, it
+accepts every allowed outcome: a load racing another port's store to the
+same word may return either value, an access racing an OPEN, FLUSH, VALIDATE
+or CANCEL may see the line before or after the change, and a write-back beat
+may or may not hold a store whose response has not yet appeared. Random
+traffic gives each word one writing port, so data checks stay exact.
+
+2. Runs
+=======
+
+The runs are listed below, with the plusargs that select them. Sign-off runs
+the same list in Verilator, and ``make bench-sim`` runs it in the simulator.
+
+==========================================  ==================================
+Run                                         Content
+==========================================  ==================================
+``+test=workload``                          four ports and the fill port on
+                                            banks that do not collide, 32-bit
+                                            store pairs among the loads, over
+                                            a 2,000-cycle window; prints the
+                                            three figures of section 3
+``+test=random +seed=1``, ``+seed=2``       random mixed traffic on all ports,
+                                            fills in random beat order,
+                                            back-pressure on ``rsp_ready`` and
+                                            ``wb_ready``, register traffic
+``+test=fill``                              out-of-order fills with parked
+                                            loads and stores, a line's beat 0
+                                            held behind write-backs while the
+                                            line is loaded every cycle, a
+                                            reopened tag taking a stale repeat
+``+test=flush``                             FLUSH under write-back
+                                            back-pressure with stores every
+                                            cycle, VALIDATE
+``+test=errors``                            every result code and drop cause,
+                                            overlaps of tags and regions,
+                                            CANCEL with a parked load, fenced
+                                            tags and RELEASE, an OPEN racing a
+                                            store into a write buffer, and
+                                            steady loads on a bank while an
+                                            OPEN or FLUSH waits on its buffer
+``+test=partial``                           a store then a load of the same
+                                            word, sustained partial stores at
+                                            the single-port limit, word-
+                                            completing store streams
+``+test=resets``                            each reset alone in mid-traffic
+                                            and both together, at the minimum
+                                            length, swept over every cycle of
+                                            a register access, with an access
+                                            in the first allowed cycle after
+``+test=reset_random``                      the reset test from a random start
+``+verilator+rand+reset+2``                 state
+==========================================  ==================================
+
+Each counterexample of the protocol models (Naknek-SPM Protocol Models,
+section 7) is a case in one of these runs.
+
+3. Figures
+==========
+
+The workload run prints the figures below, which sign-off compares with the
+specification's goals. The values are from the sign-off run ``fn1`` on the
+RTL of the commit that added the testbench.
+
+===============================  ========  ======  ===========================
+Figure                           Measured  Goal    Definition
+===============================  ========  ======  ===========================
+``core_accepts_per_cycle``       4.0       >= 4.0  core handshakes per cycle
+``fill_beats_per_cycle``         1.0       >= 1.0  fill handshakes per cycle
+``load_latency_cycles``          4         <= 5    request handshake to the
+                                                   edge that takes the data
+===============================  ========  ======  ===========================
+
+4. Four-state Check
+===================
+
+``make xcheck`` runs a short random test in the simulator in four states and
+fails if any control output (every ``*_valid``, ``*_ready``, ``*_error`` and
+``*_last``, ``hreadyout``, ``hresp`` and ``scan_out``) is unknown once both
+resets have acted. It was seen to fail on a copy of the reset synchronizer
+with one input of its bypass gate unknown. An earlier RTL revision failed it
+because ``rsp_error`` and ``wb_last`` had no reset.
+
+5. Known Gaps
+=============
+
+The gaps below are known and not yet closed.
+
+- One four-state run on an intermediate RTL revision showed ``req_ready`` of
+  port 0 going unknown after two partial stores to bank 8; the same run
+  passed in two states, and the cause was not found before the next revision,
+  on which twelve seeds pass.
+- ``ERR_COUNT`` saturation and a 512-line OPEN (the saturating beat count of
+  ``TAG_INFO``) are not exercised.
+- The reset runs cannot make a synchronizer's first stage resolve late, so
+  the fourth-edge bounds of the Interface Datasheet, section 10, rest on
+  analysis.

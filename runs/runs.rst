@@ -1,0 +1,30 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of flow runs
+.. ==========================================================================
+
+===============
+Naknek-SPM Runs
+===============
+
+1. Table
+========
+
+Each row is one run of the flow on the full design. Setup and hold are at
+SS in ``func`` (hold at placement with ideal clocks, before hold repair).
+Overflow is the global router's final figure, DRC the router's violation
+count, and area the standard-cell area without the SRAMs.
+
+=====================  ========  ===========  =======  ======  ========  ========  ===  =========
+Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
+=====================  ========  ===========  =======  ======  ========  ========  ===  =========
+``synth-32``           32        synthesis    +14 est  0       n/a       n/a       n/a  6,932
+``synth-28``           28        synthesis    +8 est   0       n/a       n/a       n/a  6,773
+``place-22``           22        placement    +93.4    0       -6.1      0         n/a  7,676
+``place-28``           28        placement    +101.6   0       -6.5      3         n/a  7,806
+=====================  ========  ===========  =======  ======  ========  ========  ===  =========
+
+The records below explain the runs that decided something.
+
+- Sizing Study: ``NUM_TAGS`` (``synth-32``, ``synth-28``)
+- First Placement (``place-22``, ``place-28``)
