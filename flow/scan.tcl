@@ -495,7 +495,7 @@ proc scan_enable_tree {loads} {
     set core [$block getCoreArea]
     set root_x [expr {min(max($root_x, [$core xMin]), [$core xMax])}]
     set root_y [expr {min(max($root_y, [$core yMin]), [$core yMax])}]
-    set root [new_inst $::scan_root_buffer scan_en_root $root_x $root_y]
+    set root [new_inst $::scan_root_buffer scan_en_root_buf $root_x $root_y]
     connect_pin $root A $port
     connect_pin $root Y $root_net
 
@@ -525,7 +525,7 @@ proc scan_enable_tree {loads} {
             set y [expr {$y / [llength $group]}]
             set chain_x [expr {$chain_x + $x / [llength $groups]}]
             set chain_y [expr {$chain_y + $y / [llength $groups]}]
-            set leaf [new_inst $::scan_leaf_buffer scan_en_leaf_${chain}_$index $x $y]
+            set leaf [new_inst $::scan_leaf_buffer scan_en_leaf_${chain}_${index}_buf $x $y]
             set leaf_net [new_net scan_en_leaf_${chain}_$index]
             connect_pin $leaf A $chain_net
             connect_pin $leaf Y $leaf_net
@@ -535,7 +535,7 @@ proc scan_enable_tree {loads} {
             incr index
             incr leaves
         }
-        set mid [new_inst $::scan_chain_buffer scan_en_chain_$chain $chain_x $chain_y]
+        set mid [new_inst $::scan_chain_buffer scan_en_chain_${chain}_buf $chain_x $chain_y]
         connect_pin $mid A $root_net
         connect_pin $mid Y $chain_net
     }
