@@ -60,7 +60,9 @@
       "+test=errors",
       "+test=partial",
       "+test=resets",
-      "+test=reset_random +verilator+rand+reset+2"
+      "+test=reset_random +verilator+rand+reset+2",
+      "+test=sweep",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

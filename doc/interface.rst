@@ -44,8 +44,12 @@ scan_in       in     8      scan chain inputs
 scan_out      out    8      scan chain outputs
 ============  =====  =====  ==================================================
 
-In functional operation ``scan_en`` and ``test_mode`` are low. Until the scan
-chains are stitched, ``scan_out`` is driven low.
+In functional operation ``scan_en`` and ``test_mode`` are low. With
+``test_mode`` high every clock gate is open, so registers that rely on their
+gate as an enable capture every cycle. The block is then defined for scan and
+for register accesses, core loads and stores, VALIDATE and FLUSH only, and
+fill beats must not be sent. ``scan_out`` is driven by the last flop of each
+chain.
 
 2.2 Core ports
 --------------
@@ -470,7 +474,9 @@ operation                           in which the core domain serves it
 Per bank the order is: a write-back that an OPEN or FLUSH waits on (both
 of its cycles), a requester that has waited long enough to be aged (FLUSH,
 then fill, then the cores), a fill beat, the cores in round-robin order, a
-FLUSH read, and a write-back in an otherwise idle cycle. A core counts as
+FLUSH read, and a write-back in an otherwise idle cycle. Round robin starts
+from the port after the one last served in that bank, and idle cycles do not
+move it. A core counts as
 aged after six lost cycles, so that every requester is served within eight
 cycles. An OPEN or FLUSH waits at most three cycles on the buffers.
 

@@ -69,7 +69,35 @@ Run                                         Content
                                             in the first allowed cycle after
 ``+test=reset_random``                      the reset test from a random start
 ``+verilator+rand+reset+2``                 state
+``+test=sweep``                             every line of every group opened,
+                                            found pending after another line
+                                            of its group completed, filled,
+                                            left alone by OPEN, CANCEL and
+                                            FLUSH of its neighbours, and
+                                            flushed; loads taken 0 to 2 edges
+                                            after a line's last beat, timed
+                                            alike in all 32 groups;
+                                            round-robin order and shares of
+                                            the four ports on every bank;
+                                            steady loads while an OPEN or
+                                            FLUSH waits on every bank's write
+                                            buffer; CANCEL behind a queued
+                                            beat that completes its line, on
+                                            tags that hold every bit clear and
+                                            every bit set
+``+test=testmode``                          ``test_mode`` high and ``scan_en``
+                                            low: each reset reaches its domain
+                                            on the first edge, and registers,
+                                            loads, stores, VALIDATE and FLUSH
+                                            work with both resets high
 ==========================================  ==================================
+
+A fault in one bank, port, tag bit or line position leaves all the others
+working, so the sweep run exercises each of them at least once. The line
+state is kept in groups of sixteen lines, and loads that race a line's last
+beat must take the same number of cycles in every group as in group 0. The
+test mode run sends no fill beats, because the Interface Datasheet describes
+functional operation only with ``test_mode`` low.
 
 Each counterexample of the protocol models (Naknek-SPM Protocol Models,
 section 7) is a case in one of these runs.

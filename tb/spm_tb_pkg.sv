@@ -472,6 +472,7 @@ package spm_tb_pkg;
     bit       data_phase;
     real      hperiod_ns;
     real      hrst_rise_t;
+    real      rise_wait;
     ahb_result_t last;
 
     function new(virtual spm_ahb_if bus, spm_model m);
@@ -481,6 +482,7 @@ package spm_tb_pkg;
       data_phase = 0;
       hperiod_ns = 2.5;
       hrst_rise_t = 0;
+      rise_wait = 5.5;
     endfunction
 
     task ahb_idle();
@@ -538,8 +540,8 @@ package spm_tb_pkg;
       r.start_ns = 0;
       r.end_ns = 0;
       r.waits = 0;
-      if (vif.hresetn === 1'b1 && $realtime < hrst_rise_t + 5.5 * hperiod_ns)
-        #(hrst_rise_t + 5.5 * hperiod_ns - $realtime);
+      if (vif.hresetn === 1'b1 && $realtime < hrst_rise_t + rise_wait * hperiod_ns)
+        #(hrst_rise_t + rise_wait * hperiod_ns - $realtime);
       @(negedge vif.hclk);
       if (vif.hresetn !== 1'b1) begin
         r.aborted = 1;

@@ -252,13 +252,24 @@ module tb_naknek_spm;
   // ==========================================================================
 
   // The core domain enters reset on the third or fourth edge after the pin
-  // falls and leaves it on the third or fourth after it rises.
+  // falls and leaves it on the third or fourth after it rises. With
+  // test_mode high the synchronizers are bypassed, and both domains follow
+  // their pins at the first edge.
+  function automatic int reset_lag_first();
+    return test_mode === 1'b1 ? 1 : 3;
+  endfunction
+
+  function automatic int reset_lag_last();
+    return test_mode === 1'b1 ? 1 : 4;
+  endfunction
+
   function automatic bit core_reset_maybe();
-    return rst_active && cyc >= rst_fall_cyc + 3;
+    return rst_active && cyc >= rst_fall_cyc + reset_lag_first();
   endfunction
 
   function automatic bit core_reset_sure();
-    return rst_active && cyc >= rst_fall_cyc + 4 && (rst_n === 1'b0 || cyc <= rst_rise_cyc + 2);
+    return rst_active && cyc >= rst_fall_cyc + reset_lag_last() &&
+           (rst_n === 1'b0 || cyc < rst_rise_cyc + reset_lag_first());
   endfunction
 
   function automatic bit fabric_reset_maybe();
@@ -266,7 +277,8 @@ module tb_naknek_spm;
   endfunction
 
   function automatic bit fabric_reset_sure();
-    return hrst_active && hcyc >= hrst_fall_hcyc + 4 && (hresetn === 1'b0 || hcyc <= hrst_rise_hcyc + 2);
+    return hrst_active && hcyc >= hrst_fall_hcyc + reset_lag_last() &&
+           (hresetn === 1'b0 || hcyc < hrst_rise_hcyc + reset_lag_first());
   endfunction
 
   task automatic set_rst_n(bit level);
@@ -309,7 +321,7 @@ module tb_naknek_spm;
       @(negedge clk);
       model.tick(cyc);
 
-      if (rst_active && !rst_entered && cyc >= rst_fall_cyc + 4) begin
+      if (rst_active && !rst_entered && cyc >= rst_fall_cyc + reset_lag_last()) begin
         rst_entered = 1;
         if (!model.core_reset()) report(model.last_error);
         for (int p = 0; p < 4; p++) core[p].reset_entry();
@@ -672,6 +684,7 @@ module tb_naknek_spm;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     if ($value$plusargs("cycles=%d", random_cycles)) ;
+    if (test == "testmode") test_mode = 1;
     void'($urandom(seed));
 
     model = new(32);
@@ -710,6 +723,8 @@ module tb_naknek_spm;
       "partial":      test_partial();
       "resets":       test_resets();
       "reset_random": test_reset_random();
+      "sweep":        test_sweep();
+      "testmode":     test_testmode();
       "xcheck":       test_xcheck();
       default:        finish_fail({"unknown test ", test});
     endcase
@@ -1861,6 +1876,474 @@ module tb_naknek_spm;
     hresetn_mid_traffic();
     rst_n_mid_traffic(1);
     for (int p = 0; p < 4; p++) core[p].rsp_ready_pct = 100;
+  endtask
+
+  // ==========================================================================
+  // Test: every line group, bank, port and tag bit
+  // ==========================================================================
+
+  // Latency of loads taken 0, 1 and 2 edges after the last beat of their
+  // line, for each group of sixteen lines
+  int race_latency [32][3];
+
+  function automatic bit [11:0] done_reg(int tag);
+    return tag >= 32 ? A_TAG_DONE1 : A_TAG_DONE0;
+  endfunction
+
+  task automatic expect_parked(int p, int id, string what);
+    if (core[p].done(id))
+      report($sformatf("core%0d: %s was answered while its line was pending", p, what));
+  endtask
+
+  // Loads of a list of lines, one word each, all expected to fail or all to
+  // proceed
+  task automatic expect_lines(int lines [$], bit want_error, string what);
+    int ids [$];
+    foreach (lines[i]) ids.push_back(issue(i % 4, 0, 8 * lines[i] + i % 8, 8'h00));
+    foreach (lines[i]) begin
+      core_wait(i % 4, ids[i]);
+      if (core[i % 4].results[ids[i]].error !== want_error)
+        report($sformatf("%s: load of line %0d gave rsp_error %b", what, lines[i],
+                         core[i % 4].results[ids[i]].error));
+    end
+  endtask
+
+  // Every line of a group is opened, found pending after another line of
+  // the group has completed, filled, left alone while other lines of the
+  // group are opened, and flushed. Tag X holds lines 0 to 7 of the group and
+  // tag Y lines 8 to 15. Line T of Y is filled first, so it is opened once
+  // more with its neighbour and completes after it.
+  task automatic sweep_lines(int g);
+    int base = 16 * g;
+    int t = base + 8 + (5 * g) % 8;
+    int nb = (t == base + 15) ? t - 1 : t + 1;
+    int tx = (3 * g) % num_tags;
+    int ty = (3 * g + 1) % num_tags;
+    int tz = (3 * g + 2) % num_tags;
+    int order [$];
+    int others [$];
+    int id;
+
+    host.tag_cmd(OPEN, tx, base, 8, R_OK);
+    for (int j = 8; j < 16; j++) others.push_back(base + j);
+    expect_lines(others, 1, "idle line beside an OPEN");
+    host.tag_cmd(OPEN, ty, base + 8, 8, R_OK);
+    push_range(ty, t, 1, 1);
+    wait_fill_idle();
+
+    for (int j = 0; j < 16; j++) if (base + j != t) order.push_back(base + j);
+    for (int k = 0; k < order.size(); k += 4) begin
+      int ids [4];
+      int n = (order.size() - k < 4) ? order.size() - k : 4;
+      for (int i = 0; i < n; i++) ids[i] = issue(i, 0, 8 * order[k + i] + (k + i) % 8, 8'h00);
+      cycles(8);
+      for (int i = 0; i < n; i++) expect_parked(i, ids[i], "load of a pending line");
+      for (int i = 0; i < n; i++) push_range(order[k + i] < base + 8 ? tx : ty, order[k + i], 1, 1);
+      for (int i = 0; i < n; i++) begin
+        core_wait(i, ids[i]);
+        if (core[i].results[ids[i]].error !== 1'b0)
+          report($sformatf("load parked on line %0d failed once the line was filled", order[k + i]));
+      end
+    end
+    host.wait_tag_done(tx);
+    host.wait_tag_done(ty);
+    host.reg_write(done_reg(tx), 32'(1) << (tx % 32));
+    host.reg_write(done_reg(ty), 32'(1) << (ty % 32));
+
+    host.tag_cmd(OPEN, tz, t < nb ? t : nb, 2, R_OK);
+    others.delete();
+    for (int j = 0; j < 16; j++) if (base + j != t && base + j != nb) others.push_back(base + j);
+    expect_lines(others, 0, "valid line beside an OPEN");
+    id = issue(0, 0, 8 * t + 3, 8'h00);
+    push_range(tz, nb, 1, 1);
+    wait_fill_idle();
+    cycles(8);
+    expect_parked(0, id, "load of a pending line beside a completed one");
+    push_range(tz, t, 1, 1);
+    core_wait(0, id);
+    if (core[0].results[id].error !== 1'b0)
+      report($sformatf("load parked on line %0d failed once the line was filled", t));
+    host.wait_tag_done(tz);
+    host.reg_write(done_reg(tz), 32'(1) << (tz % 32));
+
+    // FLUSH leaves no line of the group valid or pending
+    host.region_cmd(FLUSH, base, 16, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    others.delete();
+    for (int j = 0; j < 16; j++) others.push_back(base + j);
+    expect_lines(others, 1, "flushed line");
+  endtask
+
+  // One group: line V validated, line N left idle, tag X on lines A and B,
+  // tag Y on line C. Ports change roles from group to group.
+  task automatic sweep_group(int g);
+    int base = 16 * g;
+    int a = base + g % 8;
+    int b = a + 1;
+    int c = base + 10;
+    int v = base + 12;
+    int n = base + 14 + g % 2;
+    int tx = (2 * g) % num_tags;
+    int ty = (2 * g + 1) % num_tags;
+    int pt [4];
+    int on_b, on_c;
+    int race [3];
+    longint f;
+
+    for (int k = 0; k < 4; k++) pt[k] = (g + k) % 4;
+
+    host.region_cmd(VALIDATE, v, 1, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    host.tag_cmd(OPEN, tx, a, 2, R_OK);
+    host.tag_cmd(OPEN, ty, c, 1, R_OK);
+
+    // OPEN changes no other line of the group
+    on_b = issue(pt[0], 0, 8 * b + 1, 8'h00);
+    on_c = issue(pt[1], 1, 8 * c + 3, 8'h3C);
+    expect_error(pt[2], 0, 8 * v + 5, 0, "load of a valid line beside an OPEN");
+    expect_error(pt[3], 0, 8 * n + 6, 1, "load of an idle line beside an OPEN");
+
+    // line A completes while B and C stay pending
+    push_range(tx, a, 1, 1);
+    wait_fill_idle();
+    cycles(12);
+    expect_parked(pt[0], on_b, "load parked on a line beside a completed one");
+    expect_parked(pt[1], on_c, "store parked on a line beside a completed one");
+    expect_error(pt[2], 0, 8 * a + 4, 0, "load of a completed line");
+
+    // CANCEL of Y fails the store parked on C and leaves B pending
+    host.tag_cmd(CANCEL, ty, 0, 0, R_OK);
+    core_wait(pt[1], on_c);
+    if (core[pt[1]].results[on_c].error !== 1'b1)
+      report($sformatf("store parked on cancelled line %0d did not fail", c));
+    host.tag_cmd(RELEASE, ty, 0, 0, R_OK);
+    expect_parked(pt[0], on_b, "load parked beside a cancelled line");
+
+    // beats 0 to 2 of B and a repeat of a beat of A, then B's last beat with
+    // loads of B taken on the same edge and the two after it
+    for (int k = 0; k < 3; k++) void'(fill.push(6'(tx), 9'(b), 2'(k), rand128()));
+    void'(fill.push(6'(tx), 9'(a), 2'(g), rand128()));
+    wait_fill_idle();
+    cycles(6);
+    expect_parked(pt[0], on_b, "load parked on a line with three beats");
+    f = cyc + 4;
+    void'(fill.push(6'(tx), 9'(b), 3, rand128(), 0, f));
+    for (int d = 0; d < 3; d++) race[d] = issue(pt[d + 1], 0, 8 * b + 2 * d, 8'h00, 0, f + d);
+    for (int d = 0; d < 3; d++) begin
+      core_result_t res;
+      core_wait(pt[d + 1], race[d]);
+      res = core[pt[d + 1]].results[race[d]];
+      if (res.taken != f + d) report($sformatf("bench: race load of line %0d not taken on its edge", b));
+      if (res.error !== 1'b0) report($sformatf("load of line %0d around its last beat failed", b));
+      race_latency[g][d] = int'(res.answered - res.taken);
+    end
+    core_wait(pt[0], on_b);
+    if (core[pt[0]].results[on_b].error !== 1'b0)
+      report($sformatf("load parked on line %0d failed once the line was filled", b));
+    host.wait_tag_done(tx);
+    host.reg_write(done_reg(tx), 32'(1) << (tx % 32));
+
+    // FLUSH of A changes no other line of the group
+    host.region_cmd(FLUSH, a, 1, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    expect_error(pt[0], 0, 8 * a + 7, 1, "load of a flushed line");
+    expect_error(pt[1], 0, 8 * b + 6, 0, "load of a filled line beside a FLUSH");
+    expect_error(pt[2], 1, 8 * v + 2, 0, "store to a valid line beside a FLUSH");
+    expect_error(pt[3], 0, 8 * n + 1, 1, "load of an idle line beside a FLUSH");
+    expect_error(pt[0], 0, 8 * c + 4, 1, "load of a cancelled line");
+  endtask
+
+  // All four ports on one bank: served in round-robin order from the port
+  // after the last one served, one grant a cycle
+  task automatic sweep_bank_order(int bank);
+    int par = bank >> 3;
+    int col = bank & 7;
+    int ids [4][$];
+    longint t;
+    longint last_answer [4];
+
+    for (int s = 0; s < 4; s++) begin
+      int alone = issue(s, 0, 8 * (2 * s + par) + col, 8'h00);
+      core_wait(s, alone);
+      cycles(2);
+      t = cyc + 3;
+      for (int p = 0; p < 4; p++) begin
+        ids[p].delete();
+        ids[p].push_back(issue(p, 0, 8 * (2 * (4 + p) + par) + col, 8'h00, 0, t));
+      end
+      for (int p = 0; p < 4; p++) begin
+        core_result_t res;
+        int turn = (p - s + 3) % 4;
+        core_wait(p, ids[p][0]);
+        res = core[p].results[ids[p][0]];
+        if (res.taken != t || res.answered != t + 4 + turn)
+          report($sformatf("bank %0d after core%0d: core%0d taken at +%0d answered at +%0d, expected +0 and +%0d",
+                           bank, s, p, res.taken - t, res.answered - t, 4 + turn));
+      end
+    end
+
+    // a long run of loads on the bank from all four ports
+    t = cyc + 3;
+    for (int p = 0; p < 4; p++) begin
+      ids[p].delete();
+      for (int i = 0; i < 24; i++)
+        ids[p].push_back(issue(p, 0, 8 * (2 * ((4 * i + p) % 32) + par) + col, 8'h00, 0, t));
+    end
+    wait_cores_idle();
+    for (int p = 0; p < 4; p++) begin
+      foreach (ids[p][i])
+        if (i > 0 && core[p].results[ids[p][i]].answered - core[p].results[ids[p][i - 1]].answered > 4)
+          report($sformatf("bank %0d: core%0d waited %0d cycles between two loads among four ports",
+                           bank, p, core[p].results[ids[p][i]].answered - core[p].results[ids[p][i - 1]].answered));
+      last_answer[p] = core[p].results[ids[p][23]].answered;
+    end
+    for (int p = 1; p < 4; p++)
+      if (last_answer[p] - last_answer[0] > 3 || last_answer[0] - last_answer[p] > 3)
+        report($sformatf("bank %0d: 24 loads per port ended at +%0d +%0d +%0d +%0d, not in one round",
+                         bank, last_answer[0] - t, last_answer[1] - t, last_answer[2] - t, last_answer[3] - t));
+  endtask
+
+  // A partial store left in the bank's write buffer by steady loads of
+  // three ports, which an OPEN or FLUSH of its line then waits on
+  task automatic sweep_bank_drain(int bank, bit open);
+    int par = bank >> 3;
+    int col = bank & 7;
+    int line = 64 + 4 * col + par + (open ? 2 : 0);
+    int tag = bank % num_tags;
+    longint c;
+
+    gen_bank = bank;
+    gen_line_base = 0;
+    gen_line_count = 32;
+    load_stream_left[0] = 0;
+    for (int p = 1; p < 4; p++) load_stream_left[p] = 2000;
+    void'(issue(0, 1, 8 * line + col, 8'h0F << (4 * (bank % 2)), rand64()));
+    gen = GEN_BANK;
+    cycles(10);
+    c = cyc;
+    if (open) begin
+      host.tag_cmd(OPEN, tag, line, 1, R_OK);
+      if (host.last.t_end - host.last.t_start > 60)
+        report($sformatf("OPEN behind bank %0d's buffer took %0d cycles under loads", bank,
+                         host.last.t_end - host.last.t_start));
+    end else begin
+      host.region_cmd(FLUSH, line, 1, R_OK);
+      host.wait_region_done();
+      if (wb.last_taken - c > 200)
+        report($sformatf("FLUSH behind bank %0d's buffer took %0d cycles under loads", bank, wb.last_taken - c));
+      host.reg_write(A_REGION_STATUS, 32'h2);
+    end
+    for (int p = 0; p < 4; p++) load_stream_left[p] = 0;
+    gen = GEN_NONE;
+    wait_cores_idle();
+    if (open) begin
+      push_range(tag, line, 1, 1);
+      wait_fill_idle();
+      host.wait_tag_done(tag);
+      host.reg_write(done_reg(tag), 32'(1) << (tag % 32));
+    end
+    for (int l = par; l < 64; l += 2) void'(issue(l / 2 % 4, 0, 8 * l + col, 8'h00));
+    wait_cores_idle();
+  endtask
+
+  // CANCEL right behind a beat that completes its line, held in the write
+  // queue behind beats whose bank pair is busy: the line becomes valid and
+  // the load parked on it proceeds
+  // CANCEL of a tag whose last beat for a line is still in the write queue,
+  // behind beats that wait for bank pair 0, which all four ports keep busy
+  // with partial stores: the line becomes valid and the load parked on it
+  // proceeds. The beats are taken around the CANCEL's address phase, which
+  // is before the command can reach the core domain, so the model takes the
+  // command only once it has the last beat. How long the queue is held
+  // depends on where the CANCEL falls among the stores, so two offsets are
+  // used.
+  task automatic cancel_behind_held_beat(int tag, int first, int phase);
+    bit [31:0] word = cmd_word(CANCEL, tag, 0, 0);
+    int on_first, last_beat;
+    longint c, s;
+    ahb_result_t r;
+
+    host.tag_cmd(OPEN, tag, first, 8, R_OK);
+    for (int k = 1; k < 4; k++) void'(fill.push(6'(tag), 9'(first), 2'(k), rand128()));
+    void'(fill.push(6'(tag), 9'(first + 7), 0, rand128()));
+    wait_fill_idle();
+
+    c = cyc + 4;
+    for (int j = 0; j < 12; j++)
+      for (int p = 0; p < 4; p++)
+        if (p > 0 || j < 3)
+          void'(issue(p, 1, 8 * (8 * (j % 8) + 2 * p), 8'h01 << ((j + p) % 8), rand64(), c));
+    on_first = issue(0, 0, 8 * first + 2, 8'h00);
+    cycles(12 + phase);
+    @(posedge hclk);
+    #0.1;
+    for (int i = 0; i < 2; i++)
+      void'(fill.push(6'(tag), 9'(first + 2 + 2 * i), 0, rand128(), 0, cyc + 1 + i));
+    fork
+      host.ahb_xfer(1, A_TAG_CMD, word, 3'b010, 0, NONSEQ, r);
+      begin
+        host.wait_address_phase();
+        s = cyc;
+        last_beat = fill.push(6'(tag), 9'(first), 0, rand128());
+        while (!fill.done(last_beat)) @(negedge clk);
+        if (cyc > s + 3) report("bench: last beat before the CANCEL not taken in time");
+        if (model.tag_command(word, cyc) != R_OK) report("bench: CANCEL not predicted to be accepted");
+      end
+    join
+    if (r.aborted || r.err) report("CANCEL answered ERROR or aborted");
+    model.command_done(r.t_end);
+    host.reg_check(A_CMD_STATUS);
+
+    core_wait(0, on_first);
+    if (core[0].results[on_first].error !== 1'b0)
+      report($sformatf("load parked on line %0d failed although its last beat came before the CANCEL", first));
+    wait_cores_idle();
+    read_lines(first, 1);
+    expect_error(1, 0, 8 * (first + 1), 1, "load of a line left by CANCEL");
+    host.tag_cmd(RELEASE, tag, 0, 0, R_OK);
+  endtask
+
+  task automatic test_sweep();
+    host.tag_cmd(RELEASE_ALL, 0, 0, 0, R_OK);
+
+    for (int g = 0; g < 32; g++) sweep_lines(g);
+    for (int g = 0; g < 32; g++) sweep_group(g);
+    for (int g = 1; g < 32; g++)
+      for (int d = 0; d < 3; d++)
+        if (race_latency[g][d] != race_latency[0][d])
+          report($sformatf("group %0d: load taken %0d edges after the last beat took %0d cycles, group 0 %0d",
+                           g, d, race_latency[g][d], race_latency[0][d]));
+    if (race_latency[0][0] <= 4)
+      report("load taken with the last beat of its line was not parked");
+    cycles(30);
+    host.check_all_registers();
+
+    host.region_cmd(VALIDATE, 0, 128, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    for (int bank = 0; bank < 16; bank++) begin
+      sweep_bank_order(bank);
+      sweep_bank_drain(bank, 0);
+      sweep_bank_drain(bank, 1);
+    end
+
+    // Tag 0 has every bit clear, the last two tags between them every bit
+    // set. Each round takes 21 beats, so the last beat of a tag moves on by
+    // one place in the write queue from round to round.
+    for (int i = 0; i < 8; i++) begin
+      cancel_behind_held_beat(0, 256 + 32 * (i % 4), 3 * (i / 4));
+      cancel_behind_held_beat(num_tags - 1, 264 + 32 * (i % 4), 3 * (i / 4));
+      cancel_behind_held_beat(num_tags - 5, 272 + 32 * (i % 4), 3 * (i / 4));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: test_mode high, scan_en low
+  // ==========================================================================
+
+  function automatic bit any_ready_high();
+    for (int p = 0; p < 4; p++) if (req_ready[p] !== 1'b0) return 1;
+    return fill_ready !== 1'b0;
+  endfunction
+
+  function automatic bit all_ready_high();
+    for (int p = 0; p < 4; p++) if (req_ready[p] !== 1'b1) return 0;
+    return fill_ready === 1'b1;
+  endfunction
+
+  // Loads and stores one at a time on every port, then read back
+  task automatic testmode_traffic(int first, int count);
+    core_result_t res;
+    for (int l = first; l < first + count; l++)
+      for (int i = 0; i < 8; i++)
+        access((l + i) % 4, 1, 8 * l + i, 8'($urandom), res);
+    for (int l = first; l < first + count; l++)
+      for (int i = 0; i < 8; i++)
+        access((l + i + 1) % 4, 0, 8 * l + i, 8'h00, res);
+  endtask
+
+  task automatic test_testmode();
+    ahb_result_t r;
+    real length = reset_min_ns();
+
+    // the block works with both resets high
+    host.tag_cmd(RELEASE_ALL, 0, 0, 0, R_OK);
+    host.region_cmd(VALIDATE, 0, 16, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    testmode_traffic(0, 16);
+    host.region_cmd(FLUSH, 4, 4, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    for (int l = 4; l < 8; l++) expect_error(l % 4, 0, 8 * l + l, 1, "load of a flushed line in test mode");
+    host.check_all_registers();
+
+    // rst_n reaches the core domain at the first clk edge, both ways
+    cycles(4);
+    #0.2;
+    set_rst_n(0);
+    @(negedge clk);
+    #0.1;
+    if (any_ready_high()) report("core domain not in reset one edge after rst_n fell in test mode");
+    #(length);
+    @(negedge clk);
+    #0.2;
+    set_rst_n(1);
+    @(negedge clk);
+    #0.1;
+    if (!all_ready_high()) report("core domain still in reset one edge after rst_n rose in test mode");
+    first_access_after_reset();
+    cycles(8);
+    host.check_reset_registers();
+    expect_error(2, 0, 8 * 3 + 1, 1, "load after a core reset in test mode");
+
+    // hresetn ends a waiting transfer at the first hclk edge, and the first
+    // transfer after it is served from the second edge on
+    host.rise_wait = 0.5;
+    fork
+      host.ahb_xfer(0, A_TAG_FENCE0, 0, 3'b010, 0, NONSEQ, r);
+      begin
+        wait (host.data_phase);
+        @(negedge hclk);
+        #0.3;
+        if (bus.hreadyout !== 1'b0) report("bench: register read in test mode ended before the fabric reset");
+        set_hresetn(0);
+        @(negedge hclk);
+        #0.2;
+        if (bus.hreadyout !== 1'b1 || bus.hresp !== 1'b0)
+          report("fabric domain not in reset one hclk edge after hresetn fell in test mode");
+        #(length);
+        @(negedge hclk);
+        #0.2;
+        set_hresetn(1);
+      end
+    join
+    host.ahb_xfer(0, A_ID, 0, 3'b010, 0, NONSEQ, r);
+    if (r.aborted || r.err || r.start_ns > hrst_rise_t + 2 * hperiod_ns)
+      report("first register read after hresetn in test mode was not served at once");
+    else
+      host.check_read(A_ID, r);
+    host.rise_wait = 5.5;
+    host.check_reset_registers();
+
+    // both resets together, and the block again in use
+    @(negedge hclk);
+    #0.2;
+    set_rst_n(0);
+    set_hresetn(0);
+    #(length);
+    set_rst_n(1);
+    set_hresetn(1);
+    first_access_after_reset();
+    host.check_all_registers();
+    host.tag_cmd(RELEASE_ALL, 0, 0, 0, R_OK);
+    host.region_cmd(VALIDATE, 0, 8, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    testmode_traffic(0, 8);
   endtask
 
   // ==========================================================================
