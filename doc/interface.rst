@@ -45,10 +45,11 @@ scan_out      out    8      scan chain outputs
 ============  =====  =====  ==================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are low. With
-``test_mode`` high every clock gate is open, so registers that rely on their
-gate as an enable capture every cycle. The block is then defined for scan and
+``test_mode`` high the clock gates that the RTL instantiates are open, so
+their registers capture every cycle. The block is then defined for scan and
 for register accesses, core loads and stores, VALIDATE and FLUSH only, and
-fill beats must not be sent. ``scan_out`` is driven by the last flop of each
+fill beats must not be sent. Clock gates inferred by synthesis open with
+``scan_en`` alone. ``scan_out`` is driven by the last flop of each
 chain.
 
 2.2 Core ports

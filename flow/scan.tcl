@@ -176,10 +176,11 @@ proc scan_swap_flops {} {
     return $swapped
 }
 
-# Gates inferred by synthesis have SE tied low: they go to test_mode like the
-# RTL's own gate wrapper.
+# Gates inferred by synthesis have SE tied low. They go to scan_en, not
+# test_mode: in capture they must keep the enables that the RTL gives their
+# registers. Placement repair buffers the port's net for them.
 proc scan_tie_gate_enables {} {
-    set test_mode [port_net test_mode]
+    set scan_enable [port_net scan_en]
     set tied 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -197,11 +198,11 @@ proc scan_tie_gate_enables {} {
             }
         }
         if {$constant} {
-            connect_pin $inst SE $test_mode
+            connect_pin $inst SE $scan_enable
             incr tied
         }
     }
-    puts "scan: $tied clock gate test enables tied to test_mode"
+    puts "scan: $tied clock gate test enables tied to scan_en"
 }
 
 # ----------------------------------------------------------------------------
