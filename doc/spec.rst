@@ -85,8 +85,10 @@ maximum delay of one period of the receiving clock and no hold check.
 
 Every register group with a common enable sits behind an integrated clock
 gate, instantiated through ``spm_clock_gate`` or inferred by synthesis. The
-gate's test enable is driven by ``scan_en`` or ``test_mode``, so every gate
-is open in both test modes.
+test enable of an instantiated gate is driven by ``scan_en`` or
+``test_mode``. An inferred gate's test enable is driven by ``scan_en`` alone,
+so that in capture it keeps the enable that the RTL gives its registers.
+Every gate is open while a chain shifts.
 
 3.3 Resets
 ----------
