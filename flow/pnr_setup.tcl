@@ -137,3 +137,72 @@ proc core_area_um2 {} {
     set core [[ord::get_db_block] getCoreArea]
     return [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 }
+
+# Tool hooks (PNR_HOOKS) redefine steps with the router's own options
+proc source_hooks {} {
+    set hooks [setting PNR_HOOKS ""]
+    if {$hooks ne ""} {
+        uplevel #0 [list source $hooks]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Modes, corners and timing reports from the tree on
+# ----------------------------------------------------------------------------
+
+set shift_sdc_file [setting PNR_SHIFT_SDC [file join [file dirname $sdc_file] naknek_spm.shift.sdc]]
+set timing_scenes  {func_slow func_fast shift_slow shift_fast}
+
+proc load_corners {odb} {
+    if {![file exists $odb]} {
+        error "missing checkpoint $odb"
+    }
+    define_corners slow fast
+    foreach lib $::SLOW_LIB_FILES {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::FAST_LIB_FILES {
+        read_liberty -corner fast $lib
+    }
+    read_db $odb
+}
+
+# Both modes at SS and FF. The shift mode times clk against hclk, which the
+# functional mode leaves without a hold relation, so its hold misses are
+# repaired here rather than found at sign-off.
+proc read_mode_constraints {modes} {
+    foreach mode $modes {
+        set file [expr {$mode eq "func" ? $::sdc_file : $::shift_sdc_file}]
+        if {![file exists $file]} {
+            error "missing constraints $file"
+        }
+        read_sdc -mode $mode $file
+        if {[catch {sta::find_scene ${mode}_slow} scene] || $scene eq "NULL" || $scene eq ""} {
+            define_scene ${mode}_slow -mode $mode -liberty $::SLOW_LIB_FILES
+            define_scene ${mode}_fast -mode $mode -liberty $::FAST_LIB_FILES
+        }
+    }
+}
+
+# Setup and hold slack of each scene, into reports/STAGE_slack.txt
+proc report_timing_summary {stage} {
+    set handle [open $::report_dir/${stage}_slack.txt w]
+    foreach name $::timing_scenes {
+        set scene [sta::find_scene $name]
+        if {$scene eq "NULL" || $scene eq ""} {
+            continue
+        }
+        foreach {kind delay} {setup max hold min} {
+            set wns [expr {[sta::worst_slack_scene $scene $delay] * 1e12}]
+            set tns [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
+            puts $handle [format "%-10s %-5s wns %9.2f ps  tns %11.2f ps" $name $kind $wns $tns]
+        }
+    }
+    close $handle
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {fanout capacitance slew} -digits 1 > $::report_dir/${stage}_setup_paths.txt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -digits 1 > $::report_dir/${stage}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_limits.txt
+    report_design_area > $::report_dir/${stage}_area.txt
+}

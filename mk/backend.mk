@@ -1,0 +1,88 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, final views and the sign-off run
+# ============================================================================
+
+# This file is read before pnr.mk, so the names that targets use are set here
+# with the same defaults.
+PNR_OUT          ?= $(BUILD)/pnr
+PNR_SDC          ?= constraints/$(TOP).func.sdc
+BACKEND_LOGS     := $(PNR_OUT)/logs
+BACKEND_COMMON   := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.tcl
+ROUTE_THREADS    ?= 8
+SIGNOFF_THREADS  ?= 8
+SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
+
+FINAL_DEF        := $(PNR_OUT)/$(TOP).final.def
+FINAL_GDS        := $(PNR_OUT)/$(TOP).gds
+ROUTED_PICTURE   := doc/img/routed.png
+
+# The router's own options for the tree and routing, kept with the tools
+PNR_HOOKS        ?= tools/backend_hooks.tcl
+
+export ROUTE_THREADS PNR_HOOKS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(PNR_OUT)/cts.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/cts.tcl $(PNR_SDC) $(PNR_OUT)/place.stamp FORCE
+	$(stamp)
+
+$(PNR_OUT)/route.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route.tcl $(PNR_SDC) $(PNR_OUT)/cts.stamp FORCE
+	$(stamp)
+
+$(PNR_OUT)/finish.stamp: $(BACKEND_COMMON) flow/finish.tcl flow/merge_gds.py $(PNR_OUT)/route.stamp FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PNR_OUT)/3_cts.odb: $(PNR_OUT)/cts.stamp $(PNR_OUT)/2_place.odb
+	@mkdir -p $(BACKEND_LOGS)
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BACKEND_LOGS)/3_cts.log
+	@test -f $@
+
+# Global and detailed routing run in one session; 4_groute is written on the way.
+$(PNR_OUT)/5_route.odb: $(PNR_OUT)/route.stamp $(PNR_OUT)/3_cts.odb
+	@mkdir -p $(BACKEND_LOGS)
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/5_route.log
+	@test -f $@
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(PNR_OUT)/finish.stamp $(PNR_OUT)/5_route.odb
+	@mkdir -p $(BACKEND_LOGS)
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/6_finish.log
+	@test -f $(FINAL_DEF) && test -f $(FINAL_GDS)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
+	@mkdir -p doc/img $(BACKEND_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_OUT)/routed_full.png \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/routed_picture.tcl 2>&1 | tee $(BACKEND_LOGS)/routed_picture.log
+	magick $(PNR_OUT)/routed_full.png -resize 900x -colors 64 $@
+	@test -s $@ && test $$(stat -c %s $@) -lt 307200
+
+.PHONY: cts route finish gds
+cts: $(PNR_OUT)/3_cts.odb
+route: $(PNR_OUT)/5_route.odb
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS) $(ROUTED_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage from a clean checkout, then the sign-off command and the
+# project's own checks. Each runs even when an earlier one failed, and the
+# target fails if any did.
+BACKEND_CHECKS := check-floorplan xcheck scan-sim
+
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory tech synth place cts route finish gds
+	@status=0; \
+	 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) || status=1; \
+	 for check in $(BACKEND_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	 done; \
+	 exit $$status
