@@ -98,7 +98,8 @@ targets.
        arbitration cycle.
      - medium
      - SRAM clock pins hang on the register tree of ``clk``.
-     - clock tree stage report (not yet run)
+     - clock tree stage report of SRAM and flop arrivals (Clock Tree Runs:
+       SRAM Clock Hook-up)
    * - 11
      - An OPEN found the write buffers empty, then a store entered a buffer
        on the edge that cleared valid, and its later write-back overwrote the

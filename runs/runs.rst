@@ -11,7 +11,9 @@ Naknek-SPM Runs
 ========
 
 Each row is one run of the flow on the full design. Setup and hold are at
-SS in ``func`` (hold at placement with ideal clocks, before hold repair).
+SS in ``func`` (hold at placement with ideal clocks, before hold repair),
+except the sign-off rows, whose hold is the worst over both modes and all
+corners (``full1`` missed it in ``shift``).
 Overflow is the global router's final figure, DRC the router's violation
 count, and area the standard-cell area without the SRAMs.
 
@@ -22,9 +24,16 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``synth-28``           28        synthesis    +8 est   0       n/a       n/a       n/a  6,773
 ``place-22``           22        placement    +93.4    0       -6.1      0         n/a  7,676
 ``place-28``           28        placement    +101.6   0       -6.5      3         n/a  7,806
+``cts-2.3``            28        clock tree   +35.2    0       +15.4     n/a       n/a  n/a
+``route-2``            28        routed       +97.3    0       +27.1     0         0    8,865
+``full1``              28        sign-off     +114     0       -81       0         0    8,865
+``check4``             28        sign-off     +72      0       +9.4      0         0    n/a
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
 
 - Sizing Study: ``NUM_TAGS`` (``synth-32``, ``synth-28``)
 - First Placement (``place-22``, ``place-28``)
+- Clock Tree Runs: SRAM Clock Hook-up (``cts-2.3``)
+- Routing Runs (``route-2``)
+- Sign-off Run ``full1`` and Follow-up (``full1``, ``check4``)
