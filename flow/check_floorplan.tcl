@@ -274,7 +274,11 @@ proc on_stripe {x1 x2} {
     return 0
 }
 set metal_faults {}
+set power_layer_faults {}
 set m7_shapes 0
+set m7_routed 0
+set shape_iterator [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -291,12 +295,31 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M7"
-                && [on_stripe [$shape xMin] [$shape xMax]]} {
-                lappend metal_faults "[$net getName] routed M7 at [to_um [$shape xMin]]"
+    if {$wire eq "NULL" || $wire eq ""} {
+        continue
+    }
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || $via eq ""} {
+                set via [[$shape getVia] getTechLayer]
             }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer in $POWER_ONLY_LAYERS} {
+                lappend power_layer_faults "[$net getName] routed on $layer"
+            }
+        }
+        if {"M7" ni $layers} {
+            continue
+        }
+        incr m7_routed
+        if {[on_stripe [$shape xMin] [$shape xMax]]} {
+            lappend metal_faults "[$net getName] routed M7 at [to_um [$shape xMin]]"
         }
     }
 }
@@ -310,7 +333,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict m7_free [expr {[llength $metal_faults] == 0}] \
-    "$m7_shapes M7 supply shapes, [llength $metal_faults] on reserved tracks [lrange $metal_faults 0 4]"
+    "$m7_shapes M7 supply shapes, $m7_routed routed M7 shapes, [llength $metal_faults] on reserved tracks [lrange $metal_faults 0 4]"
+verdict power_only_layers [expr {[llength $power_layer_faults] == 0}] \
+    "[llength $power_layer_faults] routed signal shapes on $POWER_ONLY_LAYERS [lrange $power_layer_faults 0 4]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -345,21 +370,29 @@ proc pin_net {inst pin} {
     return [expr {$net eq "NULL" ? "" : $net}]
 }
 
-# Net behind any buffers that repair put on a net
+# Net behind any buffers and inverter pairs that repair put on a net. An odd
+# number of inverters counts as a different net.
 proc source_net {net} {
-    for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+    set inverters 0
+    for {set depth 0} {$depth < 16 && $net ne "" && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return $net
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inverters
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            break
         }
         set net [pin_net [$driver getInst] A]
     }
-    return $net
+    return [expr {$inverters % 2 ? "inverted $net" : $net}]
 }
 
 lassign $LOCKUP_LATCH_PINS lockup_d lockup_clk lockup_q
@@ -426,25 +459,12 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || $iterm eq "" || ![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 8 && $net ne "" && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set net ""
-            break
-        }
-        set net [pin_net [$driver getInst] A]
-    }
+    set net [source_net [$iterm getNet]]
     if {$net ne $scan_enable} {
         incr enable_faults
     }
 }
-verdict scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops not reached from scan_en through buffers"
+verdict scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops not reached from scan_en through buffers and inverter pairs"
 
 # ----------------------------------------------------------------------------
 # Result
