@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set max_skew    [setting CTS_MAX_SKEW 30]
 set sink_slew   [setting CTS_SINK_SLEW 60]
-set hold_margin [setting HOLD_MARGIN 10]
 
 load_corners $out_dir/2_place.odb
 read_mode_constraints func
@@ -87,8 +86,8 @@ even_clock_trees $max_skew $sink_slew
 
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin(cts)
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $report_dir/cts_check_placement.txt

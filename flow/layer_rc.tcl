@@ -3,9 +3,12 @@
 # Wire resistance and capacitance before routing
 # ============================================================================
 #
-# Units are the ASAP7 Liberty's: kohm and fF per micron. The starting values
-# are the kit's fitted per-layer figures; the table is refitted against
-# extraction on this block.
+# Units are the ASAP7 Liberty's: kohm and fF per micron. M2 to M7 are fitted
+# by least squares to the sign-off extraction of the routed block, against the
+# global router's length of each net on each layer (flow/fit_layer_rc.py, run
+# full2). They absorb where the global router's layer use differs from the
+# detailed router's, so they are effective values for global-route estimates,
+# not wire properties. Vias keep the kit's resistance.
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -13,13 +16,13 @@
 
 # The kit's fit gives M1 no capacitance. M1 carries only pin stubs here, so
 # M2's value is used to avoid counting those stubs as free.
-set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.84542e-01
-set_layer_rc -layer M2 -resistance 4.62311e-02 -capacitance 1.84542e-01
-set_layer_rc -layer M3 -resistance 3.63251e-02 -capacitance 1.53955e-01
-set_layer_rc -layer M4 -resistance 2.03083e-02 -capacitance 1.89434e-01
-set_layer_rc -layer M5 -resistance 1.93005e-02 -capacitance 1.71593e-01
-set_layer_rc -layer M6 -resistance 1.18619e-02 -capacitance 1.76146e-01
-set_layer_rc -layer M7 -resistance 1.25311e-02 -capacitance 1.47030e-01
+set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 2.000e-01
+set_layer_rc -layer M2 -resistance 2.585e-02 -capacitance 2.000e-01
+set_layer_rc -layer M3 -resistance 2.235e-02 -capacitance 1.152e-01
+set_layer_rc -layer M4 -resistance 1.680e-02 -capacitance 1.718e-01
+set_layer_rc -layer M5 -resistance 1.795e-02 -capacitance 1.620e-01
+set_layer_rc -layer M6 -resistance 1.252e-02 -capacitance 1.631e-01
+set_layer_rc -layer M7 -resistance 1.697e-02 -capacitance 1.783e-01
 
 # Power-only layers. The grid's drop analysis stops on a layer without
 # resistance (PSM-0021), and the kit gives M8 and M9 none.

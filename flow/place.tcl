@@ -141,6 +141,7 @@ if {$stop_after eq "global"} {
 detailed_placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(place)
 detailed_placement
 improve_placement
 global_connect
@@ -166,6 +167,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
     -digits 1 > $report_dir/place_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.txt
 report_design_area > $report_dir/place_area.txt
+write_endpoint_slacks place {} {}
 
 # ----------------------------------------------------------------------------
 # Congestion

@@ -48,6 +48,25 @@ set channel_width      20.0
 set macro_halo         2.0
 
 # ----------------------------------------------------------------------------
+# Stage margins
+# ----------------------------------------------------------------------------
+
+# Setup slack in ps that each stage repairs to, at SS in mode func. Each
+# covers the most slack that one of the stage's 1,000 worst endpoints lost on
+# the way to sign-off in the measured run (runs/, margin table). Later hold
+# repair spends setup slack, so the early stages need the most. The routed
+# margin is the floor for the routed database's ECO.
+set setup_margin(place)  130
+set setup_margin(cts)    115
+set setup_margin(groute) 10
+set setup_margin(route)  5
+
+# Hold slack in ps at FF, both modes, from the tree on
+set hold_margin(cts)     10
+set hold_margin(groute)  10
+set hold_margin(route)   5
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -205,4 +224,23 @@ proc report_timing_summary {stage} {
         -digits 1 > $::report_dir/${stage}_hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_limits.txt
     report_design_area > $::report_dir/${stage}_area.txt
+    write_endpoint_slacks $stage {func_slow} {func_fast shift_fast}
+}
+
+# Slack of every endpoint, one file per check, for the margin table and the
+# correlation with sign-off. Empty scene lists time the default scene.
+proc write_endpoint_slacks {stage setup_scenes hold_scenes} {
+    foreach {kind delay scenes} [list setup max $setup_scenes hold min $hold_scenes] {
+        set file $::report_dir/${stage}_endpoints_$kind.txt
+        set options [list -path_delay $delay -format end -group_path_count 1000000 \
+            -endpoint_path_count 1 -digits 2]
+        if {[llength $scenes] == 0} {
+            report_checks {*}$options > $file
+            continue
+        }
+        file delete $file
+        foreach scene $scenes {
+            report_checks {*}$options -scenes $scene >> $file
+        }
+    }
 }

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
-set hold_margin    [setting HOLD_MARGIN 10]
 set route_threads  [setting ROUTE_THREADS 8]
 set route_seconds  [setting ROUTE_TIME_LIMIT 3600]
 set stop_after     [setting PNR_STOP_AFTER detail]
@@ -50,8 +49,8 @@ report_timing_summary groute_before_repair
 
 global_route -start_incremental
 repair_limits
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(groute)
+repair_timing -hold -hold_margin $hold_margin(groute)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.txt
@@ -61,6 +60,7 @@ write_checkpoint_files 4_groute
 
 estimate_parasitics -global_routing
 report_timing_summary groute
+report_wire_length -net * -global_route -verbose -file $report_dir/groute_wire_lengths.txt
 
 if {$stop_after eq "global"} {
     exit

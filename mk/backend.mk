@@ -75,7 +75,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # Every stage from a clean checkout, then the sign-off command and the
 # project's own checks. Each runs even when an earlier one failed, and the
 # target fails if any did.
-BACKEND_CHECKS := check-floorplan xcheck scan-sim
+BACKEND_CHECKS := check-floorplan check-routed xcheck scan-sim correlate
 
 .PHONY: signoff
 signoff:
@@ -86,3 +86,41 @@ signoff:
 	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
 	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Slack correlation and stage margins
+# ----------------------------------------------------------------------------
+
+# Reads the stages' endpoint reports and the sign-off run in SIGNOFF_OUT.
+# The script is first run on a good and a bad set of inputs.
+CORRELATION_REPORT := $(PNR_OUT)/reports/correlation.txt
+
+.PHONY: correlate correlate-cases
+correlate-cases:
+	python3 tests/cases/correlate_cases.py
+
+correlate: correlate-cases
+	python3 flow/correlate_slack.py --reports $(PNR_OUT)/reports --signoff $(SIGNOFF_OUT) \
+	    --margins flow/pnr_setup.tcl --layer-rc flow/layer_rc.tcl --out $(CORRELATION_REPORT)
+
+# ----------------------------------------------------------------------------
+# Routed block checks
+# ----------------------------------------------------------------------------
+
+# The floorplan, pin, layer and scan checks again on the final DEF, then the
+# Vt cap with the final figures. A copy with four cells in ten made SLVT must
+# fail the Vt cap.
+SLVT_BAD_ODB := $(PNR_OUT)/check/slvt_swap.odb
+
+.PHONY: check-routed
+check-routed: $(FINAL_DEF)
+	@mkdir -p $(PNR_OUT)/check
+	CHECK_DEF=$(FINAL_DEF) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BACKEND_LOGS)/check_routed.log
+	@grep -q "^check_floorplan: PASS" $(BACKEND_LOGS)/check_routed.log
+	SWAP_TARGET=$(SLVT_BAD_ODB) $(PNR_RUN) tests/cases/slvt_swap.tcl > $(BACKEND_LOGS)/slvt_swap.log 2>&1
+	@if CHECK_ODB=$(SLVT_BAD_ODB) $(PNR_RUN) flow/check_final.tcl > $(BACKEND_LOGS)/check_final_bad.log 2>&1; then \
+	     echo "check_final passed an SLVT share over the cap"; exit 1; \
+	 fi
+	@grep "^FAIL slvt_share" $(BACKEND_LOGS)/check_final_bad.log
+	$(PNR_RUN) flow/check_final.tcl 2>&1 | tee $(BACKEND_LOGS)/check_final.log
+	@grep -q "^check_final: PASS" $(BACKEND_LOGS)/check_final.log
