@@ -75,7 +75,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # Every stage from a clean checkout, then the sign-off command and the
 # project's own checks. Each runs even when an earlier one failed, and the
 # target fails if any did.
-BACKEND_CHECKS := check-floorplan check-routed xcheck scan-sim correlate
+BACKEND_CHECKS := check-floorplan check-routed xcheck scan-sim-bad scan-sim correlate rc-fit
 
 .PHONY: signoff
 signoff:
@@ -124,3 +124,14 @@ check-routed: $(FINAL_DEF)
 	@grep "^FAIL slvt_share" $(BACKEND_LOGS)/check_final_bad.log
 	$(PNR_RUN) flow/check_final.tcl 2>&1 | tee $(BACKEND_LOGS)/check_final.log
 	@grep -q "^check_final: PASS" $(BACKEND_LOGS)/check_final.log
+
+# Per-layer R and C fitted to the sign-off extraction in SIGNOFF_OUT, on the
+# routed lengths (wire properties) and on the global router's lengths (the
+# values that estimates before routing need)
+.PHONY: rc-fit
+rc-fit:
+	LENGTHS_OUT=$(PNR_OUT)/reports/route_wire_lengths.tsv $(PNR_RUN) flow/wire_lengths.tcl > $(BACKEND_LOGS)/wire_lengths.log 2>&1
+	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/route_wire_lengths.tsv \
+	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc flow/layer_rc.tcl --out $(PNR_OUT)/reports/rc_fit_routed.txt
+	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/groute_wire_lengths.txt \
+	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc flow/layer_rc.tcl --out $(PNR_OUT)/reports/rc_fit_groute.txt

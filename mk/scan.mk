@@ -8,7 +8,7 @@ include tools/sim.mk
 endif
 
 SCAN_OUT       := $(BUILD)/scan
-SCAN_NETLIST   ?= $(BUILD)/pnr/2_place.v
+SCAN_NETLIST   ?= $(BUILD)/pnr/naknek_spm.final.v
 SCAN_CHAINS    ?= $(BUILD)/pnr/scan_chains.txt
 SCAN_TOP       := scan_shift_tb
 SCAN_BENCH     := tb/scan/scan_shift_tb.sv

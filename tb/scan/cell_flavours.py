@@ -6,7 +6,8 @@
 
 # The kit ships Verilog models for its RVT cells only. The netlist also uses
 # the L flavour, whose logic is the same, so each such master gets a module
-# of its own name that holds the RVT cell.
+# of its own name that holds the RVT cell. Fill, decap and tap cells of the
+# routed netlist have no signal pins and get empty modules.
 
 import argparse
 import re
@@ -15,6 +16,7 @@ import sys
 MASTER = re.compile(r"^\s*([A-Za-z_]\w*_ASAP7_75t_([A-Z]+))\s+\S+\s*\(")
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;")
 DIRECTION = re.compile(r"^\s*(input|output)\s+([^;]+);")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_[A-Z]+$")
 
 
 def read_models(paths):
@@ -51,12 +53,15 @@ def main():
     with open(args.netlist) as handle:
         for line in handle:
             match = MASTER.match(line)
-            if match and match.group(2) != "R":
+            if match and (match.group(2) != "R" or PHYSICAL.match(match.group(1))):
                 masters.add(match.group(1))
 
     missing = []
     with open(args.out, "w") as handle:
         for master in sorted(masters):
+            if PHYSICAL.match(master) and master not in models:
+                handle.write(f"module {master} ();\nendmodule\n\n")
+                continue
             base = re.sub(r"_ASAP7_75t_[A-Z]+$", "_ASAP7_75t_R", master)
             model = models.get(base)
             if model is None:
