@@ -3,14 +3,14 @@
 # correlate_slack.py
 # Stage slack against sign-off slack, and stage margins
 # ============================================================================
-"""Compare the endpoint slacks that the layout stages wrote with the sign-off
-run's, and judge the stage margins of the flow against them.
+"""Global-route slack against sign-off slack, and the stage margins.
 
 Fails when global-route setup slack is within 30 ps of sign-off slack on
-fewer than 90% of the worst endpoints, when the two WNS figures differ by
-more than 20 ps, when a stage margin is below the slack that an endpoint near
-the limit lost after that stage, or when an endpoint that met its clock-tree
-margin fails at sign-off. Any missing file or unparsed line fails too.
+fewer than 90% of the worst sign-off endpoints, when the two WNS figures
+differ by more than 20 ps, when a margin is below the slack that one of the
+stage's worst endpoints lost by sign-off (where no later repair spends that
+slack on purpose), or when an endpoint that met a stage's margin fails at
+sign-off. A missing file or an unparsed line fails too.
 """
 
 import argparse
@@ -21,6 +21,10 @@ from pathlib import Path
 
 STAGES = ["place", "cts", "groute", "route"]
 HOLD_STAGES = ["cts", "groute", "route"]
+
+# Setup slack that later repair spends by design, so that its loss by
+# sign-off is no measure of the stage's estimate
+SPENT_LATER = {("setup", "place"), ("setup", "cts")}
 
 END_LINE = re.compile(
     r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
@@ -216,9 +220,10 @@ def main():
 
     # Margin table
     lines.append("Margin table: slack lost from each stage to sign-off in ps, over the "
-                 f"{args.count} worst endpoints of each stage and check")
+                 f"{args.count} worst endpoints of each stage and check; 'failed' counts "
+                 "endpoints that met the stage's margin and fail at sign-off")
     lines.append(f"{'check':<6} {'stage':<7} {'margin':>7} {'WNS':>8} {'WNS so':>8} "
-                 f"{'mean':>7} {'p99':>7} {'max':>7} {'covered':>8}")
+                 f"{'mean':>7} {'p99':>7} {'max':>7} {'failed':>7} {'covered':>8}")
     for kind, table, stage_slacks, signoff_slacks, stages in (
             ("setup", setup_loss, setup, signoff_setup, STAGES),
             ("hold", hold_loss, hold, signoff_hold, HOLD_STAGES)):
@@ -226,29 +231,25 @@ def main():
             values = table[stage]
             margin = margins[kind][stage]
             worst_loss = max(values)
-            covered = margin >= worst_loss
+            failed = [name for name, slack in stage_slacks[stage].items()
+                      if slack >= margin and name in signoff_slacks and signoff_slacks[name] < 0]
+            if (kind, stage) in SPENT_LATER:
+                covered = "spent"
+            else:
+                covered = "yes" if margin >= worst_loss else "no"
             lines.append(
                 f"{kind:<6} {stage:<7} {margin:7.1f} {min(stage_slacks[stage].values()):8.1f} "
                 f"{min(signoff_slacks.values()):8.1f} {sum(values) / len(values):+7.1f} "
-                f"{percentile(values, 0.99):+7.1f} {worst_loss:+7.1f} "
-                f"{'yes' if covered else 'no':>8}")
-            if not covered:
+                f"{percentile(values, 0.99):+7.1f} {worst_loss:+7.1f} {len(failed):7d} "
+                f"{covered:>8}")
+            if covered == "no":
                 failures.append(f"margin: {kind} {stage} margin {margin:.0f} ps under "
                                 f"a measured loss of {worst_loss:.1f} ps")
-    lines.append("")
-
-    # Endpoints that met the tree's margin
-    for kind, stage_slacks, signoff_slacks in (("setup", setup["cts"], signoff_setup),
-                                               ("hold", hold["cts"], signoff_hold)):
-        margin = margins[kind]["cts"]
-        met = [name for name, slack in stage_slacks.items()
-               if slack >= margin and name in signoff_slacks]
-        failed = [name for name in met if signoff_slacks[name] < 0]
-        lines.append(f"{kind} endpoints at or above the clock-tree margin "
-                     f"({margin:.0f} ps): {len(met)}, failing at sign-off: {len(failed)}")
-        if failed:
-            failures.append(f"margin: {len(failed)} {kind} endpoints met the clock-tree "
-                            f"margin and fail at sign-off, first {failed[0]}")
+            if failed:
+                failures.append(f"margin: {len(failed)} {kind} endpoints met the {stage} "
+                                f"margin and fail at sign-off, first {failed[0]}")
+    lines.append("'spent': repair after global routing spends this slack on purpose "
+                 "(hold buffers, and area down to its own margin)")
     lines.append("")
 
     for failure in failures:

@@ -117,9 +117,13 @@ def read_layer_rc(path):
 # ----------------------------------------------------------------------------
 
 def fit(rows, targets):
+    """Least squares on each net's relative error, since a gate's delay
+    follows the ratio of its load rather than the load's absolute error."""
     matrix = numpy.array(rows)
     vector = numpy.array(targets)
-    solution, _, rank, _ = numpy.linalg.lstsq(matrix, vector, rcond=None)
+    weights = 1.0 / numpy.maximum(vector, 1e-3 * vector.mean())
+    solution, _, rank, _ = numpy.linalg.lstsq(matrix * weights[:, None], vector * weights,
+                                              rcond=None)
     if rank < matrix.shape[1]:
         raise FitError(f"rank {rank} of {matrix.shape[1]}: some layer carries no wire")
     predicted = matrix @ solution
@@ -138,8 +142,9 @@ def main():
     parser.add_argument("--lengths", type=Path, required=True)
     parser.add_argument("--spef", type=Path, required=True)
     parser.add_argument("--layer-rc", type=Path, required=True)
-    parser.add_argument("--min-length", type=float, default=5.0,
-                        help="nets shorter than this (um) are left out")
+    parser.add_argument("--min-length", type=float, default=10.0,
+                        help="nets shorter than this (um) are left out, since the global "
+                             "router's length of a short net is counted in whole routing cells")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 

@@ -4,11 +4,12 @@
 # ============================================================================
 #
 # Units are the ASAP7 Liberty's: kohm and fF per micron. M2 to M7 are fitted
-# by least squares to the sign-off extraction of the routed block, against the
-# global router's length of each net on each layer (flow/fit_layer_rc.py, run
-# full2). They absorb where the global router's layer use differs from the
-# detailed router's, so they are effective values for global-route estimates,
-# not wire properties. Vias keep the kit's resistance.
+# to the sign-off extraction of the routed block (run full3), against each
+# net's global-route length on each layer, by least squares on the relative
+# error of nets of 10 um and more (flow/fit_layer_rc.py). They are effective
+# values for global-route estimates, not wire properties: the global router
+# puts more wire on M3 than the detailed router, and counts short nets in
+# whole routing cells. Vias keep the kit's resistance.
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -16,13 +17,13 @@
 
 # The kit's fit gives M1 no capacitance. M1 carries only pin stubs here, so
 # M2's value is used to avoid counting those stubs as free.
-set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 2.000e-01
-set_layer_rc -layer M2 -resistance 2.585e-02 -capacitance 2.000e-01
-set_layer_rc -layer M3 -resistance 2.235e-02 -capacitance 1.152e-01
-set_layer_rc -layer M4 -resistance 1.680e-02 -capacitance 1.718e-01
-set_layer_rc -layer M5 -resistance 1.795e-02 -capacitance 1.620e-01
-set_layer_rc -layer M6 -resistance 1.252e-02 -capacitance 1.631e-01
-set_layer_rc -layer M7 -resistance 1.697e-02 -capacitance 1.783e-01
+set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.236e-01
+set_layer_rc -layer M2 -resistance 1.977e-02 -capacitance 1.236e-01
+set_layer_rc -layer M3 -resistance 2.340e-02 -capacitance 1.013e-01
+set_layer_rc -layer M4 -resistance 1.675e-02 -capacitance 1.422e-01
+set_layer_rc -layer M5 -resistance 1.796e-02 -capacitance 1.513e-01
+set_layer_rc -layer M6 -resistance 1.126e-02 -capacitance 1.622e-01
+set_layer_rc -layer M7 -resistance 1.474e-02 -capacitance 1.602e-01
 
 # Power-only layers. The grid's drop analysis stops on a layer without
 # resistance (PSM-0021), and the kit gives M8 and M9 none.

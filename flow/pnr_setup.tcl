@@ -51,14 +51,15 @@ set macro_halo         2.0
 # Stage margins
 # ----------------------------------------------------------------------------
 
-# Setup slack in ps that each stage repairs to, at SS in mode func. Each
-# covers the most slack that one of the stage's 1,000 worst endpoints lost on
-# the way to sign-off in the measured run (runs/, margin table). Later hold
-# repair spends setup slack, so the early stages need the most. The routed
-# margin is the floor for the routed database's ECO.
+# Setup slack in ps that each stage repairs to, at SS in mode func. Repair
+# after global routing also trades slack for area down to its margin, so
+# that margin must cover the most slack that one of the stage's 1,000 worst
+# endpoints loses by sign-off, and the routed one likewise for the ECO. The
+# earlier margins keep enough slack for hold repair and that trade (runs/,
+# margin table).
 set setup_margin(place)  130
 set setup_margin(cts)    115
-set setup_margin(groute) 10
+set setup_margin(groute) 30
 set setup_margin(route)  5
 
 # Hold slack in ps at FF, both modes, from the tree on

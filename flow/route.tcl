@@ -53,6 +53,12 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(groute)
 repair_timing -hold -hold_margin $hold_margin(groute)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
+
+# The repaired netlist is routed again in full, so that the guides and the
+# stage's estimates come from one route of the final netlist rather than from
+# incremental updates. On run full3 a full route had 67% of sign-off's worst
+# endpoints within 30 ps, against 34% for the incremental routes.
+global_route -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.txt
 slvt_cap_check
 
