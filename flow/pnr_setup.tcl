@@ -62,10 +62,11 @@ set setup_margin(cts)    115
 set setup_margin(groute) 30
 set setup_margin(route)  5
 
-# Hold slack in ps at FF, both modes, from the tree on
+# Hold slack in ps at FF, both modes, from the tree on. On run full4 the
+# stages' 1,000 worst hold endpoints lost at most 2.1, 11.1 and 7.4 ps.
 set hold_margin(cts)     10
-set hold_margin(groute)  10
-set hold_margin(route)   5
+set hold_margin(groute)  15
+set hold_margin(route)   10
 
 # ----------------------------------------------------------------------------
 # Views
