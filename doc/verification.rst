@@ -142,3 +142,11 @@ The gaps below are known and not yet closed.
 - The reset runs cannot make a synchronizer's first stage resolve late, so
   the fourth-edge bounds of the Interface Datasheet, section 10, rest on
   analysis.
+- One control mutant survives in the sign-off mutants check (runs ``full3``
+  and ``full4``): ``stage1_valid`` held at 1 as the load enable of
+  ``stage2_load`` and ``stage2_error`` in the core port. The stage 1 fields
+  change only when ``advance`` is high, and ``stage1_valid`` is high in the
+  next cycle, so stage 2 has already copied them whenever the enable is
+  low. Stage 2 is read only while ``stage2_valid`` is high. By this
+  reasoning, which no formal proof has checked, the mutant is equivalent
+  and no test can catch it; the enable only saves register toggles.

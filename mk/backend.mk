@@ -12,6 +12,7 @@ BACKEND_COMMON   := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.
 ROUTE_THREADS    ?= 8
 SIGNOFF_THREADS  ?= 8
 SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS    ?=
 
 FINAL_DEF        := $(PNR_OUT)/$(TOP).final.def
 FINAL_GDS        := $(PNR_OUT)/$(TOP).gds
@@ -75,13 +76,13 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # Every stage from a clean checkout, then the sign-off command and the
 # project's own checks. Each runs even when an earlier one failed, and the
 # target fails if any did.
-BACKEND_CHECKS := check-floorplan check-routed xcheck scan-sim-bad scan-sim correlate rc-fit
+BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit
 
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory tech synth place cts route finish gds
 	@status=0; \
-	 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) || status=1; \
+	 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(BACKEND_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
