@@ -128,8 +128,9 @@ targets.
        the tile mesh.
      - high
      - M7 via stacks stand only on unreserved tracks, and the floorplan check
-       finds no metal on reserved tracks.
-     - ``make check-floorplan``
+       finds no metal on reserved tracks. The LEF abstract leaves them open.
+     - ``make check-floorplan``, ``make check-routed`` (routed wires),
+       ``make views`` (abstract)
    * - 15
      - A reset of one domain changed the mailbox payload while the other side
        was reading it.

@@ -197,13 +197,16 @@ Layers        Cut pitch               Note
 M1 to M2      default                 along the rails
 M2 to M5      default                 stacks through M3 and M4
 M5 to M6      default                 strap crossings
-M5 to M8      0.078 um                stacks through M6 and M7, on free M7 tracks
+M5 to M8      0.078 um, 7 rows        stacks through M6 and M7, on free M7 tracks
 M8 to M9      0.114 um                mesh crossings
 M4 to M5      default                 SRAM supply stripes under the M5 straps
 ============  ======================  ===============================================
 
 The 0.078 um cut pitch keeps the V6 cuts of the stack at the deck's spacing,
-and 0.114 um keeps the V8 arrays legal. Each SRAM carries its VDD and VSS on
+and 0.114 um keeps the V8 arrays legal. The M5 to M8 stacks are held to
+seven cut rows, so that their M6 landing is 522 nm tall, under the 640 nm
+limit on the vertical width of M6, and their V6 and V7 arrays line up, which
+gives every V7 cut its M7 enclosure. Each SRAM carries its VDD and VSS on
 horizontal M4 stripes. The core's M5 straps run over the macros and are
 joined to those stripes by a macro grid with a 2 um halo. Where an M5 strap
 only grazes a macro's edge no via fits there, and the straps on either side
@@ -233,7 +236,8 @@ layout build folder, in the form of the sign-off configuration's ``[power]``
 sources (layer M9, x and y in um). The limit is a static drop of 2% on each
 rail with 1.8 mW for each SRAM. An estimate on the placed design at the
 typical corner (activity 0.2, 55 mW in all) gave a worst drop of 0.95% on
-VDD and 0.61% on VSS.
+VDD and 0.61% on VSS. The sign-off run ``full4`` on the routed block, with
+the seven-row stacks, gave 0.79% on VDD and 1.02% on VSS.
 
 8. Scan Chains
 ==============

@@ -172,6 +172,38 @@ The core ports sit on the south edge and their registers in the south part
 of the spine, about 50 um away, so the wire takes well under 100 ps of these
 budgets.
 
+4.5 Stage margins
+-----------------
+
+Each layout stage repairs setup at SS and hold at FF to a margin above zero,
+so that the slack lost on the way to sign-off cannot turn into a failure.
+The margins below are held in the flow's set-up script. Each covers the most
+slack that one of the stage's 1,000 worst endpoints lost by sign-off on the
+measured run ``full4``, except the setup margins of placement and the tree,
+whose slack is later spent on purpose by hold repair and by the area trade
+that repair after global routing makes down to its own margin.
+
+=============  ===========  ==========  ====================================
+Stage          Setup (ps)   Hold (ps)   Largest loss, setup and hold (ps)
+=============  ===========  ==========  ====================================
+placement      130          none        89 (spent)
+clock tree     115          10          56 (spent), 2
+global route   30           15          23, 11
+routed         5            10          -5, 7
+=============  ===========  ==========  ====================================
+
+The routed margins bound the ECO of the routed database. The figures are
+renewed by ``make correlate`` on every sign-off run (runs/, margin tables).
+
+4.6 Wire estimates
+------------------
+
+Estimates before routing use a per-layer table of R and C, fitted to the
+sign-off extraction of the routed block against each net's global-route
+length on each layer. On run ``full4``, 98.1% of the 1,000 worst sign-off
+endpoints had a global-route slack within 30 ps of their sign-off slack,
+and the two WNS figures were 14.9 ps apart, against limits of 90% and 20 ps.
+
 5. Sizing
 =========
 

@@ -3,15 +3,7 @@
 # correlate_slack.py
 # Stage slack against sign-off slack, and stage margins
 # ============================================================================
-"""Global-route slack against sign-off slack, and the stage margins.
-
-Fails when global-route setup slack is within 30 ps of sign-off slack on
-fewer than 90% of the worst sign-off endpoints, when the two WNS figures
-differ by more than 20 ps, when a margin is below the slack that one of the
-stage's worst endpoints lost by sign-off (where no later repair spends that
-slack on purpose), or when an endpoint that met a stage's margin fails at
-sign-off. A missing file or an unparsed line fails too.
-"""
+"""Global-route slack against sign-off slack, and the stage margins."""
 
 import argparse
 import math
