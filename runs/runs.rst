@@ -28,6 +28,10 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``route-2``            28        routed       +97.3    0       +27.1     0         0    8,865
 ``full1``              28        sign-off     +114     0       -81       0         0    8,865
 ``check4``             28        sign-off     +72      0       +9.4      0         0    n/a
+``full2``              28        sign-off     +84.2    0       +8.0      0         0    9,104
+``full3``              28        sign-off     +46.3    0       +9.0      0         0    8,987
+``full4``              28        sign-off     +143.0   0       +5.7      0         0    8,981
+``full5``              28        sign-off     +137.3   0       +9.5      0         0    9,021
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -37,3 +41,7 @@ The records below explain the runs that decided something.
 - Clock Tree Runs: SRAM Clock Hook-up (``cts-2.3``)
 - Routing Runs (``route-2``)
 - Sign-off Run ``full1`` and Follow-up (``full1``, ``check4``)
+- Sign-off Run ``full2``: Grid DRC, First Correlation and Margin Table
+- Sign-off Run ``full3``: First Pass and the RC Refit
+- Sign-off Runs ``full4`` and ``full5``: Both Flow Results Held
+- RTL Freeze
