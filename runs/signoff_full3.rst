@@ -33,11 +33,8 @@ clock skew 23 ps, port skew 11 ps, clock slew 26.7 ps, 64,198 placed cells,
 
 Setup slack fell from +84.2 ps in ``full2``. Repair after global routing
 resized 7,156 cells, 593 of them down and 6,111 to another flavour, and
-stopped at its margin, then 10 ps:
-
-.. code-block:: text
-
-   [INFO RSZ-0051] Resized 7156 instances: 452 up, 0 up match, 593 down, 6111 VT
+stopped at its margin, then 10 ps (the router's log line is quoted in
+tools/README.rst, section 5).
 
 3. Flow Results
 ===============
