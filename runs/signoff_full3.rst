@@ -34,7 +34,7 @@ clock skew 23 ps, port skew 11 ps, clock slew 26.7 ps, 64,198 placed cells,
 Setup slack fell from +84.2 ps in ``full2``. Repair after global routing
 resized 7,156 cells, 593 of them down and 6,111 to another flavour, and
 stopped at its margin, then 10 ps (the router's log line is quoted in
-tools/README.rst, section 5).
+the Tools document, section 5).
 
 3. Flow Results
 ===============

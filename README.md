@@ -19,7 +19,7 @@ both flow results of the specification held on it. `signoff/pending` is
 empty. The DRC deck judges a sample of 85 of the die's 425 windows, as the
 command runs it.
 
-The RTL is frozen at commit 828f7f3 (runs/rtl_freeze.rst), with a die of
+The RTL is frozen at commit 828f7f3 (run record RTL Freeze), with a die of
 240.57 x 160.38 um (38,582.6 um2) at a measured starting utilization of
 51.98%.
 
@@ -29,7 +29,7 @@ Sign-off is the installed `signoff` command; only SIGNOFF PASS counts. The
 block is one level, so its sign-off timing is the flat timing. Unless a row
 names another run, the figures come from the whole sign-off run `full5` and
 the project's own checks on the same layout, built by `make signoff` from a
-clean checkout of commit e371ea4 (records in runs/, table in runs/runs.rst).
+clean checkout of commit e371ea4 (records in runs/, table in Naknek-SPM Runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,8 +57,7 @@ clean checkout of commit e371ea4 (records in runs/, table in runs/runs.rst).
 ## Flow results
 
 Both flow results of the specification are measured on the run above by
-`make correlate` and `make rc-fit` (runs/signoff_full2.rst to
-runs/signoff_full4.rst).
+`make correlate` and `make rc-fit` (run records of `full2` to `full5`).
 
 | Result | Limit | Measured on `full5` |
 |---|---|---|
@@ -101,8 +100,8 @@ left open.
 - DRC is judged on a sample of windows (85 of 425 in `full5`); a release run
   with other windows has not been made.
 - One control mutant survives (the load enable of stage 2 in the core port).
-  By reasoning, not by proof, it is equivalent (doc/verification.rst,
-  Known Gaps).
+  By reasoning, not by proof, it is equivalent (Naknek-SPM Verification,
+  section 5).
 - Equivalence is proved with `scan_en` and `test_mode` at 0; scan is
   covered by the shift simulation only, and there is no ATPG.
 - One four-state run on an intermediate RTL revision showed an unknown
