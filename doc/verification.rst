@@ -144,9 +144,11 @@ The gaps below are known and not yet closed.
   analysis.
 - One control mutant survives in the sign-off mutants check (runs ``full3``
   and ``full4``): ``stage1_valid`` held at 1 as the load enable of
-  ``stage2_load`` and ``stage2_error`` in the core port. The stage 1 fields
-  change only when ``advance`` is high, and ``stage1_valid`` is high in the
-  next cycle, so stage 2 has already copied them whenever the enable is
-  low. Stage 2 is read only while ``stage2_valid`` is high. By this
-  reasoning, which no formal proof has checked, the mutant is equivalent
-  and no test can catch it; the enable only saves register toggles.
+  ``stage2_load`` and ``stage2_error`` in the core port. Stage 2 is read
+  only by the response register and the queue, both only while
+  ``stage2_valid`` is high, and ``stage2_valid`` is high only in the cycle
+  after ``stage1_valid`` was. In that earlier cycle both the design and the
+  mutant load stage 2 from the same stage 1 values, so every read sees the
+  same data. By this argument, which no formal tool has checked, the mutant
+  is equivalent and no test can catch it; the enable only saves register
+  toggles.
