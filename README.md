@@ -97,8 +97,10 @@ left open.
 - The SRAM is the kit's black box with a typical timing view only: timing
   through it, its power and the IR drop are estimates, and DRC and LVS read
   it as its LEF pins.
-- DRC is judged on a sample of windows (85 of 425 in `full5`); a release run
-  with other windows has not been made.
+- DRC is judged on a sample of windows, 85 of 425 a run. Besides `full5`'s
+  draw, two more draws on the same layout (`signoff run --only drc --seed 2`
+  and `--seed 3`) passed; how far the three draws overlap was not measured,
+  and no run covered every window.
 - One control mutant survives (the load enable of stage 2 in the core port).
   By reasoning, not by proof, it is equivalent (Naknek-SPM Verification,
   section 5).
