@@ -82,3 +82,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_load_latency_cycles"   # FIGURE load_latency_cycles, worst run
 max    = 5
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                    # 240.57 x 160.38 um, 3:2 at 52% starting utilization
+min    = 38580.0
+max    = 38585.0
