@@ -34,36 +34,43 @@ The die is a 3:2 rectangle sized so that the starting utilization of the core
 is 52%. Starting utilization is the area of the standard cells, the taps and
 the SRAMs over the core area. It is measured on the floorplan database after
 the flops have been swapped for scan flops and the taps are placed, before
-any repair. The floorplan script computes the core from the measured areas,
-places the SRAMs and the taps, measures again and repeats until the result
-lies within 0.2 points of the target.
+any repair. The core was computed from the measured areas, the SRAMs and taps
+were placed, the areas measured again, and the step repeated until the
+result lay within 0.2 points of the target.
 
-The measured areas and the resulting outline are listed below.
+This derivation was made once, on the netlist of the RTL freeze, and its
+outline is now fixed. The floorplan script builds the die and core below as
+given figures, so that a resynthesis or an ECO cannot move them. The
+measured areas and the frozen outline are listed below.
 
 =============================  ==============  =================================
 Quantity                       Value           Note
 =============================  ==============  =================================
-standard cells                 7,675.6 um2     after the scan swap, taps apart
-taps and end caps              123.8 um2       ``TAPCELL_ASAP7_75t_R``, 25 um
+standard cells                 7,805.7 um2     after the scan swap, taps apart
+taps and end caps              124.1 um2       ``TAPCELL_ASAP7_75t_R``, 25 um
 SRAMs                          11,235.8 um2    16 x 16.72 x 42.0 um
-core                           235.440 x       36,615.6 um2
-                               155.520 um
-die                            239.760 x       ratio 1.5000
-                               159.840 um
-starting utilization           51.99%          target 52%
+core                           236.250 x       36,869.2 um2, 4,375 sites by
+                               156.060 um      578 rows
+die                            240.570 x       38,582.6 um2, ratio 1.5000
+                               160.380 um
+starting utilization           51.98%          target 52%
 =============================  ==============  =================================
 
-The core sits 2.16 um inside the die on every side. That margin is a whole
-number of rows (8 x 0.27 um) and of M4 tracks (45 x 0.048 um), so that the
-pins of the south SRAM row fall on M4 tracks with the macros flush with the
-core edge. The core is a whole number of rows and sites.
+2.2 Frozen outline
+------------------
 
-2.2 Minimum core
+The die must be exactly 240.570 x 160.380 um with its origin at (0, 0), and
+the starting utilization must stay within 0.5 points of 52%. The floorplan
+check fails on either. A netlist whose cells move the starting utilization
+beyond that tolerance needs a new freeze of the outline by the derivation
+above, not a silent change of the die.
+
+2.3 Minimum core
 ----------------
 
 The arrangement needs a core of at least 192 x 128 um: eight SRAMs and four
 12 um channels across, and two SRAM rows around a 44 um spine. The floorplan
-script stops with a message when the computed outline is smaller.
+script stops with a message when the frozen core is smaller.
 
 3. SRAM Arrangement
 ===================
@@ -273,12 +280,16 @@ clock          ``clk`` or ``hclk``
 =========
 
 ``make check-floorplan`` holds the placed design to the rules below, and
-then makes sure that a copy with one SRAM turned fails them.
+then makes sure that two bad copies fail them: one with an SRAM turned, and
+one whose die and core grew by forty rows (10.8 um), which must fail both the
+frozen outline and the starting utilization.
 
 =============================  ================================================
 Check                          Rule
 =============================  ================================================
 starting utilization           52% within 0.5 points, on the floorplan database
+frozen outline                 die 240.570 x 160.380 um at the origin, within
+                               0.001 um
 outline                        die width over height 1.5 within 0.5%
 minimum core                   192 x 128 um
 SRAMs                          16, pins facing the channel, south row banks 0

@@ -177,23 +177,39 @@ budgets.
 
 Each layout stage repairs setup at SS and hold at FF to a margin above zero,
 so that the slack lost on the way to sign-off cannot turn into a failure.
-The margins below are held in the flow's set-up script. Each covers the most
-slack that one of the stage's 1,000 worst endpoints lost by sign-off on the
-measured run ``full4``, except the setup margins of placement and the tree,
-whose slack is later spent on purpose by hold repair and by the area trade
-that repair after global routing makes down to its own margin.
+The margins are held in the flow's set-up script, each with its reason on
+its line. The table below gives them with the reason and with the largest
+loss of the stage's 1,000 worst endpoints by sign-off on run ``full5``.
+Every margin covered that loss.
 
-=============  ===========  ==========  ====================================
-Stage          Setup (ps)   Hold (ps)   Largest loss, setup and hold (ps)
-=============  ===========  ==========  ====================================
-placement      130          none        89 (spent)
-clock tree     115          10          56 (spent), 2
-global route   30           15          23, 11
-routed         5            10          -5, 7
-=============  ===========  ==========  ====================================
+=======  ========  ========  ==========  =========  ====================================
+Check    Stage     Margin    Largest     Covered    Reason for the value
+                   (ps)      loss (ps)
+=======  ========  ========  ==========  =========  ====================================
+setup    place     130       87.4        yes        room for the tree's skew, the hold
+                                                    buffers and the area trade after
+                                                    global routing
+setup    tree      115       75.7        yes        room for the hold buffers, routing
+                                                    detours and that area trade
+setup    groute    30        24.1        yes        repair there trades slack for area
+                                                    down to it
+setup    route     5         -3.8        yes        floor for the routed ECO, whose
+                                                    extraction reads about 17 ps
+                                                    pessimistic
+hold     tree      10        -0.5        yes        tree-to-sign-off loss, 2.1 ps on
+                                                    ``full4``
+hold     groute    15        6.1         yes        global-route loss, 11.1 ps on
+                                                    ``full4``
+hold     route     10        5.7         yes        routed loss, 7.4 ps on ``full4``
+=======  ========  ========  ==========  =========  ====================================
 
-The routed margins bound the ECO of the routed database. The figures are
-renewed by ``make correlate`` on every sign-off run (runs/, margin tables).
+The placement and tree setup slack is spent on purpose later, by hold
+repair and by the area trade that repair after global routing makes down to
+its own margin. Those two stages therefore fail the margin check only when
+an endpoint that met their margin fails at sign-off, and their covered
+column is stated for the record. The routed margins bound the ECO of the
+routed database. The figures are renewed by ``make correlate`` on every
+sign-off run (runs/, margin tables).
 
 4.6 Wire estimates
 ------------------
@@ -216,7 +232,11 @@ in the synthesis sizing record in runs/.
 ============================
 
 The outline, macro arrangement, pins, power grid, M7 reservation and bump
-sites are derived in the Naknek-SPM Floorplan document. Full scan uses eight
+sites are derived in the Naknek-SPM Floorplan document. The outline was
+derived from the netlist of the RTL freeze, for a starting utilization of
+52% in a 3:2 die, and is fixed from then on at 240.570 x 160.380 um
+(38,582.6 um2). The starting utilization must stay within 0.5 points of 52%
+on that outline, or the outline needs a new freeze. Full scan uses eight
 chains of nearly equal length, stitched by location after the first global
 placement. The ``hclk`` flops form one segment of a chain, joined to the
 ``clk`` flops through a lockup latch.

@@ -9,10 +9,10 @@ set placed_def    [setting CHECK_DEF           $out_dir/2_place.def]
 set floorplan_def [setting CHECK_FLOORPLAN_DEF $out_dir/1_floorplan.def]
 set chain_file    [setting CHECK_CHAINS        $out_dir/scan_chains.txt]
 
-set utilization_tolerance 0.005
-set aspect_tolerance      0.005
-set flush_tolerance       0.050
-set chain_spread          0.01
+set aspect_tolerance  0.005
+set flush_tolerance   0.050
+set chain_spread      0.01
+set outline_tolerance 0.001
 
 foreach path [list $placed_def $floorplan_def $chain_file] {
     if {![file exists $path]} {
@@ -62,6 +62,11 @@ set core_ux [to_um [$core xMax]]
 set core_uy [to_um [$core yMax]]
 set die_w [expr {$die_ux - $die_lx}]
 set die_h [expr {$die_uy - $die_ly}]
+
+verdict frozen_outline [expr {abs($die_w - $die_width) <= $outline_tolerance && abs($die_h - $die_height) <= $outline_tolerance
+    && abs($die_lx) <= $outline_tolerance && abs($die_ly) <= $outline_tolerance}] \
+    [format "die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f um at the origin" \
+        $die_w $die_h $die_lx $die_ly $die_width $die_height]
 
 set ratio [expr {$die_w / $die_h}]
 verdict outline [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance * $aspect_ratio}] \

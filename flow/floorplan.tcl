@@ -68,20 +68,6 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 
-# Core of the given area inside a 3:2 die, in whole rows and sites. With
-# core height h, the core width is a * h + b, so a * h^2 + b * h = area.
-proc outline_for {area} {
-    global core_margin aspect_ratio site_width row_height
-    set m $core_margin
-    set a $aspect_ratio
-    set b [expr {2 * $m * ($a - 1)}]
-    set height [expr {(-$b + sqrt($b * $b + 4 * $a * $area)) / (2 * $a)}]
-    set rows  [expr {round($height / $row_height)}]
-    set die_h [expr {$rows * $row_height + 2 * $m}]
-    set sites [expr {round(($aspect_ratio * $die_h - 2 * $m) / $site_width)}]
-    return [list $sites $rows]
-}
-
 proc build_floorplan {sites rows} {
     global core_margin site_width row_height SITE
     set core_w [expr {$sites * $site_width}]
@@ -154,46 +140,38 @@ proc place_srams {} {
     return [list $channel $end_gap]
 }
 
-proc remove_taps {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-
 proc place_taps {} {
     global TAP_CELL TAP_DISTANCE macro_halo
     tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
 }
 
+# Frozen die, core a whole number of sites and rows inside it
+set sites [expr {($die_width - 2 * $core_margin) / $site_width}]
+set rows  [expr {($die_height - 2 * $core_margin) / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "die %.3f x %.3f um holds no whole number of sites and rows inside the %.2f um margin" \
+        $die_width $die_height $core_margin]
+}
+set sites [expr {round($sites)}]
+set rows  [expr {round($rows)}]
+build_floorplan $sites $rows
+
+set core_w [expr {$sites * $site_width}]
+set core_h [expr {$rows * $row_height}]
+if {$core_w < $min_core_width || $core_h < $min_core_height} {
+    error [format "core %.2f x %.2f um is below the arrangement's minimum of %.0f x %.0f um" \
+        $core_w $core_h $min_core_width $min_core_height]
+}
+
+lassign [place_srams] channel end_gap
+place_taps
+
 lassign [cell_areas] std_area tap_area macro_area
-set target_area [expr {($std_area + $macro_area) / $target_utilization}]
-set history {}
-for {set pass 1} {$pass <= 5} {incr pass} {
-    lassign [outline_for $target_area] sites rows
-    build_floorplan $sites $rows
-    set core_w [expr {$sites * $site_width}]
-    set core_h [expr {$rows * $row_height}]
-    if {$core_w < $min_core_width || $core_h < $min_core_height} {
-        error [format "outline %.2f x %.2f um is below the arrangement's minimum core of %.0f x %.0f um" \
-            $core_w $core_h $min_core_width $min_core_height]
-    }
-    lassign [place_srams] channel end_gap
-    place_taps
-    lassign [cell_areas] std_area tap_area macro_area
-    set utilization [expr {($std_area + $tap_area + $macro_area) / [core_area_um2]}]
-    lappend history [format "pass %d: core %.3f x %.3f um, taps %.1f um2, utilization %.4f" \
-        $pass $core_w $core_h $tap_area $utilization]
-    puts [lindex $history end]
-    set key "$sites,$rows"
-    if {abs($utilization - $target_utilization) <= 0.002 || [info exists tried($key)]} {
-        break
-    }
-    set tried($key) 1
-    set target_area [expr {($std_area + $tap_area + $macro_area) / $target_utilization}]
-    remove_taps
+set utilization [expr {($std_area + $tap_area + $macro_area) / [core_area_um2]}]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    puts [format "floorplan: starting utilization %.4f is outside %.2f +- %.3f, the outline needs a new freeze" \
+        $utilization $target_utilization $utilization_tolerance]
 }
 
 # ----------------------------------------------------------------------------
@@ -306,9 +284,6 @@ puts "floorplan: [llength $stripes] M7 reservation stripes"
 # ----------------------------------------------------------------------------
 
 set report [open $report_dir/floorplan.txt w]
-foreach line $history {
-    puts $report $line
-}
 puts $report [format "die            %.3f x %.3f um (%.4f)" $die_w $die_h [expr {$die_w / $die_h}]]
 puts $report [format "core           %.3f x %.3f um, %.1f um2" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] [core_area_um2]]
 puts $report [format "std cells      %.1f um2" $std_area]

@@ -39,13 +39,18 @@ set_thread_count $threads
 # Floorplan targets
 # ----------------------------------------------------------------------------
 
-set target_utilization 0.52
-set aspect_ratio       1.5
-set core_margin        2.16
-set min_core_width     192.0
-set min_core_height    128.0
-set channel_width      20.0
-set macro_halo         2.0
+# The outline was frozen with the RTL. A resynthesis keeps it, and the
+# floorplan check fails when the starting utilization leaves its tolerance.
+set die_width             240.570
+set die_height            160.380
+set core_margin           2.16
+set target_utilization    0.52
+set utilization_tolerance 0.005
+set aspect_ratio          1.5
+set min_core_width        192.0
+set min_core_height       128.0
+set channel_width         20.0
+set macro_halo            2.0
 
 # ----------------------------------------------------------------------------
 # Stage margins

@@ -68,9 +68,13 @@ place-ci: $(PNR_OUT)/1_grid.odb
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-CHECK_BAD_DEF := $(PNR_OUT)/check/turned_macro.def
+CHECK_BAD_DEF             := $(PNR_OUT)/check/turned_macro.def
+CHECK_GROWN_DEF           := $(PNR_OUT)/check/grown_outline.def
+CHECK_GROWN_FLOORPLAN_DEF := $(PNR_OUT)/check/grown_outline_floorplan.def
 
-# The placed design must pass, and a copy with one macro turned must fail.
+# The placed design must pass. A copy with one macro turned must fail, and so
+# must a copy whose die and core grew, on both the outline and the starting
+# utilization.
 .PHONY: check-floorplan
 check-floorplan: $(PNR_OUT)/2_place.odb
 	@mkdir -p $(PNR_OUT)/check
@@ -82,6 +86,15 @@ check-floorplan: $(PNR_OUT)/2_place.odb
 	 fi
 	@grep "FAIL" $(PNR_LOGS)/check_floorplan_bad.log
 	@grep -q "^check_floorplan: FAIL" $(PNR_LOGS)/check_floorplan_bad.log
+	python3 tests/cases/grown_outline.py $(PNR_OUT)/1_floorplan.def $(CHECK_GROWN_FLOORPLAN_DEF)
+	python3 tests/cases/grown_outline.py $(PNR_OUT)/2_place.def $(CHECK_GROWN_DEF)
+	@if CHECK_DEF=$(CHECK_GROWN_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_GROWN_FLOORPLAN_DEF) \
+	     $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_grown.log 2>&1; then \
+	     echo "check_floorplan passed a grown outline"; exit 1; \
+	 fi
+	@grep "FAIL" $(PNR_LOGS)/check_floorplan_grown.log
+	@grep -q "^FAIL frozen_outline" $(PNR_LOGS)/check_floorplan_grown.log
+	@grep -q "^FAIL utilization" $(PNR_LOGS)/check_floorplan_grown.log
 
 # ----------------------------------------------------------------------------
 # Picture
