@@ -23,7 +23,7 @@ END_LINE = re.compile(
 END_HEADER = re.compile(
     r"^(|(max|min)_delay/(setup|hold) group \S+( \S+)?|\s+Required\s+Actual|"
     r"Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
-MARGIN_LINE = re.compile(r"^set (setup|hold)_margin\((\w+)\)\s+(-?[\d.]+)\s*$")
+MARGIN_LINE = re.compile(r"^set (setup|hold)_margin\((\w+)\)\s+(-?[\d.]+)\s*(?:;#\s*(.*\S))?\s*$")
 LAYER_RC = re.compile(
     r"^set_layer_rc -(layer|via) (\S+)((?: -(?:resistance|capacitance) \S+)+)\s*$")
 WIRE_RC = re.compile(r"^set_wire_rc -(signal|clock)(.*)$")
@@ -77,19 +77,26 @@ def read_signoff_endpoints(paths, delay):
     return slacks
 
 
+# Each margin carries its reason as a trailing comment on its line
 def read_margins(path):
     margins = {"setup": {}, "hold": {}}
+    reasons = {}
     for line in path.read_text().splitlines():
         match = MARGIN_LINE.match(line)
         if match:
             margins[match.group(1)][match.group(2)] = float(match.group(3))
+            if not match.group(4):
+                raise CheckError(f"{path}: {match.group(1)} margin of {match.group(2)} gives no reason")
+            reasons[(match.group(1), match.group(2))] = match.group(4)
+        elif re.match(r"^set (setup|hold)_margin", line):
+            raise CheckError(f"{path}: unparsed margin line: {line}")
     for stage in STAGES:
         if stage not in margins["setup"]:
             raise CheckError(f"{path}: no setup margin for {stage}")
     for stage in HOLD_STAGES:
         if stage not in margins["hold"]:
             raise CheckError(f"{path}: no hold margin for {stage}")
-    return margins
+    return margins, reasons
 
 
 def read_layer_rc(path):
@@ -158,7 +165,7 @@ def main():
     lines = []
     failures = []
     try:
-        margins = read_margins(args.margins)
+        margins, reasons = read_margins(args.margins)
         rc_rows = read_layer_rc(args.layer_rc)
         signoff_setup = read_signoff_endpoints(
             [args.signoff / "timing/func/SS/sta.tsv"], "max")
@@ -225,23 +232,27 @@ def main():
             worst_loss = max(values)
             failed = [name for name, slack in stage_slacks[stage].items()
                       if slack >= margin and name in signoff_slacks and signoff_slacks[name] < 0]
-            if (kind, stage) in SPENT_LATER:
-                covered = "spent"
-            else:
-                covered = "yes" if margin >= worst_loss else "no"
+            covered = "yes" if margin >= worst_loss else "no"
             lines.append(
                 f"{kind:<6} {stage:<7} {margin:7.1f} {min(stage_slacks[stage].values()):8.1f} "
                 f"{min(signoff_slacks.values()):8.1f} {sum(values) / len(values):+7.1f} "
                 f"{percentile(values, 0.99):+7.1f} {worst_loss:+7.1f} {len(failed):7d} "
                 f"{covered:>8}")
-            if covered == "no":
+            if covered == "no" and (kind, stage) not in SPENT_LATER:
                 failures.append(f"margin: {kind} {stage} margin {margin:.0f} ps under "
                                 f"a measured loss of {worst_loss:.1f} ps")
             if failed:
                 failures.append(f"margin: {len(failed)} {kind} endpoints met the {stage} "
                                 f"margin and fail at sign-off, first {failed[0]}")
-    lines.append("'spent': repair after global routing spends this slack on purpose "
-                 "(hold buffers, and area down to its own margin)")
+    lines.append("'covered': the margin is at least the largest loss ('max'). Placement and "
+                 "tree setup slack is spent on purpose later, so those two are judged by "
+                 "'failed' alone")
+    lines.append("")
+    lines.append("Reasons for the margins")
+    for kind, stages in (("setup", STAGES), ("hold", HOLD_STAGES)):
+        for stage in stages:
+            lines.append(f"{kind:<6} {stage:<7} {margins[kind][stage]:5.0f} ps  "
+                         f"{reasons[(kind, stage)]}")
     lines.append("")
 
     for failure in failures:

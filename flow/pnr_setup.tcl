@@ -56,22 +56,17 @@ set macro_halo            2.0
 # Stage margins
 # ----------------------------------------------------------------------------
 
-# Setup slack in ps that each stage repairs to, at SS in mode func. Repair
-# after global routing also trades slack for area down to its margin, so
-# that margin must cover the most slack that one of the stage's 1,000 worst
-# endpoints loses by sign-off, and the routed one likewise for the ECO. The
-# earlier margins keep enough slack for hold repair and that trade (runs/,
-# margin table).
-set setup_margin(place)  130
-set setup_margin(cts)    115
-set setup_margin(groute) 30
-set setup_margin(route)  5
-
-# Hold slack in ps at FF, both modes, from the tree on. On run full4 the
-# stages' 1,000 worst hold endpoints lost at most 2.1, 11.1 and 7.4 ps.
-set hold_margin(cts)     10
-set hold_margin(groute)  15
-set hold_margin(route)   10
+# Setup slack in ps that each stage repairs to, at SS in mode func, and hold
+# slack at FF in both modes from the tree on. Each line gives the reason for
+# its value, and the margin table of each sign-off run (runs/) shows whether
+# it covered the slack that the stage's 1,000 worst endpoints lost.
+set setup_margin(place)  130 ;# room for the tree's skew, the hold buffers and the area trade after global routing
+set setup_margin(cts)    115 ;# room for the hold buffers, routing detours and the area trade after global routing
+set setup_margin(groute) 30  ;# repair here trades slack for area down to it, so it must cover the loss to sign-off
+set setup_margin(route)  5   ;# floor for the routed ECO, whose extraction reads about 17 ps pessimistic
+set hold_margin(cts)     10  ;# covers the tree-to-sign-off hold loss, at most 2.1 ps on run full4
+set hold_margin(groute)  15  ;# covers the global-route-to-sign-off hold loss, at most 11.1 ps on run full4
+set hold_margin(route)   10  ;# covers the routed-to-sign-off hold loss, at most 7.4 ps on run full4
 
 # ----------------------------------------------------------------------------
 # Views

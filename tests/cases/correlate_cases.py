@@ -15,14 +15,17 @@ SCRIPT = ROOT / "flow" / "correlate_slack.py"
 COUNT = 40
 
 MARGINS = """\
-set setup_margin(place)  40
-set setup_margin(cts)    35
-set setup_margin(groute) 20
-set setup_margin(route)  10
-set hold_margin(cts)     10
-set hold_margin(groute)  10
-set hold_margin(route)   5
+set setup_margin(place)  40 ;# room for later repair
+set setup_margin(cts)    35 ;# room for later repair
+set setup_margin(groute) 20 ;# covers the loss to sign-off
+set setup_margin(route)  10 ;# floor for the ECO
+set hold_margin(cts)     10 ;# covers the loss to sign-off
+set hold_margin(groute)  10 ;# covers the loss to sign-off
+set hold_margin(route)   5  ;# covers the loss to sign-off
 """
+
+# A margin without its reason must stop the script
+UNEXPLAINED = MARGINS.replace(" ;# floor for the ECO", "")
 
 LAYER_RC = """\
 set_layer_rc -layer M2 -resistance 4.6e-02 -capacitance 1.8e-01
@@ -49,7 +52,7 @@ def signoff_table(slacks, delay, check):
     return "\n".join(lines) + "\n"
 
 
-def build_case(folder, shift_share):
+def build_case(folder, shift_share, margins=MARGINS):
     generator = random.Random(7)
     names = [f"u_block.reg[{index}]$_DFF_P_/D" for index in range(COUNT * 2)]
     signoff_setup = {name: 60.0 + generator.uniform(0, 200) for name in names}
@@ -70,7 +73,7 @@ def build_case(folder, shift_share):
         path = folder / "signoff" / "timing" / mode / corner
         path.mkdir(parents=True)
         (path / "sta.tsv").write_text(table)
-    (folder / "margins.tcl").write_text(MARGINS)
+    (folder / "margins.tcl").write_text(margins)
     (folder / "layer_rc.tcl").write_text(LAYER_RC)
 
 
@@ -84,10 +87,12 @@ def run_case(folder):
 
 def main():
     failures = 0
-    for label, share, expect_pass in (("good", 0.0, True), ("bad", 0.3, False)):
+    for label, share, margins, expect_pass in (("good", 0.0, MARGINS, True),
+                                               ("bad", 0.3, MARGINS, False),
+                                               ("unexplained margin", 0.0, UNEXPLAINED, False)):
         with tempfile.TemporaryDirectory() as scratch:
             folder = Path(scratch)
-            build_case(folder, share)
+            build_case(folder, share, margins)
             result = run_case(folder)
             passed = result.returncode == 0
             verdict = "as expected" if passed == expect_pass else "WRONG"
