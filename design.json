@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2",
       "+test=sweep",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,6 +90,16 @@ Run                                         Content
                                             on the first edge, and registers,
                                             loads, stores, VALIDATE and FLUSH
                                             work with both resets high
+``+test=saturate``                          ``ERR_COUNT`` driven by drops of
+                                            every cause to 0xFFFE and 0xFFFF,
+                                            held there by 1,001 more drops
+                                            and cleared by writes of ones and
+                                            of zero, then one tag opened on
+                                            all 512 lines, with ``TAG_INFO``
+                                            read before the first beat, after
+                                            the first and the second, and
+                                            before the last, which closes the
+                                            tag under a parked load
 ==========================================  ==================================
 
 A fault in one bank, port, tag bit or line position leaves all the others
@@ -98,6 +108,15 @@ state is kept in groups of sixteen lines, and loads that race a line's last
 beat must take the same number of cycles in every group as in group 0. The
 test mode run sends no fill beats, because the Interface Datasheet describes
 functional operation only with ``test_mode`` low.
+
+The saturate run holds two cases, which ``+test=err_saturate`` and
+``+test=open512`` also select alone. They share one run because sign-off
+takes at most twelve. With ``+inject_error`` the lowest bit of every field
+that these cases expect is inverted, and each of their checks fails. The
+512-line case found a fault in the reference model, which wrote the count of
+outstanding beats into the 11-bit field of ``TAG_INFO`` without saturating
+it. The model now saturates it at 2,047, as the Interface Datasheet, section
+8.2, gives it.
 
 Each counterexample of the protocol models (Naknek-SPM Protocol Models,
 section 7) is a case in one of these runs.
@@ -137,8 +156,6 @@ The gaps below are known and not yet closed.
   port 0 going unknown after two partial stores to bank 8; the same run
   passed in two states, and the cause was not found before the next revision,
   on which twelve seeds pass.
-- ``ERR_COUNT`` saturation and a 512-line OPEN (the saturating beat count of
-  ``TAG_INFO``) are not exercised.
 - The reset runs cannot make a synchronizer's first stage resolve late, so
   the fourth-edge bounds of the Interface Datasheet, section 10, rest on
   analysis.

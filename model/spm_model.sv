@@ -978,7 +978,7 @@ package spm_model_pkg;
             int t = (addr - A_TAG_INFO) >> 2;
             value[31:30] = tstate[t];
             if (tstate[t] == T_OPEN) begin
-              value[29:19] = toutstanding[t];
+              value[29:19] = (toutstanding[t] > 2047) ? 2047 : toutstanding[t];
               value[18:10] = tfirst[t];
               value[9:0] = tcount[t];
             end else

@@ -168,6 +168,7 @@ module tb_naknek_spm;
 
   bit     xcheck_on;
   bit     armed;
+  bit     inject_error;
 
   // traffic generators driven from the cycle loop
   typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_BANK} gen_t;
@@ -684,7 +685,12 @@ module tb_naknek_spm;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     if ($value$plusargs("cycles=%d", random_cycles)) ;
+    inject_error = $test$plusargs("inject_error");
     if (test == "testmode") test_mode = 1;
+
+    // over 65,000 dropped beats at one a cycle
+    if (test == "saturate" || test == "err_saturate") watchdog_ns = 250000;
+
     void'($urandom(seed));
 
     model = new(32);
@@ -725,6 +731,12 @@ module tb_naknek_spm;
       "reset_random": test_reset_random();
       "sweep":        test_sweep();
       "testmode":     test_testmode();
+      "saturate":     begin
+                        test_err_saturate();
+                        test_open512();
+                      end
+      "err_saturate": test_err_saturate();
+      "open512":      test_open512();
       "xcheck":       test_xcheck();
       default:        finish_fail({"unknown test ", test});
     endcase
@@ -2344,6 +2356,184 @@ module tb_naknek_spm;
     host.wait_region_done();
     host.reg_write(A_REGION_STATUS, 32'h2);
     testmode_traffic(0, 8);
+  endtask
+
+  // ==========================================================================
+  // Test: saturating counts
+  // ==========================================================================
+
+  localparam bit [31:0] INFO_STATE = 32'hC000_0000;
+  localparam bit [31:0] INFO_BEATS = 32'h3FF8_0000;
+
+  function automatic bit [31:0] tag_info(int state, int beats, int first, int count);
+    return {2'(state), 11'(beats), 9'(first), 10'(count)};
+  endfunction
+
+  function automatic bit [31:0] log_entry(int code, int tag, int line, int beat);
+    bit [31:0] entry = 0;
+    entry[31] = 1;
+    entry[29:28] = 2'(code);
+    entry[25:20] = 6'(tag);
+    entry[18:10] = 9'(line);
+    entry[1:0] = 2'(beat);
+    return entry;
+  endfunction
+
+  // A register field as the case expects it, read after the model has
+  // judged the whole register. +inject_error flips the lowest bit of every
+  // expected field, so that each of these checks can be seen to fail.
+  task automatic expect_field(bit [11:0] addr, bit [31:0] mask, bit [31:0] want, string what);
+    bit [31:0] data;
+    if (inject_error) want ^= mask & -mask;
+    host.reg_read(addr, data);
+    if ((data & mask) !== (want & mask))
+      report($sformatf("%s: register 0x%03x reads 0x%08x, the case expects 0x%08x in bits 0x%08x",
+                       what, addr, data, want & mask, mask));
+  endtask
+
+  typedef struct { int tag; int line; int beat; } drop_source_t;
+
+  // Beats that are all dropped, sent back to back, the sources taken in turn
+  task automatic drop_beats(drop_source_t sources [$], int count);
+    for (int i = 0; i < count; i++) begin
+      drop_source_t s = sources[i % sources.size()];
+      void'(fill.push(6'(s.tag), 9'(s.line), 2'(s.beat), rand128()));
+    end
+    wait_fill_idle(count + 1000);
+    cycles(30);
+  endtask
+
+  task automatic test_err_saturate();
+    drop_source_t sources [$];
+    bit [31:0] first_drop = log_entry(3, 0, 100, 0);
+
+    // tag 0 open on lines 100 and 101 with one beat taken, tag 6 fenced, tag 5 free
+    host.tag_cmd(RELEASE_ALL, 0, 0, 0, R_OK);
+    host.tag_cmd(OPEN, 0, 100, 2, R_OK);
+    host.tag_cmd(OPEN, 6, 200, 1, R_OK);
+    host.tag_cmd(CANCEL, 6, 0, 0, R_OK);
+    void'(fill.push(0, 100, 0, rand128()));
+    wait_fill_idle();
+    cycles(30);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 0, "ERR_COUNT before any drop");
+
+    // a repeat, a line out of range, and a free, a fenced and an absent tag
+    sources = '{'{0, 100, 0}, '{0, 300, 1}, '{5, 100, 2}, '{6, 200, 3}, '{63, 101, 0}};
+    drop_beats(sources, 5);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 5, "ERR_COUNT after one drop of each cause");
+    expect_field(A_ERR_LOG, 32'hFFFF_FFFF, first_drop, "ERR_LOG after the first drops");
+
+    // up to bit 15, then to one below the limit
+    drop_beats(sources, 32'h8000 - 5);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'h8000, "ERR_COUNT at 0x8000");
+    drop_beats(sources, 32'hFFFE - 32'h8000);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'hFFFE, "ERR_COUNT at 0xFFFE");
+
+    // across the limit one drop at a time, then a burst
+    drop_beats(sources, 1);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'hFFFF, "ERR_COUNT at 0xFFFF");
+    drop_beats(sources, 1);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'hFFFF, "ERR_COUNT one drop past 0xFFFF");
+    drop_beats(sources, 1000);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'hFFFF, "ERR_COUNT 1,001 drops past 0xFFFF");
+    expect_field(A_ERR_LOG, 32'hFFFF_FFFF, first_drop, "ERR_LOG after 65,537 drops");
+
+    // clearing ERR_LOG leaves the count, and any write to ERR_COUNT clears it
+    host.reg_write(A_ERR_LOG, 32'h8000_0000);
+    cycles(30);
+    expect_field(A_ERR_LOG, 32'hFFFF_FFFF, 0, "ERR_LOG after its clear");
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 32'hFFFF, "saturated ERR_COUNT after ERR_LOG was cleared");
+    host.reg_write(A_ERR_COUNT, 32'hFFFF_FFFF);
+    cycles(30);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 0, "saturated ERR_COUNT after a write of all ones");
+    drop_beats(sources, 3);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 3, "ERR_COUNT after its clear and three drops");
+    expect_field(A_ERR_LOG, 32'hFFFF_FFFF, first_drop, "ERR_LOG after its clear and three drops");
+    host.reg_write(A_ERR_COUNT, 0);
+    cycles(30);
+    expect_field(A_ERR_COUNT, 32'hFFFF_FFFF, 0, "ERR_COUNT after a write of zero");
+
+    // close tag 0 and free tag 6
+    for (int l = 100; l < 102; l++)
+      for (int b = 0; b < 4; b++)
+        if (l != 100 || b != 0) void'(fill.push(0, 9'(l), 2'(b), rand128()));
+    wait_fill_idle();
+    host.wait_tag_done(0);
+    host.reg_write(A_TAG_DONE0, 32'h1);
+    host.tag_cmd(RELEASE, 6, 0, 0, R_OK);
+    read_lines(100, 2);
+  endtask
+
+  // One tag over all 512 lines: 2,048 beats outstanding, which TAG_INFO
+  // shows as 2,047 until the second beat is taken
+  task automatic test_open512();
+    int tag = num_tags - 1;
+    bit [11:0] info = 12'(A_TAG_INFO + 4 * tag);
+    bit [11:0] open_reg = tag >= 32 ? A_TAG_OPEN1 : A_TAG_OPEN0;
+    bit [31:0] tag_bit = 32'(1) << (tag % 32);
+    beat_ref_t list [$];
+    beat_ref_t last;
+    bit want_error = inject_error;
+    int id;
+
+    host.tag_cmd(RELEASE_ALL, 0, 0, 0, R_OK);
+
+    // every line valid, and a partial store waiting in each bank's write buffer
+    host.region_cmd(VALIDATE, 0, 512, R_OK);
+    host.wait_region_done();
+    host.reg_write(A_REGION_STATUS, 32'h2);
+    for (int bank = 0; bank < 16; bank++) void'(issue(bank % 4, 1, 16 * (7 * bank + 3) + bank, 8'h3C));
+    wait_cores_idle();
+
+    host.tag_cmd(OPEN, tag, 0, 512, R_OK);
+    cycles(30);
+    expect_field(info, INFO_BEATS, tag_info(0, 2047, 0, 0), "beats outstanding of a 512-line OPEN");
+    expect_field(info, ~INFO_BEATS, tag_info(T_OPEN, 0, 0, 512), "state and range of a 512-line OPEN");
+
+    for (int l = 0; l < 512; l++)
+      for (int b = 0; b < 4; b++) list.push_back('{l, b});
+    shuffle_beats(list);
+    last = list.pop_back();
+
+    // 2,047 left after the first beat and 2,046 after the second
+    void'(fill.push(6'(tag), 9'(list[0].line), 2'(list[0].beat), rand128()));
+    wait_fill_idle();
+    cycles(30);
+    expect_field(info, INFO_BEATS, tag_info(0, 2047, 0, 0), "beats outstanding after the first beat");
+    void'(fill.push(6'(tag), 9'(list[1].line), 2'(list[1].beat), rand128()));
+    wait_fill_idle();
+    cycles(30);
+    expect_field(info, INFO_BEATS, tag_info(0, 2046, 0, 0), "beats outstanding after the second beat");
+
+    // all but the last beat, back to back
+    for (int i = 2; i < list.size(); i++)
+      void'(fill.push(6'(tag), 9'(list[i].line), 2'(list[i].beat), rand128()));
+    wait_fill_idle(4000);
+    cycles(30);
+    expect_field(info, INFO_BEATS, tag_info(0, 1, 0, 0), "beats outstanding before the last beat");
+    expect_field(info, INFO_STATE, tag_info(T_OPEN, 0, 0, 0), "tag state before the last beat");
+    expect_field(open_reg, tag_bit, tag_bit, "open bit before the last beat");
+    expect_field(done_reg(tag), tag_bit, 0, "done bit before the last beat");
+
+    // a load of the last line parks until the last beat
+    id = issue(0, 0, 8 * last.line + 2 * last.beat, 8'h00);
+    cycles(30);
+    expect_parked(0, id, "load of the line of the last beat");
+    expect_field(A_PARK_STATUS, 32'hF, 32'h1, "PARK_STATUS before the last beat");
+    expect_field(A_PARK_LINE0, 32'h1FF, 32'(last.line), "PARK_LINE0 before the last beat");
+    void'(fill.push(6'(tag), 9'(last.line), 2'(last.beat), rand128()));
+    core_wait(0, id);
+    if (core[0].results[id].error !== want_error)
+      report($sformatf("load parked on line %0d gave rsp_error %b after the last beat, the case expects %b",
+                       last.line, core[0].results[id].error, want_error));
+
+    host.wait_tag_done(tag);
+    cycles(30);
+    expect_field(info, INFO_STATE, tag_info(T_FREE, 0, 0, 0), "tag state after the last beat");
+    expect_field(open_reg, tag_bit, 0, "open bit after the last beat");
+    expect_field(done_reg(tag), tag_bit, tag_bit, "done bit after the last beat");
+    host.reg_write(done_reg(tag), tag_bit);
+    read_lines(0, 512);
   endtask
 
   // ==========================================================================
