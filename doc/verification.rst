@@ -147,7 +147,29 @@ resets have acted. It was seen to fail on a copy of the reset synchronizer
 with one input of its bypass gate unknown. An earlier RTL revision failed it
 because ``rsp_error`` and ``wb_last`` had no reset.
 
-5. Known Gaps
+5. Surviving Mutant
+===================
+
+One control mutant survives the sign-off mutants check (runs ``full3`` to
+``full5``): ``stage1_valid`` held at 1 as the load enable of
+``stage2_load`` and ``stage2_error`` in the core port. No test can kill it,
+because it is sequentially equivalent to the design. ``make mutant-proof``
+proves this by k-induction on a miter of ``spm_core_port`` and the mutated
+copy with every input free, every output compared in every cycle and both
+copies started from one arbitrary state, and shows the same proof failing
+with a trace on a mutant of the same line that is not equivalent. The proof,
+its invariants and its results are in the run record Mutant Proof: Stage 2
+Enable of the Core Port.
+
+The proof also covers two cases that the first argument for equivalence
+left out. A request that is decided in the cycle of a reset loads stage 1
+while ``stage1_valid`` stays low, so the mutant's stage 2 differs until the
+next response, but the reset has emptied the queue and the response
+register and nothing reads it. With ``clock_gate_test`` high the queue's
+clock gate is open and the entry at ``queue_tail`` is written at every
+edge, and that entry is free until an enqueue overwrites it.
+
+6. Known Gaps
 =============
 
 The gaps below are known and not yet closed.
@@ -156,16 +178,8 @@ The gaps below are known and not yet closed.
   port 0 going unknown after two partial stores to bank 8; the same run
   passed in two states, and the cause was not found before the next revision,
   on which twelve seeds pass.
+- The mutant proof is made on the RTL with the testbench's model of the
+  clock gate cell, not on a netlist.
 - The reset runs cannot make a synchronizer's first stage resolve late, so
   the fourth-edge bounds of the Interface Datasheet, section 10, rest on
   analysis.
-- One control mutant survives in the sign-off mutants check (runs ``full3``
-  and ``full4``): ``stage1_valid`` held at 1 as the load enable of
-  ``stage2_load`` and ``stage2_error`` in the core port. Stage 2 is read
-  only by the response register and the queue, both only while
-  ``stage2_valid`` is high, and ``stage2_valid`` is high only in the cycle
-  after ``stage1_valid`` was. In that earlier cycle both the design and the
-  mutant load stage 2 from the same stage 1 values, so every read sees the
-  same data. By this argument, which no formal tool has checked, the mutant
-  is equivalent and no test can catch it; the enable only saves register
-  toggles.

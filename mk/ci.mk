@@ -17,6 +17,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-step STEP=early      CMD="signoff run signoff/$(TOP).toml --early $(CI_EARLY_INPUT) --out $(BUILD)/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=floorplan  CMD="$(MAKE) --no-print-directory check-floorplan"
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
+	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt || true); \
 	 failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt || true); \
