@@ -33,6 +33,25 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
+# Functional data between clk and hclk
+# ----------------------------------------------------------------------------
+
+# With scan_en high every scan flop loads SI, so a functional path from one
+# clock to a D pin of the other carries nothing while shifting. The scan
+# flop's library keeps an unconditioned D check beside the one qualified by
+# SE, so these paths would otherwise be hold-buffered for this mode alone.
+# Only their hold check is dropped: setup keeps every crossing bounded. The
+# chains' own crossing runs through the lockup latch and SI and stays timed.
+proc functional_inputs {clock} {
+    return [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == D"]
+}
+
+# clk to the D pins of hclk flops, unused while shifting
+set_false_path -hold -from [get_clocks clk]  -to [functional_inputs hclk]
+# hclk to the D pins of clk flops, unused while shifting
+set_false_path -hold -from [get_clocks hclk] -to [functional_inputs clk]
+
+# ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] pnr_setup.tcl]
+source $flow_dir/scan.tcl
 
 set max_skew    [setting CTS_MAX_SKEW 30]
 set sink_slew   [setting CTS_SINK_SLEW 60]
@@ -79,6 +80,12 @@ set ::clock_tree_built 1
 read_mode_constraints {func shift}
 estimate_parasitics -placement
 even_clock_trees $max_skew $sink_slew
+
+# ----------------------------------------------------------------------------
+# Chain order by tree leaf
+# ----------------------------------------------------------------------------
+
+scan_order_by_leaf $out_dir/scan_chains_place.txt $out_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Repair at SS and FF

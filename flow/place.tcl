@@ -94,7 +94,7 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # ----------------------------------------------------------------------------
 
 # The run that stops after global placement keeps its own chain list
-scan_stitch $out_dir/[expr {$stop_after eq "global" ? "scan_chains_global.txt" : "scan_chains.txt"}]
+scan_stitch $out_dir/[expr {$stop_after eq "global" ? "scan_chains_global.txt" : "scan_chains_place.txt"}]
 global_connect
 
 foreach fault [lrange [check_supplies] 0 19] {

@@ -542,3 +542,170 @@ proc scan_enable_tree {loads} {
     }
     puts "scan: scan_en tree of 1 root, [dict size $by_chain] chain and $leaves leaf buffers"
 }
+
+# ----------------------------------------------------------------------------
+# Order by clock tree leaf
+# ----------------------------------------------------------------------------
+
+# Net that clocks a chain element, and the net one level up the tree
+proc leaf_clock_net {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return [list "" ""]
+    }
+    set leaf [$iterm getNet]
+    set parent $leaf
+    set driver [net_driver $leaf]
+    if {$driver ne ""} {
+        foreach pin {A CLK} {
+            set input [[$driver getInst] findITerm $pin]
+            if {$input ne "NULL" && $input ne "" && [$input getNet] ne "NULL"} {
+                set parent [$input getNet]
+                break
+            }
+        }
+    }
+    return [list $leaf $parent]
+}
+
+# A scan hop between two leaf clusters sees the skew of two branches, while
+# within one cluster it cancels. Once the trees exist, the shift-clock flops
+# of each chain are put in order of their parent branch, then their leaf,
+# each group where its flops stood on average, and the flops of one leaf in
+# their old order. The side-clock segment, the lockup latch and the last flop
+# stay where they are, so that no chain ends on a synchronizer.
+proc scan_order_by_leaf {place_file chain_file} {
+    set block [ord::get_db_block]
+    set handle [open $place_file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set header [lindex $lines 0]
+    foreach line [lrange $lines 1 end] {
+        lassign $line chain position kind name clock
+        lappend elements($chain) [list $kind $name $clock]
+    }
+
+    set before 0
+    set after 0
+    set out [open $chain_file w]
+    puts $out $header
+    foreach chain [lsort -integer [array names elements]] {
+        set list $elements($chain)
+        set lockup -1
+        for {set i 0} {$i < [llength $list]} {incr i} {
+            if {[lindex $list $i 0] eq "lockup"} {
+                set lockup $i
+            }
+        }
+        set head [lrange $list 0 $lockup]
+        set body [lrange $list [expr {$lockup + 1}] end-1]
+        set tail [lindex $list end]
+
+        set index 0
+        set keys {}
+        foreach element $body {
+            set inst [$block findInst [lindex $element 1]]
+            if {$inst eq "NULL" || $inst eq ""} {
+                error "scan: chain $chain element [lindex $element 1] not in the design"
+            }
+            set insts($index) $inst
+            lassign [leaf_clock_net $inst] leaf parent
+            dict lappend leaf_index $leaf $index
+            dict lappend parent_index $parent $index
+            set leaf_of($index) $leaf
+            set parent_of($index) $parent
+            incr index
+        }
+        foreach position [lsort -integer [array names insts]] {
+            set leaf $leaf_of($position)
+            set parent $parent_of($position)
+            set leaf_members [dict get $leaf_index $leaf]
+            set parent_members [dict get $parent_index $parent]
+            set parent_mean [expr {[tcl::mathop::+ 0 {*}$parent_members] / double([llength $parent_members])}]
+            set leaf_mean [expr {[tcl::mathop::+ 0 {*}$leaf_members] / double([llength $leaf_members])}]
+            lappend keys [list $position $parent_mean $leaf_mean]
+        }
+        set ordered [lsort -real -index 2 [lsort -integer -index 0 $keys]]
+        set ordered [lsort -real -index 1 $ordered]
+
+        # Rewire the scan inputs of the body in the new order
+        set first [lindex $body 0]
+        set entry [[[$block findInst [lindex $first 1]] findITerm $::SCAN_IN_PIN] getNet]
+        set previous $entry
+        set new_body {}
+        set old_leaf ""
+        set new_leaf ""
+        foreach key $ordered {
+            set position [lindex $key 0]
+            set inst $insts($position)
+            if {$position > 0 && $leaf_of($position) ne $leaf_of([expr {$position - 1}])} {
+                incr before
+            }
+            if {$new_leaf ne "" && $leaf_of($position) ne $new_leaf} {
+                incr after
+            }
+            set new_leaf $leaf_of($position)
+            scan_connect_input $inst $previous
+            set previous [[$inst findITerm QN] getNet]
+            lappend new_body [lindex $body $position]
+        }
+        if {[llength $body]} {
+            set last [$block findInst [lindex $tail 1]]
+            scan_connect_input $last $previous
+        }
+
+        set position 0
+        foreach element [concat $head $new_body [list $tail]] {
+            lassign $element kind name clock
+            puts $out "$chain $position $kind $name $clock"
+            incr position
+        }
+        array unset insts
+        array unset leaf_of
+        array unset parent_of
+        set leaf_index [dict create]
+        set parent_index [dict create]
+    }
+    close $out
+    scan_remove_idle_buffers
+    puts "scan: hops between leaf clusters $before before, $after after the leaf order"
+}
+
+proc scan_connect_input {inst net} {
+    set iterm [$inst findITerm $::SCAN_IN_PIN]
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Buffers left without a load once scan inputs moved
+proc scan_remove_idle_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB)} $master]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || $output eq ""} {
+                continue
+            }
+            set net [$output getNet]
+            if {$net eq "NULL" || $net eq ""} {
+                continue
+            }
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
+                && [$net getSigType] eq "SIGNAL"} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                set again 1
+            }
+        }
+    }
+    puts "scan: $removed idle buffers removed"
+}

@@ -7,6 +7,7 @@
 # with the same defaults.
 PNR_OUT          ?= $(BUILD)/pnr
 PNR_SDC          ?= constraints/$(TOP).func.sdc
+PNR_SHIFT_SDC    ?= constraints/$(TOP).shift.sdc
 BACKEND_LOGS     := $(PNR_OUT)/logs
 BACKEND_COMMON   := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.tcl
 ROUTE_THREADS    ?= 8
@@ -21,16 +22,16 @@ ROUTED_PICTURE   := doc/img/routed.png
 # The router's own options for the tree and routing, kept with the tools
 PNR_HOOKS        ?= tools/backend_hooks.tcl
 
-export ROUTE_THREADS PNR_HOOKS
+export ROUTE_THREADS PNR_HOOKS PNR_SHIFT_SDC
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
-$(PNR_OUT)/cts.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/cts.tcl $(PNR_SDC) $(PNR_OUT)/place.stamp FORCE
+$(PNR_OUT)/cts.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/cts.tcl flow/scan.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_OUT)/place.stamp FORCE
 	$(stamp)
 
-$(PNR_OUT)/route.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route.tcl $(PNR_SDC) $(PNR_OUT)/cts.stamp FORCE
+$(PNR_OUT)/route.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_OUT)/cts.stamp FORCE
 	$(stamp)
 
 $(PNR_OUT)/finish.stamp: $(BACKEND_COMMON) flow/finish.tcl flow/merge_gds.py $(PNR_OUT)/route.stamp FORCE
@@ -76,7 +77,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # Every stage from a clean checkout, then the sign-off command and the
 # project's own checks. Each runs even when an earlier one failed, and the
 # target fails if any did.
-BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit
+BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
 
 .PHONY: signoff
 signoff:

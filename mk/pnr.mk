@@ -78,17 +78,18 @@ CHECK_GROWN_FLOORPLAN_DEF := $(PNR_OUT)/check/grown_outline_floorplan.def
 .PHONY: check-floorplan
 check-floorplan: $(PNR_OUT)/2_place.odb
 	@mkdir -p $(PNR_OUT)/check
-	CHECK_DEF=$(PNR_OUT)/2_place.def $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log
+	CHECK_DEF=$(PNR_OUT)/2_place.def CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt \
+	    $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log
 	@grep -q "^check_floorplan: PASS" $(PNR_LOGS)/check_floorplan.log
 	python3 tests/cases/turned_macro.py $(PNR_OUT)/2_place.def $(CHECK_BAD_DEF)
-	@if CHECK_DEF=$(CHECK_BAD_DEF) $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
+	@if CHECK_DEF=$(CHECK_BAD_DEF) CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
 	     echo "check_floorplan passed a turned macro"; exit 1; \
 	 fi
 	@grep "FAIL" $(PNR_LOGS)/check_floorplan_bad.log
 	@grep -q "^check_floorplan: FAIL" $(PNR_LOGS)/check_floorplan_bad.log
 	python3 tests/cases/grown_outline.py $(PNR_OUT)/1_floorplan.def $(CHECK_GROWN_FLOORPLAN_DEF)
 	python3 tests/cases/grown_outline.py $(PNR_OUT)/2_place.def $(CHECK_GROWN_DEF)
-	@if CHECK_DEF=$(CHECK_GROWN_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_GROWN_FLOORPLAN_DEF) \
+	@if CHECK_DEF=$(CHECK_GROWN_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_GROWN_FLOORPLAN_DEF) CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt \
 	     $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_grown.log 2>&1; then \
 	     echo "check_floorplan passed a grown outline"; exit 1; \
 	 fi
