@@ -179,35 +179,38 @@ Each layout stage repairs setup at SS and hold at FF to a margin above zero,
 so that the slack lost on the way to sign-off cannot turn into a failure.
 The margins are held in the flow's set-up script, each with its reason on
 its line. The table below gives them with the reason and with the largest
-loss of the stage's 1,000 worst endpoints by sign-off on run ``full5``.
-Every margin covered that loss.
+loss of the stage's 1,000 worst endpoints by sign-off on run ``full6``.
+The placement and tree margins did not cover it there, and every other
+margin did.
 
 =======  ========  ========  ==========  =========  ====================================
 Check    Stage     Margin    Largest     Covered    Reason for the value
                    (ps)      loss (ps)
 =======  ========  ========  ==========  =========  ====================================
-setup    place     130       87.4        yes        room for the tree's skew, the hold
+setup    place     130       179.7       no         room for the tree's skew, the hold
                                                     buffers and the area trade after
                                                     global routing
-setup    tree      115       75.7        yes        room for the hold buffers, routing
+setup    tree      115       156.0       no         room for the hold buffers, routing
                                                     detours and that area trade
-setup    groute    30        24.1        yes        repair there trades slack for area
+setup    groute    30        28.6        yes        repair there trades slack for area
                                                     down to it
-setup    route     5         -3.8        yes        floor for the routed ECO, whose
+setup    route     5         -7.2        yes        floor for the routed ECO, whose
                                                     extraction reads about 17 ps
                                                     pessimistic
-hold     tree      10        -0.5        yes        tree-to-sign-off loss, 2.1 ps on
+hold     tree      10        2.3         yes        tree-to-sign-off loss, 2.1 ps on
                                                     ``full4``
-hold     groute    15        6.1         yes        global-route loss, 11.1 ps on
+hold     groute    15        6.0         yes        global-route loss, 11.1 ps on
                                                     ``full4``
-hold     route     10        5.7         yes        routed loss, 7.4 ps on ``full4``
+hold     route     10        2.1         yes        routed loss, 7.4 ps on ``full4``
 =======  ========  ========  ==========  =========  ====================================
 
 The placement and tree setup slack is spent on purpose later, by hold
 repair and by the area trade that repair after global routing makes down to
 its own margin. Those two stages therefore fail the margin check only when
 an endpoint that met their margin fails at sign-off, and their covered
-column is stated for the record. The routed margins bound the ECO of the
+column is stated for the record. On ``full5``, whose repair after global
+routing took its trade back, they covered their largest losses of 87.4 and
+75.7 ps. The routed margins bound the ECO of the
 routed database. The figures are renewed by ``make correlate`` on every
 sign-off run (runs/, margin tables).
 

@@ -15,7 +15,11 @@ SS in ``func`` (hold at placement with ideal clocks, before hold repair),
 except the sign-off rows, whose hold is the worst over both modes and all
 corners (``full1`` missed it in ``shift``).
 Overflow is the global router's final figure, DRC the router's violation
-count, and area the standard-cell area without the SRAMs.
+count, and area the standard-cell area without the SRAMs. ``leaf1`` and
+``leaf2`` ran only the timing checks of the sign-off command on the working
+build: ``leaf1`` was stopped after 49 minutes in the shift mode, and
+``leaf2`` failed the check of bounded crossings (record Hold and Clock-Tree
+Buffers, section 2.2).
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -32,6 +36,9 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``full3``              28        sign-off     +46.3    0       +9.0      0         0    8,987
 ``full4``              28        sign-off     +143.0   0       +5.7      0         0    8,981
 ``full5``              28        sign-off     +137.3   0       +9.5      0         0    9,021
+``leaf1``              28        sign-off     stopped  n/a     n/a       0         0    8,841
+``leaf2``              28        sign-off     +63.4    0       +13.4     0         0    8,841
+``full6``              28        sign-off     +63.4    0       +13.4     0         0    8,841
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -44,4 +51,7 @@ The records below explain the runs that decided something.
 - Sign-off Run ``full2``: Grid DRC, First Correlation and Margin Table
 - Sign-off Run ``full3``: First Pass and the RC Refit
 - Sign-off Runs ``full4`` and ``full5``: Both Flow Results Held
+- Hold and Clock-Tree Buffers (``full5``, ``leaf1``, ``leaf2``, ``full6``)
+- Sign-off Run ``full6``: Frozen Outline and Fewer Hold Buffers
+- Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

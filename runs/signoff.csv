@@ -2,16 +2,16 @@ name,figure,value
 naknek_spm,bench_core_accepts_per_cycle,4
 naknek_spm,bench_fill_beats_per_cycle,1
 naknek_spm,bench_load_latency_cycles,4
-naknek_spm,cell_area_um2,9020.75
+naknek_spm,cell_area_um2,8840.64
 naknek_spm,core_area_um2,36869.2
 naknek_spm,die_area_um2,38582.6
-naknek_spm,excepted_endpoints,362
-naknek_spm,exceptions,12
-naknek_spm,hold_slack_ns,0.009506
+naknek_spm,excepted_endpoints,537
+naknek_spm,exceptions,14
+naknek_spm,hold_slack_ns,0.013426
 naknek_spm,max_delays_ns,3.676
 naknek_spm,period_ns,1.176
-naknek_spm,power_mw,74.7795
-naknek_spm,setup_slack_ns,0.137326
+naknek_spm,power_mw,74.6288
+naknek_spm,setup_slack_ns,0.063386
 naknek_spm,synth_cells,51236
 naknek_spm,timed_endpoints,41788
-naknek_spm,wire_length_um,724119
+naknek_spm,wire_length_um,737879
