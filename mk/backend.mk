@@ -90,6 +90,26 @@ signoff:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# DRC draws
+# ----------------------------------------------------------------------------
+
+# The deck judges a sample of windows each run. Each seed draws another
+# sample into its own folder, and the windows judged by all draws together
+# are counted at the end.
+DRC_SEEDS   ?= 1 2 3 4 5 6 7 8
+DRC_THREADS ?= 3
+
+.PHONY: drc-draws
+drc-draws: $(FINAL_GDS)
+	@status=0; \
+	 for seed in $(DRC_SEEDS); do \
+	     signoff run signoff/$(TOP).toml --only drc --seed $$seed \
+	         --out $(BUILD)/signoff/drc_seed$$seed -j $(DRC_THREADS) || status=1; \
+	 done; \
+	 python3 flow/drc_draws.py $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed)/drc) || status=1; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # Slack correlation and stage margins
 # ----------------------------------------------------------------------------
 
