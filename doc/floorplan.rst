@@ -260,9 +260,18 @@ flops. No chain ends on a flop that takes data from the other clock or a
 reset pin. ``scan_en`` reaches every scan enable through a root buffer, one
 buffer for each chain and one for every 32 flops.
 
-The placement stage writes the stitched netlist (``2_place.v``) and the chain
-list (``scan_chains.txt``) to the layout build folder for the shift
-simulation. The chain list has one line for each element, with the fields
+Once the clock trees are built, the tree stage puts the ``clk`` flops of
+each chain in order of their parent branch and leaf buffer, keeping the
+placed order within a leaf. A hop between flops of one leaf sees almost no
+skew, while a hop between leaves needs hold buffers, so the reorder took the
+hops between leaves from 5,793 to 1,791. The ``hclk`` segment, the lockup
+latch and the last flop of each chain keep their places, and the chains
+keep their flops and lengths.
+
+The placement stage writes the stitched netlist (``2_place.v``) and the
+placed chain list (``scan_chains_place.txt``), and the tree stage writes the
+final chain list (``scan_chains.txt``) that the routed-design checks and the
+shift simulation read. The chain list has one line for each element, with the fields
 below. Each ``SDFH`` inverts (its output is
 ``QN``), and the lockup latch does not.
 

@@ -241,8 +241,9 @@ derived from the netlist of the RTL freeze, for a starting utilization of
 (38,582.6 um2). The starting utilization must stay within 0.5 points of 52%
 on that outline, or the outline needs a new freeze. Full scan uses eight
 chains of nearly equal length, stitched by location after the first global
-placement. The ``hclk`` flops form one segment of a chain, joined to the
-``clk`` flops through a lockup latch.
+placement and put in clock-leaf order once the trees are built. The
+``hclk`` flops form one segment of a chain, joined to the ``clk`` flops
+through a lockup latch.
 
 7. Verification
 ===============

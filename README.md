@@ -9,62 +9,93 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: signed off.** `make signoff` on a clean checkout of commit e371ea4
-(run `full5`) rebuilt the block from RTL to GDS, and the sign-off command
+**Status: signed off.** `make signoff` on a clean checkout of commit 2384065
+(run `full6`) rebuilt the block from RTL to GDS, and the sign-off command
 gave SIGNOFF PASS in both modes at every corner: 28 check groups passed,
-and the rest did not apply (the kit has no antenna rules, the block has no
-hardened blocks, frozen items, rebuilt views or listed faults, and the run
-wrote the record). The project's own checks passed on the same layout, and
-both flow results of the specification held on it. `signoff/pending` is
-empty. The DRC deck judges a sample of 85 of the die's 425 windows, as the
-command runs it.
+the locked limits and the frozen outline among them, and the rest did not
+apply (the kit has no antenna rules, the block has no hardened blocks,
+frozen items, rebuilt views or listed faults, and the run wrote the
+record). The project's own checks passed on the same layout, and both flow
+results of the specification held on it. `signoff/pending` is empty. The
+DRC deck judges a sample of 85 of the die's 425 windows a run, and eight
+draws (seeds 1 to 8) on the final layout are listed in the run record.
 
-The RTL is frozen at commit 828f7f3 (run record RTL Freeze), with a die of
-240.57 x 160.38 um (38,582.6 um2) at a measured starting utilization of
-51.98%.
+The RTL is frozen at commit 828f7f3 (run record RTL Freeze). The outline is
+fixed at 240.57 x 160.38 um (38,582.6 um2): the floorplan builds it from
+given figures, the locked limits hold the die area between 38,580 and
+38,585 um2, and the floorplan check fails on any other die or on a starting
+utilization more than 0.5 points from 52% (measured 51.98%).
 
 ## Targets and results
 
 Sign-off is the installed `signoff` command; only SIGNOFF PASS counts. The
 block is one level, so its sign-off timing is the flat timing. Unless a row
-names another run, the figures come from the whole sign-off run `full5` and
+names another run, the figures come from the whole sign-off run `full6` and
 the project's own checks on the same layout, built by `make signoff` from a
-clean checkout of commit e371ea4 (records in runs/, table in Naknek-SPM Runs).
+clean checkout of commit 2384065 (records in runs/, table in Naknek-SPM Runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `clk` at SS, `func` | >= 0 at 1.176 ns | +137.3 ps (extracted, 5% OCV) | `full5` |
-| Hold, both modes, every corner | >= 0 | +9.5 ps (FF) | `full5` |
-| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | `full5` |
-| Clock-pin slew at the typical corner | <= 60 ps | 33.4 ps | `full5` |
-| Port register skew to the mean | <= 58.8 ps | 14.4 ps | `full5` |
-| Core accepts per cycle | >= 4.0 | 4.0 | `full5` |
-| Fill beats per cycle | >= 1.0 | 1.0 | `full5` |
-| Load latency | <= 5 cycles | 4 cycles | `full5` |
-| Outline, 3:2 at 52% starting utilization | fixed at RTL freeze | 240.57 x 160.38 um, 51.98% | `full5` |
-| Final utilization | none | 55.3% (fill apart) | `full5` |
-| Standard cells | about 50,000 | 51,236 synthesized, 64,829 placed | `full5` |
-| SLVT share | <= 35% of cells | 0% | `full5` |
-| Routing layers | signals M1 to M7, a third of M7 reserved | no signal on M8 or M9, reserved M7 stripes free in the layout and the abstract | `full5` |
-| Static IR drop, 1.8 mW a SRAM | <= 2% per rail | 0.79% VDD, 1.02% VSS | `full5` |
-| Power, workload at TT | none | 74.8 mW (67.7 in the SRAMs) | `full5` |
-| Router violations, antennas, LVS | none | none (the kit has no antenna rules) | `full5` |
-| DRC | none beyond a stock block | none | `full5` |
-| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | `full5` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | `full5` |
-| Scan | 8 chains, nearly equal | 1,155 or 1,156 flops, shift passes on the routed netlist | `full5` |
+| Setup, `clk` at SS, `func` | >= 0 at 1.176 ns | +63.4 ps (extracted, 5% OCV) | `full6` |
+| Hold, both modes, every corner | >= 0 | +13.4 ps (FF) | `full6` |
+| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | `full6` |
+| Clock-pin slew at the typical corner | <= 60 ps | 32.3 ps | `full6` |
+| Port register skew to the mean | <= 58.8 ps | 17.5 ps | `full6` |
+| Core accepts per cycle | >= 4.0 | 4.0 | `full6` |
+| Fill beats per cycle | >= 1.0 | 1.0 | `full6` |
+| Load latency | <= 5 cycles | 4 cycles | `full6` |
+| Die area, outline frozen at RTL freeze | 38,580 to 38,585 um2 | 38,582.6 um2 (240.57 x 160.38 um), starting utilization 51.98% | `full6` |
+| Final utilization | none | 54.8% (fill apart) | `full6` |
+| Standard cells | about 50,000 | 51,236 synthesized, 62,623 placed | `full6` |
+| SLVT share | <= 35% of cells | 0% | `full6` |
+| Routing layers | signals M1 to M7, a third of M7 reserved | no signal on M8 or M9, reserved M7 stripes free in the layout and the abstract | `full6` |
+| Static IR drop | <= 2% per rail | 0.79% VDD, 1.02% VSS, at 4.23 mW a SRAM (see below) | `full6` |
+| Power, workload at TT | none | 74.6 mW, an estimate: 67.7 mW of it in the SRAMs (see below) | `full6` |
+| Router violations, antennas, LVS | none | none (the kit has no antenna rules) | `full6` |
+| DRC | none beyond a stock block | none, in each of eight draws of 85 windows | `full6`, seeds 1 to 8 |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | `full6` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is proved equivalent | `full6` |
+| Scan | 8 chains, nearly equal | 1,155 or 1,156 flops, shift passes on the routed netlist | `full6` |
+
+The SRAM is the kit's black box with a typical view only, so the power and
+the IR drop rest on estimates. Its Liberty gives 2.43 mW a SRAM on the
+workload (38.9 mW for the sixteen), and the sign-off command adds the
+specification's 1.8 mW a SRAM at full activity to each, so the SRAMs count
+67.7 mW of the 74.6 mW. The IR check used the same instance powers, 4.23 mW
+a SRAM, rather than 1.8 mW alone, so its drop is on the high side of the
+specification's case.
+
+## Hold and clock-tree buffers
+
+The routed block holds 3,890 hold buffers (267 um2) and 2,079 clock-tree
+cells. `make buffer-census` sorts them by path class and tree level (run
+record Hold and Clock-Tree Buffers). Two flow and constraint causes were
+fixed on the way to `full6`, which took the hold buffers down from 6,347
+(430 um2) on `full5`. The scan chains were stitched before the tree existed
+and crossed leaf clusters at 5,846 hops, which carried 2,694 scan hold
+buffers. The tree stage now orders each chain by leaf, which leaves 1,870
+such hops and 366 buffers. The shift mode also timed hold on functional D
+paths between `clk` and `hclk` that carry nothing while shifting (371
+buffers), and it now checks their setup only. The rest come from the specification's
+minimum input delay of 0 (1,339 at the ports), the SRAM view's 50 ps hold
+time (1,841 at SRAM inputs), scan hops between leaves (379) and flop paths
+(331), and were left alone. The `clk` tree ends in 1,514 leaf buffers,
+because the tree builder starts a subtree below each of the 768 clock gates
+from synthesis (420 of them below another gate). Its insertion delay to
+the flops is 288 to 320 ps late at SS, and no flow or constraint error was
+found in it.
 
 ## Flow results
 
 Both flow results of the specification are measured on the run above by
-`make correlate` and `make rc-fit` (run records of `full2` to `full5`).
+`make correlate` and `make rc-fit` (run records of `full2` to `full6`).
 
-| Result | Limit | Measured on `full5` |
+| Result | Limit | Measured on `full6` |
 |---|---|---|
-| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 97.6% (mean +2.9 ps) |
-| Global-route WNS against sign-off WNS | within 20 ps | 127.8 against 137.3 ps (-9.5) |
+| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) |
+| Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) |
 | Endpoints that met a stage's margin and fail at sign-off | none | none, at every stage |
-| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss | covered after global route and routing; placement and tree slack is spent on purpose by later repair |
+| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss after global route | covered after global route (28.6 of 30 ps) and routing; the placement and tree margins did not cover the 180 and 156 ps that the area trade after global routing spent on purpose |
 
 The per-layer R and C used before routing are in `flow/layer_rc.tcl`,
 fitted by `flow/fit_layer_rc.py` to the sign-off extraction against
@@ -78,13 +109,15 @@ project, each of which was seen to fail on a bad input:
 
 | Check | Target |
 |---|---|
-| `check-floorplan` | starting utilization, outline, SRAM rows and orientation, keep-outs, pin sides, routing layers, M7 reservation and scan chains on the placed design; a turned SRAM must fail |
+| `check-floorplan` | frozen die, starting utilization, outline, SRAM rows and orientation, keep-outs, pin sides, routing layers, M7 reservation and scan chains on the placed design; a turned SRAM and a die grown by forty rows must fail |
 | `check-routed` | the same on the final DEF with routed wires and no signal on M8 or M9, then the SLVT share (at most 35%), final utilization and port-flop clock arrivals; a copy with 40% SLVT must fail |
 | `views` | hand-off views, with the LEF abstract holding no metal on a reserved M7 stripe; a fully blocked abstract must fail |
 | `xcheck` | short four-state simulation in which no control output is unknown after reset |
 | `scan-sim-bad`, `scan-sim` | scan shift through all eight chains of the routed netlist, clocks in phase and `hclk` leading; a broken chain link must fail |
-| `correlate` | global-route slack against sign-off slack, and the stage margins; a shifted set of slacks must fail |
+| `correlate` | global-route slack against sign-off slack, and the stage margins with their reasons; a shifted set of slacks and a margin without a reason must fail |
 | `rc-fit` | per-layer R and C fitted to the sign-off extraction (a measurement) |
+| `mutant-proof` | k-induction proof that the surviving control mutant is equivalent to the core port; a non-equivalent mutant of the same line must fail with a trace |
+| `buffer-census` | hold buffers by path class and mode, clock-tree cells by level; fails on a missing input or an unclassified buffer |
 
 Skew and insertion delay at the port registers are judged by the sign-off
 clocks check; `check-routed` reports them from the flow's own timing.
@@ -97,13 +130,17 @@ left open.
 - The SRAM is the kit's black box with a typical timing view only: timing
   through it, its power and the IR drop are estimates, and DRC and LVS read
   it as its LEF pins.
-- DRC is judged on a sample of windows, 85 of 425 a run. Besides `full5`'s
-  draw, two more draws on the same layout (`signoff run --only drc --seed 2`
-  and `--seed 3`) passed; how far the three draws overlap was not measured,
-  and no run covered every window.
-- One control mutant survives (the load enable of stage 2 in the core port).
-  By reasoning, not by proof, it is equivalent (Naknek-SPM Verification,
-  section 5).
+- DRC is judged on a sample of windows, 85 of 425 a run. Eight draws on the
+  final layout (seeds 1 to 8) passed, and together they cover the share of
+  windows given in the record of `full6`. No run covered every window.
+- 1,239 of the 1,841 hold buffers at SRAM inputs would meet the routed hold
+  margin without their delay on the router's extraction. They come from
+  repairs on estimated parasitics, and removing them is an ECO left for
+  power and area recovery after the release.
+- No capture mode with both clocks pulsed is defined or timed. The shift
+  mode checks only setup on functional paths between `clk` and `hclk`.
+- The surviving control mutant is proved equivalent on the RTL with the
+  testbench's model of the clock gate cell, not on a netlist.
 - Equivalence is proved with `scan_en` and `test_mode` at 0; scan is
   covered by the shift simulation only, and there is no ATPG.
 - One four-state run on an intermediate RTL revision showed an unknown
@@ -133,6 +170,7 @@ step.
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make xcheck` | scan shift through all chains; four-state check of the control outputs |
 | `make check-floorplan`, `make check-routed` | floorplan, pin, layer, scan and Vt targets on the placed and the routed design |
+| `make mutant-proof`, `make buffer-census` | equivalence proof of the surviving mutant; hold and clock-tree buffer census of the routed block |
 | `make correlate`, `make rc-fit` | slack correlation, margin table and RC fit against a sign-off run |
 
 ## Documents
