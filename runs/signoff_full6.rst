@@ -95,4 +95,29 @@ final layout the drc check was run alone with seeds 1 to 8, each into its
 own output folder (``signoff run signoff/naknek_spm.toml --only drc --seed
 N --out build/signoff/drc_final_sN -j 3``). The results are listed below.
 
-(filled in from the draws)
+Every draw passed, with no marker in a judged rule. Each ran 258 rules on
+its 85 windows, and the markers of the 12 rules that stock blocks break too
+are not judged by the command. ``flow/drc_draws.py`` counted the distinct
+windows that the draws judged together, adding the draw of ``full6``
+itself last.
+
+=====  =======  ==========  =============  ===========  ============
+Seed   Result   Violations  Stock markers  New windows  Windows so
+                                                        far
+=====  =======  ==========  =============  ===========  ============
+1      PASS     0           44,752         85           85
+2      PASS     0           45,698         50           135
+3      PASS     0           43,994         32           167
+4      PASS     0           45,621         16           183
+5      PASS     0           44,060         13           196
+6      PASS     0           44,943         12           208
+7      PASS     0           44,383         7            215
+8      PASS     0           45,643         6            221
+full6  PASS     0           44,184         9            230
+=====  =======  ==========  =============  ===========  ============
+
+The nine draws judged 230 of the 425 windows (54.1%). Each new draw added
+fewer windows, so the draws do not cover the die evenly. How the command
+picks its windows was not read, so whether the other 195 windows, much of
+them over the SRAMs, can be drawn at all is not known. Each draw took 19
+to 24 minutes at three threads.

@@ -52,7 +52,7 @@ clean checkout of commit 2384065 (records in runs/, table in Naknek-SPM Runs).
 | Static IR drop | <= 2% per rail | 0.79% VDD, 1.02% VSS, at 4.23 mW a SRAM (see below) | `full6` |
 | Power, workload at TT | none | 74.6 mW, an estimate: 67.7 mW of it in the SRAMs (see below) | `full6` |
 | Router violations, antennas, LVS | none | none (the kit has no antenna rules) | `full6` |
-| DRC | none beyond a stock block | none, in each of eight draws of 85 windows | `full6`, seeds 1 to 8 |
+| DRC | none beyond a stock block | none, in each of nine draws of 85 windows (230 of 425 windows judged in all) | `full6`, seeds 1 to 8 |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.0% | `full6` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is proved equivalent | `full6` |
 | Scan | 8 chains, nearly equal | 1,155 or 1,156 flops, shift passes on the routed netlist | `full6` |
@@ -130,9 +130,11 @@ left open.
 - The SRAM is the kit's black box with a typical timing view only: timing
   through it, its power and the IR drop are estimates, and DRC and LVS read
   it as its LEF pins.
-- DRC is judged on a sample of windows, 85 of 425 a run. Eight draws on the
-  final layout (seeds 1 to 8) passed, and together they cover the share of
-  windows given in the record of `full6`. No run covered every window.
+- DRC is judged on a sample of windows, 85 of 425 a run. The draw of
+  `full6` and eight more on the same layout (seeds 1 to 8, `make
+  drc-draws`) passed, and together they judged 230 of the 425 windows.
+  Each new draw added fewer windows, and the other 195, much of them over
+  the SRAMs, were never judged.
 - 1,239 of the 1,841 hold buffers at SRAM inputs would meet the routed hold
   margin without their delay on the router's extraction. They come from
   repairs on estimated parasitics, and removing them is an ECO left for
@@ -171,6 +173,7 @@ step.
 | `make scan-sim`, `make xcheck` | scan shift through all chains; four-state check of the control outputs |
 | `make check-floorplan`, `make check-routed` | floorplan, pin, layer, scan and Vt targets on the placed and the routed design |
 | `make mutant-proof`, `make buffer-census` | equivalence proof of the surviving mutant; hold and clock-tree buffer census of the routed block |
+| `make drc-draws` | the DRC check alone on seeds 1 to 8, and the count of windows that they judged |
 | `make correlate`, `make rc-fit` | slack correlation, margin table and RC fit against a sign-off run |
 
 ## Documents
