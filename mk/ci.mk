@@ -5,6 +5,8 @@
 
 CI_OUT             := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,placement,goals
+# The floorplan step places the design, and the function step then measures
+# the frozen die on it for the outline goal
 CI_PLACED          := $(BUILD)/pnr/2_place
 CI_EARLY_INPUT     := $(BUILD)/pnr/2_1_global.def
 
@@ -13,10 +15,10 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
 	@$(MAKE) --no-print-directory ci-step STEP=place      CMD="$(MAKE) --no-print-directory place-ci"
-	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=equivalence CMD="$(MAKE) --no-print-directory eq"
 	@$(MAKE) --no-print-directory ci-step STEP=early      CMD="signoff run signoff/$(TOP).toml --early $(CI_EARLY_INPUT) --out $(BUILD)/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=floorplan  CMD="$(MAKE) --no-print-directory check-floorplan"
+	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
 	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 	@cat $(CI_OUT)/results.txt
