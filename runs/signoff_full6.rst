@@ -29,6 +29,12 @@ margins given their reasons, and a bench run for ``ERR_COUNT`` saturation
 and a 512-line OPEN. The final DEF equals the one of the working build on
 which the census and the DRC draws below were run.
 
+The landing checks (``.ci/run`` on a clean clone with an empty home
+folder) first failed on the new die-area goal, which the function step
+judged before any layout existed. With the step moved after placement and
+the die measured on the placed design, they passed on commit 22941e1: 7
+passed, 0 failed, in 14.5 minutes.
+
 2. Figures
 ==========
 

@@ -16,7 +16,8 @@ the locked limits and the frozen outline among them, and the rest did not
 apply (the kit has no antenna rules, the block has no hardened blocks,
 frozen items, rebuilt views or listed faults, and the run wrote the
 record). The project's own checks passed on the same layout, and both flow
-results of the specification held on it. `signoff/pending` is empty. The
+results of the specification held on it. The landing checks pass on a
+clean clone of commit 22941e1. `signoff/pending` is empty. The
 DRC deck judges a sample of 85 of the die's 425 windows a run, and eight
 draws (seeds 1 to 8) on the final layout are listed in the run record.
 
