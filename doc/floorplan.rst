@@ -162,7 +162,7 @@ M7 track pitch                 0.064 um
 group                          24 tracks, 1.536 um
 reserved                       8 tracks, 0.480 um wide
 free between stripes           1.024 um
-stripes on this die            153
+stripes on this die            154
 =============================  ==============
 
 No metal of any kind lies on the reserved tracks. The grid has no M7 straps,

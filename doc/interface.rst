@@ -136,7 +136,7 @@ hrdata     out    32     read data
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` through the abutting or
 neighbouring block, and every output drives 4 fF, which is about two cell
 inputs and the short wire to the neighbouring block. Input and output delays
-are the budgets of the specification in section 9.
+are the budgets of the Naknek-SPM Specification, section 4.4.
 
 3. Address Map and Banking
 ==========================
