@@ -1,37 +1,137 @@
 # ============================================================================
 # views.mk
-# Hand-off views of the routed block
+# Hand-off views of the routed block and their checks
 # ============================================================================
 
-VIEW_DIR     := $(BUILD)/views
-VIEW_SDC     := $(VIEW_DIR)/$(TOP).model.sdc
-VIEW_CORNERS := SS TT FF
-VIEW_LOGS    := $(VIEW_DIR)/logs
+VIEW_DIR      := $(BUILD)/views
+VIEW_LOGS     := $(VIEW_DIR)/logs
+VIEW_CHECKS   := $(VIEW_DIR)/check
+VIEW_MODES    := func shift
+VIEW_CORNERS  := SS TT FF
+CHECK_CORNERS := SS FF
 
-export VIEW_DIR VIEW_SDC
+export VIEW_DIR
 
-# GDS, netlist, SPEF and the SDC of each mode as built; the LEF abstract and
-# one Liberty model for each corner written here. The abstract is held to the
-# M7 reservation, and a fully blocked copy must fail that check.
-.PHONY: views
-views: $(FINAL_GDS) $(FINAL_DEF)
-	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+# Every view is built from the final database, then each check runs on the
+# views and on damaged copies, which it must fail.
+.PHONY: views view-files check-abstract check-sdc check-model pin-report
+views: view-files check-abstract check-sdc check-model
+	cd $(VIEW_DIR) && sha256sum $$(ls -p | grep -v "/$$" | grep -v "^MANIFEST$$") reports/* > MANIFEST
+	@cat $(VIEW_DIR)/MANIFEST
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+view-files: $(FINAL_GDS) $(FINAL_DEF)
+	rm -rf $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS) $(VIEW_CHECKS)
+	@$(MAKE) --no-print-directory pin-report
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	cp $(PNR_OUT)/$(TOP).final.v $(VIEW_DIR)/$(TOP).v
 	cp $(PNR_OUT)/5_route.spef $(VIEW_DIR)/$(TOP).spef
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(VIEW_DIR)/
-	grep -v "^set_driving_cell" constraints/$(TOP).func.sdc > $(VIEW_SDC)
-	VIEW_KIND=lef $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/lef.log 2>&1
-	@for corner in $(VIEW_CORNERS); do \
-	     echo "views: timing model $$corner"; \
-	     VIEW_KIND=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/lib_$$corner.log 2>&1 || exit 1; \
-	     test -s $(VIEW_DIR)/$(TOP)_$$corner.lib || exit 1; \
-	 done
+	$(PNR_RUN) flow/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1
+	@grep "^abstract:" $(VIEW_LOGS)/abstract.log
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	     echo "views: portable SDC $$mode $$corner"; \
+	     MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/write_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	     test -s $(VIEW_DIR)/$(TOP).$$mode.$$corner.sdc || exit 1; \
+	 done; done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	     echo "views: timing model $$mode $$corner"; \
+	     VIEW_MODE=$$mode VIEW_KIND=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/lib_$${mode}_$$corner.log 2>&1 || exit 1; \
+	     test -s $(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib || exit 1; \
+	 done; done
+
+# Pin edges, layers and windows for the integration notes
+pin-report: $(FINAL_DEF)
+	@mkdir -p $(VIEW_DIR)/reports
+	PIN_REPORT=$(VIEW_DIR)/reports/pins.txt $(PNR_RUN) flow/pin_report.tcl 2>&1 | grep "^pin_report"
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Each damaged copy names the rule that must catch it. The fully blocked
+# copy is written by the router's own abstract writer.
+ABSTRACT_FAULTS := blocked:stripes missing_pin:ports moved_pin:ports supply_layer:supply \
+                   obs_over_pin:overlap no_m1_obs:cover oversize:size bad_layer:ports
+READ_FAULTS     := missing_pin bad_layer
+
+check-abstract:
+	@mkdir -p $(VIEW_CHECKS) $(VIEW_LOGS)
 	$(PNR_RUN) flow/check_abstract.tcl 2>&1 | tee $(VIEW_LOGS)/check_abstract.log
 	@grep -q "^check_abstract: PASS" $(VIEW_LOGS)/check_abstract.log
-	BLOCKED_LEF=$(VIEW_DIR)/check/blocked.lef $(PNR_RUN) tests/cases/blocked_abstract.tcl > $(VIEW_LOGS)/blocked.log 2>&1
-	@if CHECK_LEF=$(VIEW_DIR)/check/blocked.lef $(PNR_RUN) flow/check_abstract.tcl > $(VIEW_LOGS)/check_abstract_bad.log 2>&1; then \
-	     echo "check_abstract passed a fully blocked M7"; exit 1; \
+	$(PNR_RUN) flow/read_abstract.tcl 2>&1 | tee $(VIEW_LOGS)/read_abstract.log
+	@grep -q "^read_abstract: PASS" $(VIEW_LOGS)/read_abstract.log
+	BLOCKED_LEF=$(VIEW_CHECKS)/blocked.lef $(PNR_RUN) tests/cases/blocked_abstract.tcl > $(VIEW_LOGS)/blocked.log 2>&1
+	@for pair in $(ABSTRACT_FAULTS); do \
+	     fault=$${pair%%:*}; rule=$${pair##*:}; \
+	     if [ $$fault != blocked ]; then \
+	         tclsh tests/cases/abstract_fault.tcl $$fault $(VIEW_DIR)/$(TOP).lef $(VIEW_CHECKS)/$$fault.lef || exit 1; \
+	     fi; \
+	     if CHECK_LEF=$(VIEW_CHECKS)/$$fault.lef $(PNR_RUN) flow/check_abstract.tcl > $(VIEW_LOGS)/check_abstract_$$fault.log 2>&1; then \
+	         echo "check_abstract passed the fault $$fault"; exit 1; \
+	     fi; \
+	     grep -q "^check_abstract: FAIL" $(VIEW_LOGS)/check_abstract_$$fault.log || exit 1; \
+	     grep -A1 "^check_abstract: $$rule [0-9]* faults" $(VIEW_LOGS)/check_abstract_$$fault.log || exit 1; \
+	 done
+	@for fault in $(READ_FAULTS); do \
+	     if CHECK_LEF=$(VIEW_CHECKS)/$$fault.lef $(PNR_RUN) flow/read_abstract.tcl > $(VIEW_LOGS)/read_abstract_$$fault.log 2>&1; then \
+	         echo "read_abstract passed the fault $$fault"; exit 1; \
+	     fi; \
+	     grep "^read_abstract: \|^  " $(VIEW_LOGS)/read_abstract_$$fault.log || exit 1; \
+	 done
+
+# ----------------------------------------------------------------------------
+# Portable constraints
+# ----------------------------------------------------------------------------
+
+# Each portable SDC is read back with the netlist, SPEF and Liberty alone,
+# and must give the sign-off SDC's slacks. A copy with a misspelled port and
+# one without an output delay must fail.
+SDC_VIEWS := CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef
+
+check-sdc:
+	@mkdir -p $(VIEW_CHECKS) $(VIEW_LOGS)
+	$(SDC_VIEWS) $(PNR_RUN) flow/check_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/check_sdc.log
+	@grep -q "^check_sdc: PASS" $(VIEW_LOGS)/check_sdc.log
+	@for case in misspell:hsel drop:wb_last; do \
+	     kind=$${case%%:*}; \
+	     mkdir -p $(VIEW_CHECKS)/$$kind; \
+	     python3 tests/cases/broken_sdc.py $(VIEW_DIR)/$(TOP).func.SS.sdc \
+	         $(VIEW_CHECKS)/$$kind/$(TOP).func.SS.sdc $$kind $${case#*:} || exit 1; \
+	     if $(SDC_VIEWS) VIEW_DIR=$(VIEW_CHECKS)/$$kind CHECK_MODES=func CHECK_CORNERS=SS \
+	         $(PNR_RUN) flow/check_sdc.tcl > $(VIEW_LOGS)/check_sdc_$$kind.log 2>&1; then \
+	         echo "check_sdc passed a $$kind SDC"; exit 1; \
+	     fi; \
+	     grep "^check_sdc: FAIL\|^check_sdc: func SS portable" $(VIEW_LOGS)/check_sdc_$$kind.log || exit 1; \
+	 done
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# Each model in a wrapper against the routed block, first as the model is
+# written (no port drivers, 3 ps) and then with the BUFx4 on every data input
+# (12 ps, over the 10.4 ps that the lumped pin capacitance costs on the
+# longest port nets at SS). A model with one output's delays scaled must fail.
+check-model:
+	@mkdir -p $(VIEW_CHECKS)/bad $(VIEW_LOGS)
+	@for mode in $(VIEW_MODES); do for corner in $(CHECK_CORNERS); do \
+	     CHECK_STEP=block CHECK_MODE=$$mode CHECK_KIND=$$corner $(PNR_RUN) flow/check_model.tcl > $(VIEW_LOGS)/check_block_$${mode}_$$corner.log 2>&1 || exit 1; \
+	     CHECK_STEP=model CHECK_MODE=$$mode CHECK_KIND=$$corner $(PNR_RUN) flow/check_model.tcl > $(VIEW_LOGS)/check_model_$${mode}_$$corner.log 2>&1; \
+	     grep "^check_model: [a-z]* [A-Z]*, \|^check_model: worst\|^check_model: FAIL\|^check_model: PASS" $(VIEW_LOGS)/check_model_$${mode}_$$corner.log; \
+	     grep -q "^check_model: PASS" $(VIEW_LOGS)/check_model_$${mode}_$$corner.log || exit 1; \
+	 done; done
+	@for corner in $(CHECK_CORNERS); do \
+	     CHECK_DRIVER=1 CHECK_STEP=block CHECK_MODE=func CHECK_KIND=$$corner $(PNR_RUN) flow/check_model.tcl > $(VIEW_LOGS)/check_block_driver_$$corner.log 2>&1 || exit 1; \
+	     CHECK_DRIVER=1 CHECK_TOLERANCE=12 CHECK_STEP=model CHECK_MODE=func CHECK_KIND=$$corner $(PNR_RUN) flow/check_model.tcl > $(VIEW_LOGS)/check_model_driver_$$corner.log 2>&1; \
+	     grep "^check_model: [a-z]* [A-Z]*, \|^check_model: worst\|^check_model: FAIL\|^check_model: PASS" $(VIEW_LOGS)/check_model_driver_$$corner.log; \
+	     grep -q "^check_model: PASS" $(VIEW_LOGS)/check_model_driver_$$corner.log || exit 1; \
+	 done
+	python3 tests/cases/damaged_model.py $(VIEW_DIR)/$(TOP)_func_SS.lib $(VIEW_CHECKS)/bad/scaled_output.lib --pin core0_rsp_valid --scale 1.2
+	@if CHECK_LIB=$(VIEW_CHECKS)/bad/scaled_output.lib CHECK_STEP=model CHECK_MODE=func CHECK_KIND=SS $(PNR_RUN) flow/check_model.tcl > $(VIEW_LOGS)/check_model_bad.log 2>&1; then \
+	     echo "check_model passed a damaged model"; exit 1; \
 	 fi
-	@grep "^check_abstract: FAIL" $(VIEW_LOGS)/check_abstract_bad.log
-	@ls -l $(VIEW_DIR)
+	@grep "^check_model: FAIL\|^check_model: core0_rsp_valid" $(VIEW_LOGS)/check_model_bad.log
