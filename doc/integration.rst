@@ -1,0 +1,531 @@
+.. ==========================================================================
+.. integration.rst
+.. Naknek-SPM placement, pins, supply, timing and views
+.. ==========================================================================
+
+===============================
+Naknek-SPM Integration Notes
+===============================
+
+1. Design
+=========
+
+Naknek-SPM is delivered as one hardened block, ``naknek_spm``, of 240.570 x
+160.380 um on the ASAP7 kit. A tile places it sixteen times and routes its
+own mesh over it. The block routes its signals on M2 to M7, leaves a third of
+the M7 tracks free for the tile, and carries its supply mesh on M8 and M9,
+whose M9 straps are the block's supply pins. Every figure below comes from
+the routed block of release 1.0 unless another run is named.
+
+2. Placement
+============
+
+2.1 Orientations
+----------------
+
+The core ports lie on the south edge, the fill and write-back ports on the
+west edge and the AHB-Lite slave on the north edge (section 3). The
+orientations that keep those sides are listed below.
+
+===========  =====================  ==============  =========  ===========
+Orientation  Core ports             Fill and        AHB-Lite   Allowed
+                                    write-back
+===========  =====================  ==============  =========  ===========
+R0 (N)       south                  west            north      yes
+MY (FN)      south                  east            north      yes
+MX (FS)      north                  west            south      no
+R180 (S)     north                  east            south      no
+R90, R270    east or west           north or south  east/west  no
+===========  =====================  ==============  =========  ===========
+
+A quarter turn is never allowed, because the reserved M7 stripes then run
+across the tile mesh and the pin layers lose their preferred direction. A
+copy in MY takes its fill and write-back ports to the east edge, so it suits
+a gather engine that lies east of the block. The abstract's ``SYMMETRY``
+allows the tile's placer to mirror about the y axis only.
+
+2.2 Keep-out
+------------
+
+The block's own cells stay 2.16 um inside its edge (the core margin), and
+its pins reach the edge itself. The tile must keep its standard cells, taps
+and other blocks at least 2.0 um from the block's edge, so that its router
+can turn into the pins on M4 to M6 and no tile tap lands in the pin windows.
+Two copies of the block may therefore stand no closer than 2.0 um.
+
+2.3 Grid alignment
+------------------
+
+Each copy must be placed with its origin on the tile's placement grid and
+such that its reserved M7 stripes fall on the tile's M7 mesh. The stripes
+repeat every 1.536 um. Measured from the copy's own left edge, the first
+stripe starts at 2.688 um in R0 and at 2.394 um in MY, since the die width
+is not a whole number of stripe pitches. A tile whose mesh stripes start at
+x = m (mod 1.536 um) therefore places R0 copies at x = m - 2.688 and MY
+copies at x = m - 2.394 (mod 1.536 um). The block's M7 tracks sit 0.016 um
+above a multiple of the 0.064 um pitch in R0 and 0.042 um above it in MY.
+
+3. Pins
+=======
+
+The signal pins are placed on the die edge, one pin shape for each port bit.
+Pins on M5 (south and north edges) are 0.024 um wide and 0.084 um deep. On
+the west edge, pins on M4 are 0.024 um tall and 0.084 um deep, and pins on M6
+are 0.032 um tall and 0.069 um deep. The windows below give the span of pin
+centres along the edge, from the routed block (``make pin-report``), with x
+measured from the west edge and y from the south edge in R0.
+
+======================  ======  =======  ======  ======  ===================
+Ports                   In      Out      Edge    Layers  Window (um)
+======================  ======  =======  ======  ======  ===================
+``core0_*``             87      67       south   M5      x 43.404 to 58.092
+``core1_*``             87      67       south   M5      x 64.428 to 117.228
+``core2_*``             87      67       south   M5      x 123.372 to 150.252
+``core3_*``             87      67       south   M5      x 182.508 to 197.196
+``clk``, ``rst_n``      2       0        south   M5      x 118.380 to 118.476
+``fill_*``              146     1        west    M4, M6  y 73.356 to 95.148
+``wb_*``                1       141      west    M4, M6  y 61.932 to 84.112
+AHB-Lite (``h*`` bus)   52      34       north   M5      x 38.028 to 68.076
+``hclk``                1       0        north   M5      x 43.212
+``hresetn``             1       0        north   M5      x 92.076
+``scan_in[i]``,         8       8        north   M5      x 2.028 to 211.596
+``scan_out[i]``
+``scan_en``,            2       0        north   M5      x 114.348 to 114.444
+``test_mode``
+======================  ======  =======  ======  ======  ===================
+
+The AHB-Lite window leaves out four inputs that the block does not read
+(``haddr[1:0]``, ``htrans[0]`` and ``hwdata[28]``). The pin placer put them
+apart from their group, at x = 2.124 to 2.316 um and at x = 117.612 um
+(``haddr[0]``), and the tile may leave them unconnected or tie them. The scan
+windows spread over the north edge because each chain has its pins above its
+own strip of the core.
+
+4. Routing over the Block
+=========================
+
+One third of the M7 tracks is reserved for the tile mesh. The stripes are
+listed below. No metal of the block lies on them, and the block's abstract
+leaves them open.
+
+=============================  ===========================================
+Quantity                       Value
+=============================  ===========================================
+M7 track pitch                 0.064 um
+stripe width                   0.480 um (8 tracks)
+stripe pitch                   1.536 um (24 tracks)
+first stripe (R0)              2.688 to 3.168 um from the west edge
+last stripe (R0)               237.696 to 238.176 um
+stripes                        154, the full height of the die
+=============================  ===========================================
+
+In the abstract each M7 opening is one M7 spacing (0.032 um) wider than its
+stripe on either side, so that the tile keeps the outer track of each stripe.
+The block's nearest M7 metal lies 0.096 um from a stripe on the routed block.
+The tile may route on M7 only inside the stripes over the block. M8 and M9
+over the block carry the block's supply mesh and are occupied by it. The
+tile connects to the M9 straps for supply (section 5) and must route no
+signal on M8 or M9 over the block. M1 to M6 are fully used by the block
+apart from the pin windows at its edge.
+
+5. Supply
+=========
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS
+and 0.77 V at FF). Its supply pins are the M9 straps, 1.6 um wide at a pitch
+of 7.2 um, running the full height of the core. The M8 straps below them
+belong to the same mesh and are obstructions in the abstract. The tile feeds
+the block through 16 um bump pads on the M9 straps, in a checkerboard at a
+pitch of 25.2 um, so that each rail has a pad every 50.4 um. The 54 pads of
+one copy (27 VDD, 27 VSS) and their centres are written by the floorplan
+stage into ``bump_sites.txt`` and are given in the Naknek-SPM Floorplan,
+section 7.
+
+The static drop measured by sign-off assumes exactly that pattern, with
+nine feed points under each pad. On the routed block it was 0.79% on VDD and
+1.02% on VSS, at the workload's power with 4.23 mW for each SRAM. The limit
+is 2% on each rail from the bump to the cells, so the tile's own grid,
+bumps and package may take up to 1.21% on VDD and 0.98% on VSS at the
+block's pads. A tile that feeds the block with fewer pads, or from M9 straps
+alone, must run its own drop analysis with the block's current.
+
+6. Clocks
+=========
+
+The block has two clocks, ``clk`` (1.176 ns, 850 MHz) and ``hclk`` (2.5 ns,
+400 MHz). They are asynchronous, and every crossing between them is made
+inside the block (Naknek-SPM Specification, section 3.1), so the tile must
+time no path between them through the block. In shift mode both run at
+10 ns.
+
+Each clock pin drives its own tree inside the block. The insertion delay
+from the clock pin to the register clock pins of the routed block is listed
+below, in ps, in the functional mode with propagated clocks and no driver on
+the clock pin. Each figure is midway between the early and late arrival,
+with the block's 5% derates, and macros and clock gates are not counted as
+registers. The shift mode gives the same figures.
+
+======  ======  ======  ======  ======  ======  =====================
+Corner  Clock   Min     Mean    Max     Skew    Clock pin capacitance
+======  ======  ======  ======  ======  ======  =====================
+SS      clk     235.1   247.6   266.6   31.5    12.5 fF
+SS      hclk    108.0   111.3   115.3   7.3     4.8 fF
+TT      clk     172.8   183.2   197.5   24.7    12.7 fF
+TT      hclk    78.4    82.3    85.7    7.3     5.0 fF
+FF      clk     136.9   146.9   162.5   25.6    12.9 fF
+FF      hclk    62.1    66.3    69.7    7.6     5.3 fF
+======  ======  ======  ======  ======  ======  =====================
+
+The port budgets of section 8 count from the mean arrival at the block's
+registers. A tile that times the block from its netlist and SPEF sees that
+point directly. A tile that times the block from its Liberty models sees
+arcs that count from the clock pin, and the translated budgets that go with
+each model (section 10) carry the mean insertion for it. In both cases the
+tile balances the clock of its own registers that exchange data with the
+block to the block's clock pin plus the mean insertion of the table, 247.6
+ps for ``clk`` and 111.3 ps for ``hclk`` at SS. The sixteen copies of one
+tile each have their own tree, so the skew between copies is the tile's
+skew at their clock pins.
+
+7. Resets
+=========
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
+synchronized inside the block by two flops, so either may be asserted and
+released at any time with respect to its clock. Each reset pin must stay
+low for at least 24 ``clk`` cycles and 12 ``hclk`` cycles, whichever is
+longer (30 ns at the functional clocks), and both clocks must run while it
+is low. The two resets may come in any order. A reset of one domain alone
+is defined: the core reset clears the line state and tags and makes the
+AHB slave answer ERROR, and the fabric reset resets only the bridge and its
+half of the mailbox. The full behaviour, and the first access after a
+reset, are given in the Naknek-SPM Interface Datasheet, section 10.
+
+With ``test_mode`` high, the internal resets follow the pins directly,
+bypassing the synchronizers, so that a tester controls them in scan
+capture. ``test_mode`` must be low in functional operation.
+
+8. Boundary Timing
+==================
+
+8.1 Port budgets
+----------------
+
+Every input is registered near its pin and every output is driven from a
+register. The port budgets are listed below. Each counts from the mean
+arrival of the port's clock at the block's registers (section 6), every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+======================  =====  ==========  ==========  ==========  ==========
+Ports                   Clock  Input max   Input min   Output max  Output min
+                               (ps)        (ps)        (ps)        (ps)
+======================  =====  ==========  ==========  ==========  ==========
+``core*``               clk    470         0           470         0
+``fill_*``, ``wb_*``    clk    590         0           590         0
+AHB-Lite (``h*`` bus)   hclk   1100        0           1100        0
+``scan_in``,            clk    470         0           470         0
+``scan_out``, func
+``scan_in``,            clk    3000        0           3000        0
+``scan_out``, shift
+======================  =====  ==========  ==========  ==========  ==========
+
+An input budget of 470 ps means that the tile's data may reach the pin up
+to 470 ps after the clock edge reaches the block's registers, and the block
+uses the rest of the period. An output budget of 470 ps leaves the tile 470
+ps from the pin to its capturing register, counted to the next edge at the
+block's registers. The derivation is in the Naknek-SPM Specification,
+section 4.4.
+
+8.2 Hold
+--------
+
+With every minimum delay at 0 ps, the routed block meets hold at its ports
+with the margins below, at FF in the functional mode, timed by the flow's
+timer with the sign-off constraints (the reference of the constraint check
+in section 10.3, 8 ps of hold uncertainty included).
+
+==================  ==================  ======================================
+Ports               Worst hold slack    Meaning for the tile
+==================  ==================  ======================================
+inputs on clk       +14.6 ps            an input may change up to 14.6 ps
+                                        before the mean clock arrival
+inputs on hclk      +16.8 ps            likewise
+outputs on clk      +31.2 ps            the tile may ask up to 31.2 ps of hold
+                                        (minimum output delay) at the pin
+outputs on hclk     +47.6 ps            likewise
+==================  ==================  ======================================
+
+The block therefore keeps at least 14.6 ps of hold for the tile at its
+inputs. The Liberty models read hold at the inputs up to 6.5 ps better than
+the routed block at FF (section 10.4), so a tile path that keeps less than
+7 ps of hold slack at a block input on the models must be confirmed on the
+block's netlist and SPEF.
+
+8.3 Crossings and asynchronous inputs
+-------------------------------------
+
+The tile's own timing must keep the following constraints at the block's
+pins.
+
+- ``clk`` and ``hclk`` are asynchronous. The tile declares them as
+  asynchronous clock groups, or as separate clocks with no path between
+  them through the block.
+- ``rst_n`` and ``hresetn`` are asynchronous. Each is sampled by the first
+  flop of its synchronizer, so the tile needs no hold check on them. Inside
+  the block the path from each reset pin to its first flop is bounded to
+  one period of its clock.
+- ``scan_en`` and ``test_mode`` are held constant in every timed mode (0 in
+  ``func``, 1 in ``shift``). The tile must let them settle before the first
+  clock edge of a mode and must not switch them at speed.
+- The only paths between ``clk`` and ``hclk`` inside the block are the
+  mailbox handshake, its held payloads and the bridge's copy of the core
+  reset, each bounded to one period of the receiving clock.
+
+9. Scan
+=======
+
+The block has eight scan chains of scan flops (``SDFHx1``, which has only
+an inverted output, so each chain inverts at every flop). The chains are
+listed below.
+
+=========  =======  =============  ===============  =========================
+Chain      Flops    Lockup         Clock            Ports
+=========  =======  =============  ===============  =========================
+0          1,156    none           ``clk``          ``scan_in[0]``,
+                                                    ``scan_out[0]``
+1          1,156    one ``DLLx1``  131 ``hclk``     ``scan_in[1]``,
+                    on ``hclk``    then 1,025       ``scan_out[1]``
+                                   ``clk``
+2, 3       1,156    none           ``clk``          ``scan_in[i]``,
+                                                    ``scan_out[i]``
+4 to 7     1,155    none           ``clk``          ``scan_in[i]``,
+                                                    ``scan_out[i]``
+=========  =======  =============  ===============  =========================
+
+Chain 1 starts with the ``hclk`` flops and passes to the ``clk`` flops
+through a lockup latch clocked by ``hclk``, which covers the skew between
+the two trees. During shift both clocks are pulsed together, in phase, as
+the shift constraints time them. Shift runs at 100 MHz
+(10 ns on both clocks). The levels of the test pins in each mode are listed
+below.
+
+=========================  ===========  =============  ===================
+Mode                       ``scan_en``  ``test_mode``  Timed by sign-off
+=========================  ===========  =============  ===================
+functional (``func``)      0            0              yes, SS and FF
+shift (``shift``)          1            1              yes, SS and FF
+capture                    0            1              no
+=========================  ===========  =============  ===================
+
+The shift mode times the chains at 100 MHz, the functional ports with their
+functional budgets, and the scan and reset pins with 3 ns for the tester. No
+capture mode is defined or timed, so at-speed capture between ``clk`` and
+``hclk`` is not covered. The chain list of the routed block, one line for
+each element, is written as ``scan_chains.txt`` in the layout build folder,
+and its format is given in the Naknek-SPM Floorplan, section 8.
+
+10. Views
+=========
+
+10.1 Files
+----------
+
+``make views`` builds the hand-off views from the final database into
+``build/views`` and checks each of them. The files are listed below.
+``MANIFEST`` in the same folder gives the SHA-256 of each.
+
+==================================  ==========================================
+File                                Content
+==================================  ==========================================
+``naknek_spm.gds``                  layout with the cells and SRAMs merged
+``naknek_spm.v``                    routed netlist
+``naknek_spm.spef``                 parasitics of the routed block, extracted
+                                    with the kit's RC rules, as used by
+                                    sign-off at every corner
+``naknek_spm.lef``                  abstract (section 10.2)
+``naknek_spm.MODE.CORNER.sdc``      constraints of ``func`` or ``shift`` at
+                                    SS, TT or FF, for the netlist and SPEF
+                                    (section 10.3)
+``naknek_spm_MODE_CORNER.lib``      Liberty timing model of one mode at one
+                                    corner (section 10.4)
+``naknek_spm_MODE_CORNER``          port budgets for one instance of that
+``.budgets.sdc``                    model, counted from its clock pins
+``reports/pins.txt``                pin edges, layers and windows (section 3)
+``reports/insertion_*.rpt``         insertion delay of each clock (section 6)
+==================================  ==========================================
+
+10.2 Abstract
+-------------
+
+The abstract is written from the routed database by the flow's own script,
+not by a generic abstract writer, and is 216,606 bytes (the generic one was
+58 MB). It carries every signal pin with its exact shape, VDD and VSS as
+pins on their 33 M9 straps each, and obstructions that cover M1 to M6 over
+the whole die apart from a window around each pin. Each window is the pin
+grown by one spacing across it and one pitch along the routing direction,
+so that the tile router can reach the pin end on. M7 is obstructed apart
+from the reserved stripes (section 4), and M8 and V8 are obstructed over
+the block's own straps and via arrays. Every obstruction carries the
+layer's minimum width as its design-rule width, so that the tile router
+does not apply wide-metal spacing to it.
+
+The abstract check fails when a port has no pin or a pin differs from the
+database in layer or shape, when VDD or VSS has no M9 shape, when M1 to M6
+cover less than 99% of the die outside the pin windows, when an
+obstruction overlaps a pin on its own layer, when any M7 shape lies over a
+reserved stripe, or when the file exceeds 1 MB. A separate session reads
+the technology LEF and the abstract alone and fails on any warning. Each
+rule is shown failing on a damaged copy in every ``make views`` run, and
+the fully blocked abstract of the generic writer fails the stripe rule.
+
+10.3 Constraints
+----------------
+
+The delivered SDC of each mode and corner is written by the timer from the
+routed block with the mode's sign-off constraints loaded. The sign-off
+constraints compute each port budget's reference point from the clock tree
+when they are read, so the written file holds the result: every port delay
+as a number, with the register clock pin nearest the mean arrival as its
+``-reference_pin``, and every exception as explicit ports, clocks and pins.
+The reference pin differs between corners, which is why each corner has a
+file of its own. Sign-off also times each corner alone.
+
+The constraint check reads each file at SS and FF in a clean session with
+the kit's Liberty, the SRAM's Liberty, the delivered netlist and the SPEF
+only, and fails on any warning or error while reading, on any finding of
+the timer's setup check (a port without a delay, an unclocked register, an
+unconstrained endpoint), and on any path group whose worst setup or hold
+slack differs by more than 0.5 ps from the sign-off constraints read in the
+same way. On release 1.0 every group matched exactly. A copy with a
+misspelled port and a copy without one output delay each fail it. Four
+inputs that the block does not read (section 3) time nothing and are
+listed by the check.
+
+10.4 Timing models
+------------------
+
+Each model is written by the timer from the routed block and its SPEF, at
+one corner and in one session, because with several corners loaded the
+fast model takes the slow clock-to-output delays. The constraints it is
+written from are the mode's, without the input driver, which would
+otherwise be counted into every arc. Each model holds setup and hold arcs
+on every input, rising-edge clock-to-output arcs on every output,
+minimum pulse width and period on both clocks, and the pin capacitances.
+``scan_en`` and ``test_mode`` carry only a capacitance, because each mode
+holds them constant. The setup and hold arcs include the block's 5% derates,
+and the clock-to-output arcs do not, so the budgets file of each model
+keeps the global derates, which then act on those arcs alone. A tile that
+applies its own derate to the model must leave the setup and hold arcs out.
+
+The model check times one instance of a model in a wrapper under its
+budgets file and compares every port bit's setup and hold slack with the
+routed block's own at the same corner. The results on release 1.0 are
+listed below.
+
+=====  ======  ===============  ===========  ==========  ==================
+Mode   Corner  Port drivers     Tolerance    Worst       Worst bit
+                                             difference
+=====  ======  ===============  ===========  ==========  ==================
+func   SS      none             3 ps         -1.00 ps    ``core1_rsp_rdata``
+func   FF      none             3 ps         -0.44 ps    ``core3_rsp_rdata``
+shift  SS      none             3 ps         -1.01 ps    ``core1_rsp_rdata``
+shift  FF      none             3 ps         -0.44 ps    ``core1_rsp_rdata``
+func   SS      BUFx4 on inputs  12 ps        -10.36 ps   ``fill_line[6]``
+func   FF      BUFx4 on inputs  12 ps        -6.69 ps    ``fill_line[6]``
+=====  ======  ===============  ===========  ==========  ==================
+
+Without drivers the model equals the block within 1 ps. With the block's
+``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
+capacitance makes the driver slower than it is into the routed port net.
+On the longest port nets (``fill_line``, ``core0_req_addr[3:0]``,
+``core3_req_addr[3:0]``) the model then reads setup up to 10.4 ps worse and
+hold up to 10.0 ps better at SS, and 6.7 and 6.5 ps at FF. Elsewhere the
+difference stays under 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
+setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain, are
+bounded by maximum delays that ignore clock latency, which arcs from the
+clock pin cannot express. The check lists them with both slacks and does
+not compare them. A model with one output's clock-to-output tables scaled
+by 1.2 fails the check.
+
+10.5 What rests on the SRAM view
+--------------------------------
+
+The kit's ``fakeram_256x64`` has a typical view only. Every corner's timing
+uses it with a derate of 10% on its own delays, so the block's internal
+setup and hold through the SRAMs, its power and its IR drop are estimates.
+Every port is registered inside the block, so no model arc at a port passes
+through an SRAM, and the port figures of sections 8 and 10 do not rest on
+that view.
+
+11. Flow Hand-off
+=================
+
+The flow that built the block is part of the delivery, so that the tile
+team can rebuild it or reuse its set-up. Its deliverables are listed below
+with the place where each is kept or built and the run that last measured
+it. Build folders are under ``build/`` of a checkout, and every one is
+rebuilt by ``make signoff``.
+
+==========================  ==================================  ======================
+Deliverable                 Kept in, built into                 Measured on
+==========================  ==================================  ======================
+technology set-up script    ``flow/tech_setup.tcl``, run by     not a measurement
+                            ``make tech`` into
+                            ``build/tech/platform.tcl``
+don't-use lists             ``build/tech/dont_use.txt``         not a measurement
+                            (placement and repair) and
+                            ``synth_dont_use.txt``
+clock tree cells            ``build/tech/cts.txt``              not a measurement
+hold fixing cells           ``build/tech/hold.txt``             not a measurement
+tie cells                   ``build/tech/tie.txt``              not a measurement
+fill and decap cells        ``build/tech/fill.txt``             not a measurement
+SLVT cells, scan map        ``build/tech/slvt.txt`` and         not a measurement
+                            ``scan_map.txt``
+per-layer RC table          ``flow/layer_rc.tcl``               fitted on ``full3``,
+                                                                refitted on each
+                                                                sign-off run
+RC fit reports              ``build/pnr/reports/``              release 1.0
+                            ``rc_fit_routed.txt`` and
+                            ``rc_fit_groute.txt``
+                            (``make rc-fit``)
+slack correlation report    ``build/pnr/reports/``              release 1.0
+                            ``correlation.txt``
+                            (``make correlate``)
+margin table                stage margins with their reasons    release 1.0
+                            in ``flow/pnr_setup.tcl``, and
+                            the table that
+                            ``make correlate`` prints
+==========================  ==================================  ======================
+
+The set-up script restricts the kit for this block. It reserves the M7
+stripes (section 4), keeps M8 and M9 for the supply, bars the cells that
+the flow must not use, and caps SLVT at 35% of the cells. The RC table
+holds effective values for estimates before detailed routing, fitted to
+the sign-off extraction against each net's global-route length. The
+correlation report holds the two flow results of the specification: at
+least 90% of the 1,000 worst sign-off endpoints within 30 ps of their
+global-route slack, and the two worst slacks within 20 ps. The margin table
+gives, for each stage, its setup or hold margin, the slack that its 1,000
+worst endpoints lost by sign-off, and whether the margin covered it. The
+figures of release 1.0 are in its run record in runs/.
+
+12. Open Items
+==============
+
+The following points are known and left open. Each is stated where it
+matters above.
+
+- The abstract has not been used in a tile-level placement, route or DRC.
+  The 0.096 um between the block's M7 metal and a stripe was measured once
+  on the routed block and is not part of the abstract check.
+- The models read the longest input port nets up to 10.4 ps apart from the
+  routed block when a driver is attached (section 10.4). The reset inputs in
+  ``func`` and the setup of ``scan_in[1]`` are not compared.
+- The TT models and the TT constraint files are written but not checked.
+- The SPEF is one extraction used at every corner, as sign-off uses it. No
+  separate minimum and maximum RC extraction is delivered.
+- No capture mode is defined or timed (section 9).
+- Timing through the SRAMs, power and IR drop rest on the SRAM's typical
+  view and are estimates (section 10.5).
+- The views are rebuilt by ``make views`` and are not kept in the
+  repository.

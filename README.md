@@ -112,7 +112,7 @@ project, each of which was seen to fail on a bad input:
 |---|---|
 | `check-floorplan` | frozen die, starting utilization, outline, SRAM rows and orientation, keep-outs, pin sides, routing layers, M7 reservation and scan chains on the placed design; a turned SRAM and a die grown by forty rows must fail |
 | `check-routed` | the same on the final DEF with routed wires and no signal on M8 or M9, then the SLVT share (at most 35%), final utilization and port-flop clock arrivals; a copy with 40% SLVT must fail |
-| `views` | hand-off views, with the LEF abstract holding no metal on a reserved M7 stripe; a fully blocked abstract must fail |
+| `views` | hand-off views, then three checks: the LEF abstract (every pin exact, supply pins on M9, M1 to M6 covered, reserved M7 stripes open, under 1 MB, reads alone), the portable SDC of each mode and corner (reads with the views alone, nothing unconstrained, slacks equal to the sign-off SDC's) and each timing model in a wrapper (port slacks within 3 ps of the routed block, 12 ps with port drivers); damaged copies of each view must fail |
 | `xcheck` | short four-state simulation in which no control output is unknown after reset |
 | `scan-sim-bad`, `scan-sim` | scan shift through all eight chains of the routed netlist, clocks in phase and `hclk` leading; a broken chain link must fail |
 | `correlate` | global-route slack against sign-off slack, and the stage margins with their reasons; a shifted set of slacks and a margin without a reason must fail |
@@ -169,7 +169,7 @@ step.
 | `make bench` | the testbench runs in Verilator |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make synth`, `make place`, `make gds` | synthesis, placement, clock tree, routing and GDS, with checkpoints in build/ |
-| `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract, Liberty at SS, TT and FF |
+| `make views` | hand-off views in build/views and their checks: GDS, netlist, SPEF, compact LEF abstract, portable SDC and Liberty models of both modes at SS, TT and FF, with a SHA-256 manifest |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make xcheck` | scan shift through all chains; four-state check of the control outputs |
 | `make check-floorplan`, `make check-routed` | floorplan, pin, layer, scan and Vt targets on the placed and the routed design |
@@ -182,6 +182,7 @@ step.
 - [doc/spec.rst](doc/spec.rst): the specification, with budgets and sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
 - [doc/floorplan.rst](doc/floorplan.rst): outline, SRAM rows, pins, grid, bumps
+- [doc/integration.rst](doc/integration.rst): placement, pins, supply, clocks, boundary timing, scan, views and flow hand-off for the tile
 - [doc/models.rst](doc/models.rst): protocol models and their findings
 - [doc/verification.rst](doc/verification.rst): testbench runs and figures
 - [doc/design_review.rst](doc/design_review.rst): review findings and coverage
