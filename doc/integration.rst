@@ -32,7 +32,7 @@ Orientation  Core ports             Fill and        AHB-Lite   Allowed
                                     write-back
 ===========  =====================  ==============  =========  ===========
 R0 (N)       south                  west            north      yes
-MY (FN)      south                  east            north      yes
+MY (FN)      south                  east            north      yes (2.3)
 MX (FS)      north                  west            south      no
 R180 (S)     north                  east            south      no
 R90, R270    east or west           north or south  east/west  no
@@ -41,8 +41,9 @@ R90, R270    east or west           north or south  east/west  no
 A quarter turn is never allowed, because the reserved M7 stripes then run
 across the tile mesh and the pin layers lose their preferred direction. A
 copy in MY takes its fill and write-back ports to the east edge, so it suits
-a gather engine that lies east of the block. The abstract's ``SYMMETRY``
-allows the tile's placer to mirror about the y axis only.
+a gather engine that lies east of the block, but it needs a second M5 track
+pattern in the tile (section 2.3). The abstract's ``SYMMETRY`` allows the
+tile's placer to mirror about the y axis only.
 
 2.2 Keep-out
 ------------
@@ -62,8 +63,20 @@ repeat every 1.536 um. Measured from the copy's own left edge, the first
 stripe starts at 2.688 um in R0 and at 2.394 um in MY, since the die width
 is not a whole number of stripe pitches. A tile whose mesh stripes start at
 x = m (mod 1.536 um) therefore places R0 copies at x = m - 2.688 and MY
-copies at x = m - 2.394 (mod 1.536 um). The block's M7 tracks sit 0.016 um
-above a multiple of the 0.064 um pitch in R0 and 0.042 um above it in MY.
+copies at x = m - 2.394 (mod 1.536 um). Copies in R0 side by side then
+stand at a pitch of 242.688 um (158 stripe pitches), a gap of 2.118 um, and
+an MY copy beside an R0 copy leaves a gap of 2.412 um.
+
+An R0 copy so placed has every pin on the kit's M4, M5 and M6 tracks. An MY
+copy cannot have both its stripes on the M7 tracks and its M5 pins on the
+kit's M5 tracks, because the two conditions on its position differ by 0.016
+um. Where its stripes are aligned, its M5 pins lie 0.024 um (half a track)
+off the M5 tracks, and the router finds no access point for them. A tile
+with MY copies must therefore add a second M5 track pattern, at an offset of
+0.036 um and a pitch of 0.048 um, over those copies' pin edges. The tile
+smoke test of section 10.2 routes an MY copy with that pattern and fails
+without it. What the second pattern costs in the tile's routing capacity
+has not been measured.
 
 3. Pins
 =======
@@ -378,6 +391,17 @@ the technology LEF and the abstract alone and fails on any warning. Each
 rule is shown failing on a damaged copy in every ``make views`` run, and
 the fully blocked abstract of the generic writer fails the stripe rule.
 
+A smoke test places two copies of the abstract in a small tile, 2.118 um
+apart in R0, and again as R0 beside MY with the second M5 track pattern.
+It routes 18 nets on M2 to M7 to pins on every pin edge of both copies,
+between the copies, and over each copy on the first and last track of a
+stripe, and it counts the free tracks of every stripe from the abstract.
+Both tiles route with no violation and no open net, and every stripe keeps
+its 8 tracks. The MY tile without the second pattern fails with 18 open
+nets, and the fully blocked abstract fails because the nets over the copies
+detour round them and no stripe is free. The test has no supply
+connections and no standard cells.
+
 10.3 Constraints
 ----------------
 
@@ -515,9 +539,12 @@ figures of release 1.0 are in its run record in runs/.
 The following points are known and left open. Each is stated where it
 matters above.
 
-- The abstract has not been used in a tile-level placement, route or DRC.
-  The 0.096 um between the block's M7 metal and a stripe was measured once
-  on the routed block and is not part of the abstract check.
+- The abstract has been routed only in the smoke test of two copies with 18
+  nets, without supply connections, standard cells or a tile-level DRC. The
+  0.096 um between the block's M7 metal and a stripe was measured once on
+  the routed block and is not part of the abstract check.
+- An MY copy needs a second M5 track pattern in the tile (section 2.3),
+  whose cost in routing capacity has not been measured.
 - The models read the longest input port nets up to 10.4 ps apart from the
   routed block when a driver is attached (section 10.4). The reset inputs in
   ``func`` and the setup of ``scan_in[1]`` are not compared.

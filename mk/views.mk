@@ -14,8 +14,8 @@ export VIEW_DIR
 
 # Every view is built from the final database, then each check runs on the
 # views and on damaged copies, which it must fail.
-.PHONY: views view-files check-abstract check-sdc check-model pin-report
-views: view-files check-abstract check-sdc check-model
+.PHONY: views view-files check-abstract tile-smoke check-sdc check-model pin-report
+views: view-files check-abstract tile-smoke check-sdc check-model
 	cd $(VIEW_DIR) && sha256sum $$(ls -p | grep -v "/$$" | grep -v "^MANIFEST$$") reports/* > MANIFEST
 	@cat $(VIEW_DIR)/MANIFEST
 
@@ -82,6 +82,30 @@ check-abstract:
 	     fi; \
 	     grep "^read_abstract: \|^  " $(VIEW_LOGS)/read_abstract_$$fault.log || exit 1; \
 	 done
+
+# Two copies of the abstract routed in a small tile, side by side in R0, and
+# R0 beside MY with the second M5 track pattern that a mirrored copy needs.
+# Without that pattern the MY copy's M5 pins cannot be reached, and the fully
+# blocked abstract leaves no stripe free: both must fail.
+TILE_DIR := $(BUILD)/views_tile
+TILE_RUN  = PNR_OUT=$(TILE_DIR) $(PNR_RUN) flow/tile_smoke.tcl
+
+tile-smoke:
+	@mkdir -p $(TILE_DIR)/logs
+	@for orient in R0 MY; do \
+	     TILE_ORIENT_B=$$orient TILE_DIR=$(TILE_DIR)/$$orient $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_$$orient.log 2>&1; \
+	     grep "^tile_smoke: [a-z]\|^tile_smoke: PASS\|^tile_smoke: FAIL" $(TILE_DIR)/logs/tile_smoke_$$orient.log | grep -v "^tile_smoke: net "; \
+	     grep -q "^tile_smoke: PASS" $(TILE_DIR)/logs/tile_smoke_$$orient.log || exit 1; \
+	 done
+	@if TILE_ORIENT_B=MY TILE_SECOND_M5=0 TILE_DIR=$(TILE_DIR)/one_m5 $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_one_m5.log 2>&1; then \
+	     echo "tile_smoke routed an MY copy on one M5 track pattern"; exit 1; \
+	 fi
+	@grep "^tile_smoke: wire length\|^tile_smoke: FAIL" $(TILE_DIR)/logs/tile_smoke_one_m5.log
+	BLOCKED_LEF=$(TILE_DIR)/blocked.lef $(PNR_RUN) tests/cases/blocked_abstract.tcl > $(TILE_DIR)/logs/blocked.log 2>&1
+	@if TILE_LEF=$(TILE_DIR)/blocked.lef TILE_ORIENT_B=R0 TILE_DIR=$(TILE_DIR)/blocked $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_blocked.log 2>&1; then \
+	     echo "tile_smoke passed the blocked abstract"; exit 1; \
+	 fi
+	@grep "^tile_smoke: FAIL\|^  detour\|^  stripes" $(TILE_DIR)/logs/tile_smoke_blocked.log
 
 # ----------------------------------------------------------------------------
 # Portable constraints
