@@ -18,6 +18,7 @@ set budget_sdc   [setting CHECK_SDC  $view_dir/$view_name.budgets.sdc]
 set port_driver  [setting CHECK_DRIVER 0]
 set tolerance    [setting CHECK_TOLERANCE 3.0]
 set suffix       [expr {$port_driver ? "_driver" : ""}]
+set spef_file    [setting VIEW_SPEF $out_dir/5_route.spef]
 set block_slacks $check_dir/block_${check_mode}_$check_corner$suffix.slacks
 
 switch -- $check_corner {
@@ -40,7 +41,7 @@ proc fail {message} {
 
 if {$check_step eq "block"} {
     set mode_sdc $root_dir/constraints/naknek_spm.$check_mode.sdc
-    foreach path [list $out_dir/naknek_spm.final.odb $out_dir/5_route.spef $mode_sdc] {
+    foreach path [list $out_dir/naknek_spm.final.odb $spef_file $mode_sdc] {
         if {![file exists $path]} {
             fail "missing $path"
         }
@@ -71,7 +72,7 @@ if {$check_step eq "block"} {
         read_liberty $lib
     }
     read_db $out_dir/naknek_spm.final.odb
-    read_spef $out_dir/5_route.spef
+    read_spef $spef_file
     set ::clock_tree_built 1
     read_sdc $block_sdc
 

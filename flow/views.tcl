@@ -12,7 +12,7 @@ set view_mode   [setting VIEW_MODE func]
 set view_dir    [setting VIEW_DIR  $root_dir/build/views]
 set view_name   naknek_spm_${view_mode}_$view_corner
 set final_odb   $out_dir/naknek_spm.final.odb
-set spef_file   $out_dir/5_route.spef
+set spef_file   [setting VIEW_SPEF $out_dir/5_route.spef]
 
 switch -- $view_corner {
     SS      { set libs $SLOW_LIB_FILES }
@@ -71,13 +71,13 @@ proc clock_edge_arrival {clock pin} {
     return [list $early $late]
 }
 
-# Sinks as the budgets' mean arrival counts them: rising-edge registers,
-# with macros and clock gates left out
+# Rising-edge registers, with SRAMs and clock gates left out. The SRAM view
+# has no macro attribute, so blocks are found by their LEF class.
 proc register_clock_pins {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} {
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             continue
         }
         set drives_clock 0

@@ -9,7 +9,7 @@ set mode      [setting MODE     func]
 set corner    [setting CORNER   SS]
 set view_dir  [setting VIEW_DIR $root_dir/build/views]
 set final_odb $out_dir/naknek_spm.final.odb
-set spef_file $out_dir/5_route.spef
+set spef_file [setting VIEW_SPEF $out_dir/5_route.spef]
 
 switch -- $mode {
     func    { set mode_sdc $sdc_file }

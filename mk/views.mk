@@ -8,9 +8,13 @@ VIEW_LOGS     := $(VIEW_DIR)/logs
 VIEW_CHECKS   := $(VIEW_DIR)/check
 VIEW_MODES    := func shift
 VIEW_CORNERS  := SS TT FF
-CHECK_CORNERS := SS FF
+CHECK_CORNERS := SS TT FF
 
-export VIEW_DIR
+# The router's extraction unless a sign-off run's is named; make signoff
+# names its own, so that the views time the block as sign-off did.
+VIEW_SPEF     ?= $(PNR_OUT)/5_route.spef
+
+export VIEW_DIR VIEW_SPEF
 
 # Every view is built from the final database, then each check runs on the
 # views and on damaged copies, which it must fail.
@@ -29,7 +33,8 @@ view-files: $(FINAL_GDS) $(FINAL_DEF)
 	@$(MAKE) --no-print-directory pin-report
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	cp $(PNR_OUT)/$(TOP).final.v $(VIEW_DIR)/$(TOP).v
-	cp $(PNR_OUT)/5_route.spef $(VIEW_DIR)/$(TOP).spef
+	cp $(VIEW_SPEF) $(VIEW_DIR)/$(TOP).spef
+	@echo "parasitics from $(VIEW_SPEF)" > $(VIEW_DIR)/reports/spef_source.txt
 	$(PNR_RUN) flow/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1
 	@grep "^abstract:" $(VIEW_LOGS)/abstract.log
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -114,7 +119,7 @@ tile-smoke:
 # Each portable SDC is read back with the netlist, SPEF and Liberty alone,
 # and must give the sign-off SDC's slacks. A copy with a misspelled port and
 # one without an output delay must fail.
-SDC_VIEWS := CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef
+SDC_VIEWS := CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNERS="$(CHECK_CORNERS)"
 
 check-sdc:
 	@mkdir -p $(VIEW_CHECKS) $(VIEW_LOGS)
@@ -136,10 +141,11 @@ check-sdc:
 # Timing models
 # ----------------------------------------------------------------------------
 
-# Each model in a wrapper against the routed block, first as the model is
-# written (no port drivers, 3 ps) and then with the BUFx4 on every data input
-# (12 ps, over the 10.4 ps that the lumped pin capacitance costs on the
-# longest port nets at SS). A model with one output's delays scaled must fail.
+# Each model in a wrapper against the routed block at every corner, first as
+# the model is written (no port drivers, 3 ps) and then in the functional
+# mode with the BUFx4 on every data input (12 ps, over the 10.4 ps that the
+# lumped pin capacitance costs on the longest port nets at SS). A model with
+# one output's delays scaled must fail.
 check-model:
 	@mkdir -p $(VIEW_CHECKS)/bad $(VIEW_LOGS)
 	@for mode in $(VIEW_MODES); do for corner in $(CHECK_CORNERS); do \
