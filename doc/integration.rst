@@ -15,7 +15,8 @@ Naknek-SPM is delivered as one hardened block, ``naknek_spm``, of 240.570 x
 own mesh over it. The block routes its signals on M2 to M7, leaves a third of
 the M7 tracks free for the tile, and carries its supply mesh on M8 and M9,
 whose M9 straps are the block's supply pins. Every figure below comes from
-the routed block of release 1.0 unless another run is named.
+the routed block of release 1.0 (run record Release 1.0 in runs/) unless
+another run is named.
 
 2. Placement
 ============
@@ -49,10 +50,11 @@ tile's placer to mirror about the y axis only.
 ------------
 
 The block's own cells stay 2.16 um inside its edge (the core margin), and
-its pins reach the edge itself. The tile must keep its standard cells, taps
-and other blocks at least 2.0 um from the block's edge, so that its router
-can turn into the pins on M4 to M6 and no tile tap lands in the pin windows.
-Two copies of the block may therefore stand no closer than 2.0 um.
+its pins reach the edge itself. The tile should keep its standard cells and
+other blocks at least 2.0 um from the block's edge, so that its router has
+room to turn into the pins on M4 to M6 from outside. This figure is a
+recommendation and was not derived from a tile route. The smoke test of
+section 10.2 routed pins of two copies standing 2.118 um and 2.412 um apart.
 
 2.3 Grid alignment
 ------------------
@@ -136,10 +138,12 @@ In the abstract each M7 opening is one M7 spacing (0.032 um) wider than its
 stripe on either side, so that the tile keeps the outer track of each stripe.
 The block's nearest M7 metal lies 0.096 um from a stripe on the routed block.
 The tile may route on M7 only inside the stripes over the block. M8 and M9
-over the block carry the block's supply mesh and are occupied by it. The
-tile connects to the M9 straps for supply (section 5) and must route no
-signal on M8 or M9 over the block. M1 to M6 are fully used by the block
-apart from the pin windows at its edge.
+over the block carry the block's supply mesh. The tile connects to the M9
+straps for supply (section 5) and must route no signal on M8 or M9 over the
+block. The abstract obstructs only the M8 straps and carries the M9 straps
+as pins, so the gaps between them stay open, and the tile must keep its
+signals out of them by a routing blockage or its own layer rules. M1 to M6
+are fully used by the block apart from the pin windows at its edge.
 
 5. Supply
 =========
@@ -150,17 +154,18 @@ of 7.2 um, running the full height of the core. The M8 straps below them
 belong to the same mesh and are obstructions in the abstract. The tile feeds
 the block through 16 um bump pads on the M9 straps, in a checkerboard at a
 pitch of 25.2 um, so that each rail has a pad every 50.4 um. The 54 pads of
-one copy (27 VDD, 27 VSS) and their centres are written by the floorplan
-stage into ``bump_sites.txt`` and are given in the Naknek-SPM Floorplan,
-section 7.
+one copy (27 VDD, 27 VSS) are counted in the Naknek-SPM Floorplan, section
+7, and their centres are written by the grid stage into
+``build/pnr/reports/bump_sites.txt``.
 
 The static drop measured by sign-off assumes exactly that pattern, with
 nine feed points under each pad. On the routed block it was 0.79% on VDD and
-1.02% on VSS, at the workload's power with 4.23 mW for each SRAM. The limit
-is 2% on each rail from the bump to the cells, so the tile's own grid,
-bumps and package may take up to 1.21% on VDD and 0.98% on VSS at the
-block's pads. A tile that feeds the block with fewer pads, or from M9 straps
-alone, must run its own drop analysis with the block's current.
+1.02% on VSS, at the workload's power with 4.23 mW for each SRAM (2.43 mW
+from the SRAM's Liberty and the specification's 1.8 mW added). The limit of
+2% on each rail covers the block from those feed points to its cells. The
+drop in the tile's own grid, bumps and package comes on top and is budgeted
+at tile level. A tile that feeds the block with fewer pads, or from M9
+straps alone, must run its own drop analysis with the block's current.
 
 6. Clocks
 =========
@@ -175,8 +180,11 @@ Each clock pin drives its own tree inside the block. The insertion delay
 from the clock pin to the register clock pins of the routed block is listed
 below, in ps, in the functional mode with propagated clocks and no driver on
 the clock pin. Each figure is midway between the early and late arrival,
-with the block's 5% derates, and macros and clock gates are not counted as
-registers. The shift mode gives the same figures.
+with the block's 5% derates, and the SRAMs and clock gates are not counted
+as registers. The skew column is the spread of those figures over all
+registers of the clock. The sign-off clocks check judges a narrower figure,
+the spread of the port registers about their mean (17.5 ps on ``full6``).
+The shift mode gives the same figures.
 
 ======  ======  ======  ======  ======  ======  =====================
 Corner  Clock   Min     Mean    Max     Skew    Clock pin capacitance
@@ -191,14 +199,17 @@ FF      hclk    62.1    66.3    69.7    7.6     5.3 fF
 
 The port budgets of section 8 count from the mean arrival at the block's
 registers. A tile that times the block from its netlist and SPEF sees that
-point directly. A tile that times the block from its Liberty models sees
-arcs that count from the clock pin, and the translated budgets that go with
-each model (section 10) carry the mean insertion for it. In both cases the
-tile balances the clock of its own registers that exchange data with the
-block to the block's clock pin plus the mean insertion of the table, 247.6
-ps for ``clk`` and 111.3 ps for ``hclk`` at SS. The sixteen copies of one
-tile each have their own tree, so the skew between copies is the tile's
-skew at their clock pins.
+point directly, through the reference register that each delivered SDC
+names. A tile that times the block from its Liberty models sees arcs that
+count from the clock pin. The budgets file of each model (section 10.4)
+then names a reference register near the mean and moves every budget by
+that register's arrival: the late arrival is added to each maximum input
+delay and the early one to each minimum, and outputs take the opposite
+arrivals less the reconvergence credit that the block takes against the
+register. In both cases the tile balances the clock of its own registers
+that exchange data with the block to the block's clock pin plus the mean
+insertion of the table. The sixteen copies of one tile each have their own
+tree, so the skew between copies is the tile's skew at their clock pins.
 
 7. Resets
 =========
@@ -208,11 +219,12 @@ synchronized inside the block by two flops, so either may be asserted and
 released at any time with respect to its clock. Each reset pin must stay
 low for at least 24 ``clk`` cycles and 12 ``hclk`` cycles, whichever is
 longer (30 ns at the functional clocks), and both clocks must run while it
-is low. The two resets may come in any order. A reset of one domain alone
-is defined: the core reset clears the line state and tags and makes the
-AHB slave answer ERROR, and the fabric reset resets only the bridge and its
-half of the mailbox. The full behaviour, and the first access after a
-reset, are given in the Naknek-SPM Interface Datasheet, section 10.
+is low. The two resets may come in any order, and a reset of one domain
+alone is defined. The core reset clears the line state, fences every tag
+and makes the AHB slave answer ERROR, and the SRAM contents are kept. The
+fabric reset resets only the bridge and its half of the mailbox. The full
+behaviour, and the first access after a reset, are given in the Naknek-SPM
+Interface Datasheet, section 10.
 
 With ``test_mode`` high, the internal resets follow the pins directly,
 bypassing the synchronizers, so that a tester controls them in scan
@@ -240,7 +252,16 @@ AHB-Lite (``h*`` bus)   hclk   1100        0           1100        0
 ``scan_out``, func
 ``scan_in``,            clk    3000        0           3000        0
 ``scan_out``, shift
+``rst_n``, func         clk    0           0           n/a         n/a
+``hresetn``, func       hclk   1100        0           n/a         n/a
+both resets, shift      own    3000        0           n/a         n/a
 ======================  =====  ==========  ==========  ==========  ==========
+
+The reset delays in ``func`` only give the first synchronizer flop an
+arrival. The bound that counts there is a maximum delay of one period of
+the reset's clock from the pin, which ignores clock latency (section 8.3).
+``scan_in[1]`` feeds an ``hclk`` flop first, so in ``func`` its path is a
+crossing bounded to 1,176 ps rather than a 470 ps budget on ``clk``.
 
 An input budget of 470 ps means that the tile's data may reach the pin up
 to 470 ps after the clock edge reaches the block's registers, and the block
@@ -264,7 +285,8 @@ inputs on clk       +14.6 ps            an input may change up to 14.6 ps
                                         before the mean clock arrival
 inputs on hclk      +16.8 ps            likewise
 outputs on clk      +31.2 ps            the tile may ask up to 31.2 ps of hold
-                                        (minimum output delay) at the pin
+                                        at the pin (an output delay of -31.2
+                                        ps with -min)
 outputs on hclk     +47.6 ps            likewise
 ==================  ==================  ======================================
 
@@ -292,14 +314,15 @@ pins.
   clock edge of a mode and must not switch them at speed.
 - The only paths between ``clk`` and ``hclk`` inside the block are the
   mailbox handshake, its held payloads and the bridge's copy of the core
-  reset, each bounded to one period of the receiving clock.
+  reset. Each is bounded to one ``clk`` period (1,176 ps) in both
+  directions, with no hold check.
 
 9. Scan
 =======
 
-The block has eight scan chains of scan flops (``SDFHx1``, which has only
-an inverted output, so each chain inverts at every flop). The chains are
-listed below.
+The block has eight scan chains of ``SDFH`` scan flops (x1 to x3, in RVT
+and LVT), each of which has only an inverted output, so a chain inverts at
+every flop. The chains are listed below.
 
 =========  =======  =============  ===============  =========================
 Chain      Flops    Lockup         Clock            Ports
@@ -325,9 +348,9 @@ below.
 =========================  ===========  =============  ===================
 Mode                       ``scan_en``  ``test_mode``  Timed by sign-off
 =========================  ===========  =============  ===================
-functional (``func``)      0            0              yes, SS and FF
-shift (``shift``)          1            1              yes, SS and FF
-capture                    0            1              no
+functional (``func``)      0            0              SS, TT and FF
+shift (``shift``)          1            1              SS, TT and FF
+capture                    0            1              not timed
 =========================  ===========  =============  ===================
 
 The shift mode times the chains at 100 MHz, the functional ports with their
@@ -344,17 +367,20 @@ and its format is given in the Naknek-SPM Floorplan, section 8.
 ----------
 
 ``make views`` builds the hand-off views from the final database into
-``build/views`` and checks each of them. The files are listed below.
-``MANIFEST`` in the same folder gives the SHA-256 of each.
+``build/views`` and checks each of them. Within ``make signoff`` it takes
+the parasitics that the sign-off run extracted, and the models, the SDC
+and their checks are timed with them. Run alone, it takes the router's own
+extraction, which reads about 8% more wire capacitance. The files are
+listed below. ``MANIFEST`` in the same folder gives the SHA-256 of each.
 
 ==================================  ==========================================
 File                                Content
 ==================================  ==========================================
 ``naknek_spm.gds``                  layout with the cells and SRAMs merged
 ``naknek_spm.v``                    routed netlist
-``naknek_spm.spef``                 parasitics of the routed block, extracted
-                                    with the kit's RC rules, as used by
-                                    sign-off at every corner
+``naknek_spm.spef``                 parasitics of the routed block from the
+                                    sign-off extraction (the kit's RC rules),
+                                    which sign-off uses at every corner
 ``naknek_spm.lef``                  abstract (section 10.2)
 ``naknek_spm.MODE.CORNER.sdc``      constraints of ``func`` or ``shift`` at
                                     SS, TT or FF, for the netlist and SPEF
@@ -365,6 +391,8 @@ File                                Content
 ``.budgets.sdc``                    model, counted from its clock pins
 ``reports/pins.txt``                pin edges, layers and windows (section 3)
 ``reports/insertion_*.rpt``         insertion delay of each clock (section 6)
+``reports/spef_source.txt``         the extraction that the views were built
+                                    from
 ==================================  ==========================================
 
 10.2 Abstract
@@ -414,7 +442,7 @@ as a number, with the register clock pin nearest the mean arrival as its
 The reference pin differs between corners, which is why each corner has a
 file of its own. Sign-off also times each corner alone.
 
-The constraint check reads each file at SS and FF in a clean session with
+The constraint check reads each file at SS, TT and FF in a clean session with
 the kit's Liberty, the SRAM's Liberty, the delivered netlist and the SPEF
 only, and fails on any warning or error while reading, on any finding of
 the timer's setup check (a port without a delay, an unclocked register, an
@@ -434,31 +462,43 @@ fast model takes the slow clock-to-output delays. The constraints it is
 written from are the mode's, without the input driver, which would
 otherwise be counted into every arc. Each model holds setup and hold arcs
 on every input, rising-edge clock-to-output arcs on every output,
-minimum pulse width and period on both clocks, and the pin capacitances.
-``scan_en`` and ``test_mode`` carry only a capacitance, because each mode
-holds them constant. The setup and hold arcs include the block's 5% derates,
+minimum pulse width and period on both clocks, the range of insertion
+delay as minimum and maximum clock-tree path arcs, and the pin
+capacitances. The clock-tree path arcs are for reference only, since the
+other arcs already count from the clock pin. ``scan_en`` and ``test_mode``
+carry only a capacitance, because each mode holds them constant, and so do
+the four inputs that the block does not read. In ``func`` the reset inputs
+have setup arcs only, and in ``shift`` ``rst_n`` has arcs to both clocks.
+The model writer leaves out exceptions that name ``-through`` or ``-to``.
+Those are the clock-to-clock bounds of ``func``, which the budgets files
+restate for the tile, and the hold exceptions of ``shift`` on D pins of the
+other clock's flops, which may leave a model with hold arcs that the block
+does not check. No port slack moved by more than the tolerance below. The setup and hold arcs include the block's 5% derates,
 and the clock-to-output arcs do not, so the budgets file of each model
 keeps the global derates, which then act on those arcs alone. A tile that
 applies its own derate to the model must leave the setup and hold arcs out.
 
 The model check times one instance of a model in a wrapper under its
 budgets file and compares every port bit's setup and hold slack with the
-routed block's own at the same corner. The results on release 1.0 are
-listed below.
+routed block's own at the same corner, at SS, TT and FF. The results on
+release 1.0 are listed below.
 
 =====  ======  ===============  ===========  ==========  ==================
 Mode   Corner  Port drivers     Tolerance    Worst       Worst bit
                                              difference
 =====  ======  ===============  ===========  ==========  ==================
 func   SS      none             3 ps         -1.00 ps    ``core1_rsp_rdata``
+func   TT      none             3 ps         -0.58 ps    ``core1_rsp_rdata``
 func   FF      none             3 ps         -0.44 ps    ``core3_rsp_rdata``
 shift  SS      none             3 ps         -1.01 ps    ``core1_rsp_rdata``
+shift  TT      none             3 ps         -0.58 ps    ``core3_rsp_rdata``
 shift  FF      none             3 ps         -0.44 ps    ``core1_rsp_rdata``
 func   SS      BUFx4 on inputs  12 ps        -10.36 ps   ``fill_line[6]``
+func   TT      BUFx4 on inputs  12 ps        -8.93 ps    ``fill_line[6]``
 func   FF      BUFx4 on inputs  12 ps        -6.69 ps    ``fill_line[6]``
 =====  ======  ===============  ===========  ==========  ==================
 
-Without drivers the model equals the block within 1 ps. With the block's
+Without drivers the model equals the block within about 1 ps. With the block's
 ``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
 capacitance makes the driver slower than it is into the routed port net.
 On the longest port nets (``fill_line``, ``core0_req_addr[3:0]``,
@@ -467,8 +507,8 @@ hold up to 10.0 ps better at SS, and 6.7 and 6.5 ps at FF. Elsewhere the
 difference stays under 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
 setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain, are
 bounded by maximum delays that ignore clock latency, which arcs from the
-clock pin cannot express. The check lists them with both slacks and does
-not compare them. A model with one output's clock-to-output tables scaled
+clock pin cannot express. The check does not compare them, and it lists the
+block's and the model's slacks of ``rst_n`` and ``hresetn``. A model with one output's clock-to-output tables scaled
 by 1.2 fails the check.
 
 10.5 What rests on the SRAM view
@@ -506,8 +546,8 @@ fill and decap cells        ``build/tech/fill.txt``             not a measuremen
 SLVT cells, scan map        ``build/tech/slvt.txt`` and         not a measurement
                             ``scan_map.txt``
 per-layer RC table          ``flow/layer_rc.tcl``               fitted on ``full3``,
-                                                                refitted on each
-                                                                sign-off run
+                                                                fit measured on
+                                                                each sign-off run
 RC fit reports              ``build/pnr/reports/``              release 1.0
                             ``rc_fit_routed.txt`` and
                             ``rc_fit_groute.txt``
@@ -548,9 +588,9 @@ matters above.
 - The models read the longest input port nets up to 10.4 ps apart from the
   routed block when a driver is attached (section 10.4). The reset inputs in
   ``func`` and the setup of ``scan_in[1]`` are not compared.
-- The TT models and the TT constraint files are written but not checked.
 - The SPEF is one extraction used at every corner, as sign-off uses it. No
-  separate minimum and maximum RC extraction is delivered.
+  separate minimum and maximum RC extraction is delivered. The flow's timer
+  reads the block with it a few ps apart from the sign-off command.
 - No capture mode is defined or timed (section 9).
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical
   view and are estimates (section 10.5).

@@ -78,7 +78,8 @@ The two clocks are asynchronous. The only crossings are the mailbox's request
 and acknowledge levels, each through a two-flop synchronizer, the bridge's
 copy of the core reset, and the held payloads, which are read only while the
 handshake keeps them stable. The constraints bound each crossing with a
-maximum delay of one period of the receiving clock and no hold check.
+maximum delay of one ``clk`` period (1.176 ns) in both directions and no
+hold check.
 
 3.2 Clock gating
 ----------------
