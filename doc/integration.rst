@@ -172,9 +172,9 @@ straps alone, must run its own drop analysis with the block's current.
 
 The block has two clocks, ``clk`` (1.176 ns, 850 MHz) and ``hclk`` (2.5 ns,
 400 MHz). They are asynchronous, and every crossing between them is made
-inside the block (Naknek-SPM Specification, section 3.1), so the tile must
-time no path between them through the block. In shift mode both run at
-10 ns.
+inside the block (Naknek-SPM Specification, section 3.1). The tile must
+therefore time no path between them through the block. In shift mode both run
+at 10 ns.
 
 Each clock pin drives its own tree inside the block. The insertion delay
 from the clock pin to the register clock pins of the routed block is listed
@@ -208,23 +208,23 @@ delay and the early one to each minimum, and outputs take the opposite
 arrivals less the reconvergence credit that the block takes against the
 register. In both cases the tile balances the clock of its own registers
 that exchange data with the block to the block's clock pin plus the mean
-insertion of the table. The sixteen copies of one tile each have their own
-tree, so the skew between copies is the tile's skew at their clock pins.
+insertion of the table. Each of the sixteen copies of one tile has its own
+tree, and the skew between copies is the tile's skew at their clock pins.
 
 7. Resets
 =========
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
-synchronized inside the block by two flops, so either may be asserted and
-released at any time with respect to its clock. Each reset pin must stay
+synchronized inside the block by two flops. Either may therefore be asserted
+and released at any time with respect to its clock. Each reset pin must stay
 low for at least 24 ``clk`` cycles and 12 ``hclk`` cycles, whichever is
-longer (30 ns at the functional clocks), and both clocks must run while it
-is low. The two resets may come in any order, and a reset of one domain
-alone is defined. The core reset clears the line state, fences every tag
-and makes the AHB slave answer ERROR, and the SRAM contents are kept. The
-fabric reset resets only the bridge and its half of the mailbox. The full
-behaviour, and the first access after a reset, are given in the Naknek-SPM
-Interface Datasheet, section 10.
+longer (30 ns at the functional clocks), and both clocks must run while it is
+low. The two resets may come in any order, and a reset of one domain alone is
+defined. The core reset clears the line state, fences every tag and makes the
+AHB slave answer ERROR, and the SRAM contents are kept. The fabric reset
+resets only the bridge and its half of the mailbox. The full behaviour, and
+the first access after a reset, are given in the Naknek-SPM Interface
+Datasheet, section 10.
 
 With ``test_mode`` high, the internal resets follow the pins directly,
 bypassing the synchronizers, so that a tester controls them in scan
@@ -260,8 +260,8 @@ both resets, shift      own    3000        0           n/a         n/a
 The reset delays in ``func`` only give the first synchronizer flop an
 arrival. The bound that counts there is a maximum delay of one period of
 the reset's clock from the pin, which ignores clock latency (section 8.3).
-``scan_in[1]`` feeds an ``hclk`` flop first, so in ``func`` its path is a
-crossing bounded to 1,176 ps rather than a 470 ps budget on ``clk``.
+Because ``scan_in[1]`` feeds an ``hclk`` flop first, its path in ``func`` is
+a crossing bounded to 1,176 ps rather than a 470 ps budget on ``clk``.
 
 An input budget of 470 ps means that the tile's data may reach the pin up
 to 470 ps after the clock edge reaches the block's registers, and the block
@@ -306,7 +306,7 @@ pins.
   asynchronous clock groups, or as separate clocks with no path between
   them through the block.
 - ``rst_n`` and ``hresetn`` are asynchronous. Each is sampled by the first
-  flop of its synchronizer, so the tile needs no hold check on them. Inside
+  flop of its synchronizer, and the tile needs no hold check on them. Inside
   the block the path from each reset pin to its first flop is bounded to
   one period of its clock.
 - ``scan_en`` and ``test_mode`` are held constant in every timed mode (0 in
@@ -321,8 +321,8 @@ pins.
 =======
 
 The block has eight scan chains of ``SDFH`` scan flops (x1 to x3, in RVT
-and LVT), each of which has only an inverted output, so a chain inverts at
-every flop. The chains are listed below.
+and LVT). These flops have only an inverted output, and a chain inverts at
+each flop. The chains are listed below.
 
 =========  =======  =============  ===============  =========================
 Chain      Flops    Lockup         Clock            Ports
@@ -355,7 +355,7 @@ capture                    0            1              not timed
 
 The shift mode times the chains at 100 MHz, the functional ports with their
 functional budgets, and the scan and reset pins with 3 ns for the tester. No
-capture mode is defined or timed, so at-speed capture between ``clk`` and
+capture mode is defined or timed, and at-speed capture between ``clk`` and
 ``hclk`` is not covered. The chain list of the routed block, one line for
 each element, is written as ``scan_chains.txt`` in the layout build folder,
 and its format is given in the Naknek-SPM Floorplan, section 8.
@@ -436,7 +436,7 @@ connections and no standard cells.
 The delivered SDC of each mode and corner is written by the timer from the
 routed block with the mode's sign-off constraints loaded. The sign-off
 constraints compute each port budget's reference point from the clock tree
-when they are read, so the written file holds the result: every port delay
+when they are read. The written file holds the result, with each port delay
 as a number, with the register clock pin nearest the mean arrival as its
 ``-reference_pin``, and every exception as explicit ports, clocks and pins.
 The reference pin differs between corners, which is why each corner has a
@@ -473,9 +473,11 @@ The model writer leaves out exceptions that name ``-through`` or ``-to``.
 Those are the clock-to-clock bounds of ``func``, which the budgets files
 restate for the tile, and the hold exceptions of ``shift`` on D pins of the
 other clock's flops, which may leave a model with hold arcs that the block
-does not check. No port slack moved by more than the tolerance below. The setup and hold arcs include the block's 5% derates,
-and the clock-to-output arcs do not, so the budgets file of each model
-keeps the global derates, which then act on those arcs alone. A tile that
+does not check. No port slack moved by more than the tolerance below.
+
+The setup and hold arcs include the block's 5% derates, and the
+clock-to-output arcs do not. The budgets file of each model therefore keeps
+the global derates, which then act on those arcs alone. A tile that
 applies its own derate to the model must leave the setup and hold arcs out.
 
 The model check times one instance of a model in a wrapper under its
@@ -498,28 +500,28 @@ func   TT      BUFx4 on inputs  12 ps        -8.93 ps    ``fill_line[6]``
 func   FF      BUFx4 on inputs  12 ps        -6.69 ps    ``fill_line[6]``
 =====  ======  ===============  ===========  ==========  ==================
 
-Without drivers the model equals the block within about 1 ps. With the block's
-``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
-capacitance makes the driver slower than it is into the routed port net.
-On the longest port nets (``fill_line``, ``core0_req_addr[3:0]``,
+Without drivers the model equals the block within about 1 ps. With the
+block's ``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
+capacitance makes the driver slower than it is into the routed port net. On
+the longest port nets (``fill_line``, ``core0_req_addr[3:0]``,
 ``core3_req_addr[3:0]``) the model then reads setup up to 10.4 ps worse and
 hold up to 10.0 ps better at SS, and 6.7 and 6.5 ps at FF. Elsewhere the
 difference stays under 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
 setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain, are
 bounded by maximum delays that ignore clock latency, which arcs from the
 clock pin cannot express. The check does not compare them, and it lists the
-block's and the model's slacks of ``rst_n`` and ``hresetn``. A model with one output's clock-to-output tables scaled
-by 1.2 fails the check.
+block's and the model's slacks of ``rst_n`` and ``hresetn``. A model with one
+output's clock-to-output tables scaled by 1.2 fails the check.
 
 10.5 What rests on the SRAM view
 --------------------------------
 
 The kit's ``fakeram_256x64`` has a typical view only. Every corner's timing
-uses it with a derate of 10% on its own delays, so the block's internal
+uses it with a derate of 10% on its own delays, and the block's internal
 setup and hold through the SRAMs, its power and its IR drop are estimates.
-Every port is registered inside the block, so no model arc at a port passes
-through an SRAM, and the port figures of sections 8 and 10 do not rest on
-that view.
+Because each port is registered inside the block, no model arc at a port
+passes through an SRAM, and the port figures of sections 8 and 10 do not rest
+on that view.
 
 11. Flow Hand-off
 =================
