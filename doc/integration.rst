@@ -189,12 +189,12 @@ The shift mode gives the same figures.
 ======  ======  ======  ======  ======  ======  =====================
 Corner  Clock   Min     Mean    Max     Skew    Clock pin capacitance
 ======  ======  ======  ======  ======  ======  =====================
-SS      clk     235.1   247.6   266.6   31.5    12.5 fF
-SS      hclk    108.0   111.3   115.3   7.3     4.8 fF
-TT      clk     172.8   183.2   197.5   24.7    12.7 fF
-TT      hclk    78.4    82.3    85.7    7.3     5.0 fF
-FF      clk     136.9   146.9   162.5   25.6    12.9 fF
-FF      hclk    62.1    66.3    69.7    7.6     5.3 fF
+SS      clk     233.7   245.5   263.1   29.3    11.5 fF
+SS      hclk    106.4   109.9   113.8   7.5     4.6 fF
+TT      clk     171.9   182.2   195.6   23.7    11.7 fF
+TT      hclk    77.2    81.4    84.8    7.6     4.7 fF
+FF      clk     136.8   146.5   159.6   22.9    12.0 fF
+FF      hclk    61.2    65.6    69.0    7.8     5.0 fF
 ======  ======  ======  ======  ======  ======  =====================
 
 The port budgets of section 8 count from the mean arrival at the block's
@@ -281,20 +281,20 @@ in section 10.3, 8 ps of hold uncertainty included).
 ==================  ==================  ======================================
 Ports               Worst hold slack    Meaning for the tile
 ==================  ==================  ======================================
-inputs on clk       +14.6 ps            an input may change up to 14.6 ps
+inputs on clk       +12.8 ps            an input may change up to 12.8 ps
                                         before the mean clock arrival
-inputs on hclk      +16.8 ps            likewise
-outputs on clk      +31.2 ps            the tile may ask up to 31.2 ps of hold
-                                        at the pin (an output delay of -31.2
+inputs on hclk      +17.1 ps            likewise
+outputs on clk      +29.8 ps            the tile may ask up to 29.8 ps of hold
+                                        at the pin (an output delay of -29.8
                                         ps with -min)
-outputs on hclk     +47.6 ps            likewise
+outputs on hclk     +47.1 ps            likewise
 ==================  ==================  ======================================
 
-The block therefore keeps at least 14.6 ps of hold for the tile at its
-inputs. The Liberty models read hold at the inputs up to 6.5 ps better than
-the routed block at FF (section 10.4), so a tile path that keeps less than
-7 ps of hold slack at a block input on the models must be confirmed on the
-block's netlist and SPEF.
+The block therefore keeps at least 12.8 ps of hold for the tile at its
+inputs. The Liberty models read hold at the inputs up to 6.3 ps better than
+the routed block at FF when the input has its driver (section 10.4). A tile
+path that keeps less than 7 ps of hold slack at a block input on the models
+must therefore be confirmed on the block's netlist and SPEF.
 
 8.3 Crossings and asynchronous inputs
 -------------------------------------
@@ -489,24 +489,24 @@ release 1.0 are listed below.
 Mode   Corner  Port drivers     Tolerance    Worst       Worst bit
                                              difference
 =====  ======  ===============  ===========  ==========  ==================
-func   SS      none             3 ps         -1.00 ps    ``core1_rsp_rdata``
-func   TT      none             3 ps         -0.58 ps    ``core1_rsp_rdata``
-func   FF      none             3 ps         -0.44 ps    ``core3_rsp_rdata``
-shift  SS      none             3 ps         -1.01 ps    ``core1_rsp_rdata``
-shift  TT      none             3 ps         -0.58 ps    ``core3_rsp_rdata``
-shift  FF      none             3 ps         -0.44 ps    ``core1_rsp_rdata``
-func   SS      BUFx4 on inputs  12 ps        -10.36 ps   ``fill_line[6]``
-func   TT      BUFx4 on inputs  12 ps        -8.93 ps    ``fill_line[6]``
-func   FF      BUFx4 on inputs  12 ps        -6.69 ps    ``fill_line[6]``
+func   SS      none             3 ps         -1.06 ps    ``core3_rsp_rdata``
+func   TT      none             3 ps         -0.63 ps    ``core1_rsp_rdata``
+func   FF      none             3 ps         -0.47 ps    ``core1_rsp_rdata``
+shift  SS      none             3 ps         -1.06 ps    ``core3_rsp_rdata``
+shift  TT      none             3 ps         -0.63 ps    ``core1_rsp_rdata``
+shift  FF      none             3 ps         -0.46 ps    ``core1_rsp_rdata``
+func   SS      BUFx4 on inputs  12 ps        -10.19 ps   ``fill_line[6]``
+func   TT      BUFx4 on inputs  12 ps        -8.54 ps    ``fill_line[6]``
+func   FF      BUFx4 on inputs  12 ps        -6.44 ps    ``fill_line[6]``
 =====  ======  ===============  ===========  ==========  ==================
 
 Without drivers the model equals the block within about 1 ps. With the
 block's ``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
-capacitance makes the driver slower than it is into the routed port net. On
-the longest port nets (``fill_line``, ``core0_req_addr[3:0]``,
-``core3_req_addr[3:0]``) the model then reads setup up to 10.4 ps worse and
-hold up to 10.0 ps better at SS, and 6.7 and 6.5 ps at FF. Elsewhere the
-difference stays under 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
+capacitance makes the driver slower than it is into the routed port net.
+On the longest port nets (``fill_line``, and some bits of
+``core0_req_addr`` and ``core3_req_addr``) the model then reads setup up to
+10.2 ps worse and hold up to 9.6 ps better at SS, and 6.4 and 6.3 ps at FF.
+On every other port the difference stays within about 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
 setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain, are
 bounded by maximum delays that ignore clock latency, which arcs from the
 clock pin cannot express. The check does not compare them, and it lists the
@@ -587,7 +587,7 @@ matters above.
   the routed block and is not part of the abstract check.
 - An MY copy needs a second M5 track pattern in the tile (section 2.3),
   whose cost in routing capacity has not been measured.
-- The models read the longest input port nets up to 10.4 ps apart from the
+- The models read the longest input port nets up to 10.2 ps apart from the
   routed block when a driver is attached (section 10.4). The reset inputs in
   ``func`` and the setup of ``scan_in[1]`` are not compared.
 - The SPEF is one extraction used at every corner, as sign-off uses it. No

@@ -180,7 +180,8 @@ Each layout stage repairs setup at SS and hold at FF to a margin above zero,
 so that the slack lost on the way to sign-off cannot turn into a failure.
 The margins are held in the flow's set-up script, each with its reason on
 its line. The table below gives them with the reason and with the largest
-loss of the stage's 1,000 worst endpoints by sign-off on run ``full6``.
+loss of the stage's 1,000 worst endpoints by sign-off on run ``full6``,
+which the release run ``release-1.0`` gave again on the same layout.
 The placement and tree margins did not cover it there, and every other
 margin did.
 

@@ -39,6 +39,8 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``leaf1``              28        sign-off     stopped  n/a     n/a       0         0    8,841
 ``leaf2``              28        sign-off     +63.4    0       +13.4     0         0    8,841
 ``full6``              28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.0-pre``    28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.0``        28        sign-off     +63.4    0       +13.4     0         0    8,841
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -53,5 +55,7 @@ The records below explain the runs that decided something.
 - Sign-off Runs ``full4`` and ``full5``: Both Flow Results Held
 - Hold and Clock-Tree Buffers (``full5``, ``leaf1``, ``leaf2``, ``full6``)
 - Sign-off Run ``full6``: Frozen Outline and Fewer Hold Buffers
+- Release 1.0: Sign-off and Hand-off Views (``release-1.0-pre``,
+  ``release-1.0``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

@@ -9,17 +9,20 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 2384065
-(run `full6`) rebuilt the block from RTL to GDS, and the sign-off command
-gave SIGNOFF PASS in both modes at every corner: 28 check groups passed,
-the locked limits and the frozen outline among them, and the rest did not
-apply (the kit has no antenna rules, the block has no hardened blocks,
-frozen items, rebuilt views or listed faults, and the run wrote the
-record). The project's own checks passed on the same layout, and both flow
-results of the specification held on it. The landing checks pass on a
-clean clone of commit 22941e1. `signoff/pending` is empty. The
-DRC deck judges a sample of 85 of the die's 425 windows a run, and eight
-draws (seeds 1 to 8) on the final layout are listed in the run record.
+**Status: Release 1.0, signed off.** Release 1.0 is commit 1c1493f.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit
+(run `release-1.0`) rebuilt the block from RTL to GDS, and the sign-off
+command gave SIGNOFF PASS with the release bars and nothing open: 29 check
+groups passed, the locked limits, the frozen outline and the record of
+`full6` among them, and the rest did not apply (the kit has no antenna
+rules, and the block has no hardened blocks, frozen items, committed views
+or listed faults). The project's own checks passed on the same layout, the
+hand-off views among them, and both flow results of the specification held
+on it. The layout is the layout of `full6`: the final DEF is the same file.
+The landing checks pass on a clean clone of commit 1c1493f.
+`signoff/pending` is empty. The DRC deck judges a sample of 85 of the die's
+425 windows a run, and eight more draws on the same layout are listed in
+the run record of `full6`.
 
 The RTL is frozen at commit 828f7f3 (run record RTL Freeze). The outline is
 fixed at 240.57 x 160.38 um (38,582.6 um2): the floorplan builds it from
@@ -31,32 +34,33 @@ utilization more than 0.5 points from 52% (measured 51.98%).
 
 Sign-off is the installed `signoff` command; only SIGNOFF PASS counts. The
 block is one level, so its sign-off timing is the flat timing. Unless a row
-names another run, the figures come from the whole sign-off run `full6` and
-the project's own checks on the same layout, built by `make signoff` from a
-clean checkout of commit 2384065 (records in runs/, table in Naknek-SPM Runs).
+names another run, the figures come from the release run `release-1.0` and
+the project's own checks on the same layout, built by `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 1c1493f (records
+in runs/, table in Naknek-SPM Runs). They equal those of `full6`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `clk` at SS, `func` | >= 0 at 1.176 ns | +63.4 ps (extracted, 5% OCV) | `full6` |
-| Hold, both modes, every corner | >= 0 | +13.4 ps (FF) | `full6` |
-| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | `full6` |
-| Clock-pin slew at the typical corner | <= 60 ps | 32.3 ps | `full6` |
-| Port register skew to the mean | <= 58.8 ps | 17.5 ps | `full6` |
-| Core accepts per cycle | >= 4.0 | 4.0 | `full6` |
-| Fill beats per cycle | >= 1.0 | 1.0 | `full6` |
-| Load latency | <= 5 cycles | 4 cycles | `full6` |
-| Die area, outline frozen at RTL freeze | 38,580 to 38,585 um2 | 38,582.6 um2 (240.57 x 160.38 um), starting utilization 51.98% | `full6` |
-| Final utilization | none | 54.8% (fill apart) | `full6` |
-| Standard cells | about 50,000 | 51,236 synthesized, 62,623 placed | `full6` |
-| SLVT share | <= 35% of cells | 0% | `full6` |
-| Routing layers | signals M1 to M7, a third of M7 reserved | no signal on M8 or M9, reserved M7 stripes free in the layout and the abstract | `full6` |
-| Static IR drop | <= 2% per rail | 0.79% VDD, 1.02% VSS, at 4.23 mW a SRAM (see below) | `full6` |
-| Power, workload at TT | none | 74.6 mW, an estimate: 67.7 mW of it in the SRAMs (see below) | `full6` |
-| Router violations, antennas, LVS | none | none (the kit has no antenna rules) | `full6` |
-| DRC | none beyond a stock block | none, in each of nine draws of 85 windows (230 of 425 windows judged in all) | `full6`, seeds 1 to 8 |
-| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | `full6` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is proved equivalent | `full6` |
-| Scan | 8 chains, nearly equal | 1,155 or 1,156 flops, shift passes on the routed netlist | `full6` |
+| Setup, `clk` at SS, `func` | >= 0 at 1.176 ns | +63.4 ps (extracted, 5% OCV) | `release-1.0` |
+| Hold, both modes, every corner | >= 0 | +13.4 ps (FF) | `release-1.0` |
+| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | `release-1.0` |
+| Clock-pin slew at the typical corner | <= 60 ps | 32.3 ps | `release-1.0` |
+| Port register skew to the mean | <= 58.8 ps | 17.5 ps | `release-1.0` |
+| Core accepts per cycle | >= 4.0 | 4.0 | `release-1.0` |
+| Fill beats per cycle | >= 1.0 | 1.0 | `release-1.0` |
+| Load latency | <= 5 cycles | 4 cycles | `release-1.0` |
+| Die area, outline frozen at RTL freeze | 38,580 to 38,585 um2 | 38,582.6 um2 (240.57 x 160.38 um), starting utilization 51.98% | `release-1.0` |
+| Final utilization | none | 54.8% (fill apart) | `release-1.0` |
+| Standard cells | about 50,000 | 51,236 synthesized, 62,623 placed | `release-1.0` |
+| SLVT share | <= 35% of cells | 0% | `release-1.0` |
+| Routing layers | signals M1 to M7, a third of M7 reserved | no signal on M8 or M9, reserved M7 stripes free in the layout and the abstract | `release-1.0` |
+| Static IR drop | <= 2% per rail | 0.79% VDD, 1.02% VSS, at 4.23 mW a SRAM (see below) | `release-1.0` |
+| Power, workload at TT | none | 74.6 mW, an estimate: 67.7 mW of it in the SRAMs (see below) | `release-1.0` |
+| Router violations, antennas, LVS | none | none (the kit has no antenna rules) | `release-1.0` |
+| DRC | none beyond a stock block | none in the release draw of 85 windows; none in each of nine draws on the same layout (230 of 425 windows judged in all) | `release-1.0`; `full6`, seeds 1 to 8 |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | `release-1.0` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; the survivor is proved equivalent | `release-1.0` |
+| Scan | 8 chains, nearly equal | 1,155 or 1,156 flops, shift passes on the routed netlist | `release-1.0` |
 
 The SRAM is the kit's black box with a typical view only, so the power and
 the IR drop rest on estimates. Its Liberty gives 2.43 mW a SRAM on the
@@ -89,9 +93,10 @@ found in it.
 ## Flow results
 
 Both flow results of the specification are measured on the run above by
-`make correlate` and `make rc-fit` (run records of `full2` to `full6`).
+`make correlate` and `make rc-fit` (run records of `full2` to `full6` and
+Release 1.0).
 
-| Result | Limit | Measured on `full6` |
+| Result | Limit | Measured on `release-1.0` (as on `full6`) |
 |---|---|---|
 | Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) |
 | Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) |
@@ -102,6 +107,25 @@ The per-layer R and C used before routing are in `flow/layer_rc.tcl`,
 fitted by `flow/fit_layer_rc.py` to the sign-off extraction against
 global-route lengths; the margins are in `flow/pnr_setup.tcl` and derived
 in the specification, section 4.5.
+
+## Hand-off views
+
+`make views` builds the views that the tile team loads, in build/views,
+from the final database and, within `make signoff`, from the sign-off
+extraction. How each was made and checked, and how the tile places, feeds,
+clocks and times the block, are in the Naknek-SPM Integration Notes
+([doc/integration.rst](doc/integration.rst)). On the release run:
+
+| View | Checked by | Result on `release-1.0` |
+|---|---|---|
+| LEF abstract, 216,606 bytes (58 MB from the generic writer) | every pin equal to the database, M9 supply pins, M1 to M6 covered, 154 stripes open, read alone; two copies of it routed in a small tile, in R0 and beside an MY copy | pass; eight damaged copies, the blocked abstract and an MY copy on one M5 track pattern fail |
+| SDC of each mode at SS, TT and FF, with every port delay stated | read with the netlist, SPEF and Liberty alone: no warning, nothing unconstrained, 78 path groups equal to the sign-off SDC's | pass; a misspelled port and a dropped output delay fail |
+| Liberty models of both modes at SS, TT and FF, with port budgets for one instance | one instance in a wrapper against the routed block, every port bit | within 1.06 ps (3 allowed), 10.19 ps with port drivers (12 allowed); a scaled model fails |
+| GDS, netlist, SPEF | the sign-off run on the same layout | SIGNOFF PASS |
+
+A mirrored (MY) copy needs a second M5 track pattern in the tile, because
+its stripes and its M5 pins cannot both sit on the kit's tracks
+(Integration Notes, section 2.3).
 
 ## Own checks
 
@@ -151,6 +175,17 @@ left open.
   found.
 - Synthesis is redone by file dates in make; the layout stages go by
   content hashes.
+- The abstract has been routed only in a small tile of two copies with 18
+  nets, without supply connections, standard cells or a tile-level DRC. An
+  MY copy needs a second M5 track pattern whose cost in the tile's routing
+  capacity was not measured.
+- With a driver on each input, the models read the longest input port nets
+  up to 10.2 ps apart from the routed block (hold up to 6.3 ps better at
+  FF), because a model has a lumped pin capacitance.
+- The views are rebuilt by `make views` and are not kept in the
+  repository. Rebuilt from the same layout and extraction, every view had
+  the same SHA-256 but the GDS and SPEF, which differed only in their date
+  fields.
 - The per-layer RC values are effective values for global-route estimates,
   refitted on this block; they are not wire properties and need a refit
   when the floorplan changes.
