@@ -59,22 +59,24 @@ section 10.2 routed pins of two copies standing 2.118 um and 2.412 um apart.
 2.3 Grid alignment
 ------------------
 
-Each copy must be placed with its origin on the tile's placement grid and
-such that its reserved M7 stripes fall on the tile's M7 mesh. The stripes
-repeat every 1.536 um. Measured from the copy's own left edge, the first
-stripe starts at 2.688 um in R0 and at 2.394 um in MY, since the die width
-is not a whole number of stripe pitches. A tile whose mesh stripes start at
-x = m (mod 1.536 um) therefore places R0 copies at x = m - 2.688 and MY
-copies at x = m - 2.394 (mod 1.536 um). Copies in R0 side by side then
-stand at a pitch of 242.688 um (158 stripe pitches), a gap of 2.118 um, and
-an MY copy beside an R0 copy leaves a gap of 2.412 um.
+The block's tracks on M4 to M7 start from its own origin with the kit's
+offsets, as the tile's start from the tile's origin, and their pitches
+divide 0.192 um. An R0 copy whose origin lies on a multiple of 0.192 um in
+x and y therefore has every pin on the tile's tracks. Its reserved M7
+stripes repeat every 1.536 um (eight such multiples) and the first starts
+2.688 um right of its origin, so a tile whose mesh stripes start at x = m
+(mod 1.536 um) places R0 copies at x = m - 2.688 (mod 1.536 um). Copies in
+R0 side by side then stand at a pitch of 242.688 um (158 stripe pitches),
+with a gap of 2.118 um.
 
-An R0 copy so placed has every pin on the kit's M4, M5 and M6 tracks. An MY
-copy cannot have both its stripes on the M7 tracks and its M5 pins on the
-kit's M5 tracks, because the two conditions on its position differ by 0.016
-um. Where its stripes are aligned, its M5 pins lie 0.024 um (half a track)
-off the M5 tracks, and the router finds no access point for them. A tile
-with MY copies must therefore add a second M5 track pattern, at an offset of
+Mirrored about the y axis, the first stripe starts 2.394 um from the copy's
+left edge, since the die width is not a whole number of stripe pitches, and
+an MY copy beside an R0 copy leaves a gap of 2.412 um. An MY copy cannot
+have both its stripes on the M7 tracks and its M5 pins on the kit's M5
+tracks, because the two conditions on its position differ by 0.016 um.
+Where its stripes are aligned, its M5 pins lie 0.024 um (half a track) off
+the M5 tracks, and the router finds no access point for them. A tile with
+MY copies must therefore add a second M5 track pattern, at an offset of
 0.036 um and a pitch of 0.048 um, over those copies' pin edges. The tile
 smoke test of section 10.2 routes an MY copy with that pattern and fails
 without it. What the second pattern costs in the tile's routing capacity
@@ -176,15 +178,15 @@ inside the block (Naknek-SPM Specification, section 3.1). The tile must
 therefore time no path between them through the block. In shift mode both run
 at 10 ns.
 
-Each clock pin drives its own tree inside the block. The insertion delay
-from the clock pin to the register clock pins of the routed block is listed
-below, in ps, in the functional mode with propagated clocks and no driver on
-the clock pin. Each figure is midway between the early and late arrival,
-with the block's 5% derates, and the SRAMs and clock gates are not counted
-as registers. The skew column is the spread of those figures over all
-registers of the clock. The sign-off clocks check judges a narrower figure,
-the spread of the port registers about their mean (17.5 ps on ``full6``).
-The shift mode gives the same figures.
+Each clock pin drives its own tree inside the block. The insertion delay from
+the clock pin to the register clock pins of the routed block is listed below,
+in ps, in the functional mode with propagated clocks and no driver on the
+clock pin. Each figure is midway between the early and late arrival, with the
+block's 5% derates, and the SRAMs and clock gates are not counted as
+registers. The skew column is the spread of those figures over all registers
+of the clock. The sign-off clocks check judges a narrower figure, the spread
+of the port registers about their mean (17.5 ps on release 1.0). The shift
+mode gives the same figures.
 
 ======  ======  ======  ======  ======  ======  =====================
 Corner  Clock   Min     Mean    Max     Skew    Clock pin capacitance
@@ -502,13 +504,13 @@ func   FF      BUFx4 on inputs  12 ps        -6.44 ps    ``fill_line[6]``
 
 Without drivers the model equals the block within about 1 ps. With the
 block's ``BUFx4_ASAP7_75t_R`` on every data input, the model's lumped pin
-capacitance makes the driver slower than it is into the routed port net.
-On the longest port nets (``fill_line``, and some bits of
-``core0_req_addr`` and ``core3_req_addr``) the model then reads setup up to
-10.2 ps worse and hold up to 9.6 ps better at SS, and 6.4 and 6.3 ps at FF.
-On every other port the difference stays within about 1 ps. ``rst_n`` and ``hresetn`` in ``func``, and the
-setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain, are
-bounded by maximum delays that ignore clock latency, which arcs from the
+capacitance makes the driver slower than it is into the routed port net. On
+the longest port nets (``fill_line``, and some bits of ``core0_req_addr`` and
+``core3_req_addr``) the model then reads setup up to 10.2 ps worse and hold
+up to 9.6 ps better at SS, and 6.4 and 6.3 ps at FF. On every other port the
+difference stays within about 1 ps. ``rst_n`` and ``hresetn`` in ``func``,
+and the setup of ``scan_in[1]``, whose chain starts in the ``hclk`` domain,
+are bounded by maximum delays that ignore clock latency, which arcs from the
 clock pin cannot express. The check does not compare them, and it lists the
 block's and the model's slacks of ``rst_n`` and ``hresetn``. A model with one
 output's clock-to-output tables scaled by 1.2 fails the check.
