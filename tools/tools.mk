@@ -20,6 +20,11 @@ SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Closing notes of a run: cells, area, slack, and whether the clock was met
 SYNTH_NOTES  := FLOW-04[0-2]
 
+# An ECO's delta logic. Words: platform.tcl, SDC, output folder, threads,
+# top module and RTL files.
+DELTA_SYNTH_SCRIPT := tools/delta_synth.tcl
+DELTA_SYNTH_RUN     = $(SYNTH_TOOL) $(DELTA_SYNTH_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
