@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] pnr_setup.tcl]
 set final_stem $out_dir/$top.final
 set layer_tech $PLATFORM_DIR/KLayout/asap7.lyt
 
-load_checkpoint $out_dir/5_route.odb
+load_checkpoint $out_dir/5_repair.odb
 
 # ----------------------------------------------------------------------------
 # Checks

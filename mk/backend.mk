@@ -34,7 +34,10 @@ $(PNR_OUT)/cts.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/cts.tcl flow/scan.tcl 
 $(PNR_OUT)/route.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_OUT)/cts.stamp FORCE
 	$(stamp)
 
-$(PNR_OUT)/finish.stamp: $(BACKEND_COMMON) flow/finish.tcl flow/merge_gds.py $(PNR_OUT)/route.stamp FORCE
+$(PNR_OUT)/repair.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route_repair.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_OUT)/route.stamp FORCE
+	$(stamp)
+
+$(PNR_OUT)/finish.stamp: $(BACKEND_COMMON) flow/finish.tcl flow/merge_gds.py $(PNR_OUT)/repair.stamp FORCE
 	$(stamp)
 
 # ----------------------------------------------------------------------------
@@ -52,7 +55,13 @@ $(PNR_OUT)/5_route.odb: $(PNR_OUT)/route.stamp $(PNR_OUT)/3_cts.odb
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/5_route.log
 	@test -f $@
 
-$(FINAL_DEF) $(FINAL_GDS) &: $(PNR_OUT)/finish.stamp $(PNR_OUT)/5_route.odb
+# Repair at the routed margins; a block that meets them is kept byte for byte
+$(PNR_OUT)/5_repair.odb: $(PNR_OUT)/repair.stamp $(PNR_OUT)/5_route.odb
+	@mkdir -p $(BACKEND_LOGS)
+	$(PNR_RUN) flow/route_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/5_repair.log
+	@test -f $@
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(PNR_OUT)/finish.stamp $(PNR_OUT)/5_repair.odb
 	@mkdir -p $(BACKEND_LOGS)
 	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/6_finish.log
 	@test -f $(FINAL_DEF) && test -f $(FINAL_GDS)
@@ -64,9 +73,10 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
 	magick $(PNR_OUT)/routed_full.png -resize 900x -colors 64 $@
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200
 
-.PHONY: cts route finish gds
+.PHONY: cts route route-repair finish gds
 cts: $(PNR_OUT)/3_cts.odb
 route: $(PNR_OUT)/5_route.odb
+route-repair: $(PNR_OUT)/5_repair.odb
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 
