@@ -325,8 +325,8 @@ The registers are listed below.
 ======  ==============  ====  ================================================
 Offset  Name            Type  Description
 ======  ==============  ====  ================================================
-0x000   ID              RO    [31:16] 0x5350, [15:8] version 1, [7:0]
-                              ``NUM_TAGS``
+0x000   ID              RO    [31:16] 0x5350, [15:8] version (2 from
+                              revision 2, 1 before), [7:0] ``NUM_TAGS``
 0x004   TAG_CMD         WO    tag command, section 8.3
 0x008   REGION_CMD      WO    region command, section 8.4
 0x00C   CMD_STATUS      RO    [3:0] result of the last TAG_CMD or REGION_CMD
@@ -344,6 +344,9 @@ Offset  Name            Type  Description
 0x02C   TAG_OPEN1       RO    open bits of tags 32 to 47
 0x030   TAG_FENCE0      RO    fenced bits of tags 0 to 31
 0x034   TAG_FENCE1      RO    fenced bits of tags 32 to 47
+0x038   PARK_COUNT      RW    [15:0] the written value plus the accesses
+                              that first parked since, saturating at 0xFFFF
+                              (section 8.5). Revision 2 and later
 0x040   PARK_LINE0      RO    [8:0] line of port 0's parked access
 0x044   PARK_LINE1      RO    port 1, as PARK_LINE0
 0x048   PARK_LINE2      RO    port 2
@@ -442,6 +445,39 @@ nor pending. Done is set when the last beat is taken.
 
 Only one region command runs at a time.
 
+8.5 Park count
+--------------
+
+``PARK_COUNT`` counts the core accesses that park, over all four ports. An
+access counts once, the first time it parks (its port's bit of
+``PARK_STATUS`` rises). Its replay does not count, whether it proceeds, fails
+or parks again. A replay parks again if its line becomes pending again
+before the replay is decided, for example through an OPEN while the replay
+waits for its bank grant or for a response credit (``rsp_ready`` held low).
+When several ports park in one cycle, each counts. The count saturates at
+0xFFFF and then holds until it is written or reset. Bits [31:16] read as
+zero and ignore writes.
+
+The count is taken from registered signals of each port (the parked flag,
+and the flag that the access in the request register has left it), so it
+lags the park. A park decided in core cycle *t* raises the port's parked
+flag at the end of *t* and is added to the count at the end of cycle
+*t* + 1. A read served by the core domain in cycle *c* returns every park decided up to
+cycle *c* - 2 and none decided later. Since a register access takes an
+unknown number of core cycles to cross the mailbox, the order of a read
+against a park in flight is free.
+
+A write served in cycle *c* loads bits [15:0] of the written data. Parks
+that would be added in that same cycle are added to the written value, with
+the same saturation, so a write neither loses a park nor counts one twice.
+Writing zero clears the count, and writing a value near 0xFFFF starts it
+close to saturation.
+
+The core reset clears the count and the ports' parked flags (section 10.1).
+Parks decided while the core domain is in reset cannot occur, since no port
+takes a request then. Every park decided after the core reset ends is
+counted.
+
 9. Ordering Rules
 =================
 
@@ -470,6 +506,10 @@ running FLUSH or VALIDATE           (code 5); CANCEL cannot overlap, since the
 REGION_CMD against a running one    rejected (code 7)
 register read against a running     the read returns the state at the cycle
 operation                           in which the core domain serves it
+``PARK_COUNT`` read or write        order free: a read returns the parks
+against a park in flight            decided two or more cycles before it is
+                                    served; a write adds the parks counted in
+                                    its own cycle (section 8.5)
 ==================================  ==========================================
 
 Per bank the order is: a write-back that an OPEN or FLUSH waits on (both
@@ -497,8 +537,8 @@ rises. While it is in reset:
 - every accepted request, response, fill beat, write-buffer entry and parked
   access is discarded, with no response;
 - the line state is cleared, every tag is fenced, ``TAG_DONE``, ``ERR_LOG``,
-  ``ERR_COUNT`` and ``CMD_STATUS`` are cleared, and a running region command
-  is abandoned;
+  ``ERR_COUNT``, ``PARK_COUNT`` and ``CMD_STATUS`` are cleared, and a running
+  region command is abandoned;
 - the SRAM contents are kept, except that a write under way at reset entry
   may be lost.
 

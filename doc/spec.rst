@@ -253,3 +253,83 @@ through a lockup latch.
 The protocol models, the reference model and the testbench runs are
 described in the Naknek-SPM Verification document and the Naknek-SPM
 Protocol Models document.
+
+8. Revision 2 (ECO 1)
+=====================
+
+8.1 Change
+----------
+
+Revision 1 is release 1.0. Revision 2 adds the ``PARK_COUNT`` register and
+raises the ID register's version field from 1 to 2 (Naknek-SPM Interface
+Datasheet, sections 8.2 and 8.5). Every other rule of this document and of
+the datasheet belongs to both revisions.
+
+Each core port gains one output, ``advanced``, which is its registered
+``stage1_valid`` (the access in the request register left it in the previous
+cycle). The register block takes it with each port's registered parked flag
+and keeps, for each port, a mark that the port's access has been counted.
+The new marks of a cycle are summed and added to the 16-bit saturating count.
+A write to word 14 selects the written value plus that sum instead. The
+count register, the four marks, the write decode with its load select, and a
+read data term for word 14 are the only new logic. Read data bits 0 to 15
+gain that term, and bits 8 and 9 also change for the version field.
+
+The parked flag ``park_state`` starts the arbitration cycle (it gates
+``active``, and so the bank request, the grant and the SRAM address). Its
+net gains exactly one buffer input, from a buffer placed beside the flop
+that drives the long wire to the register block. On the routed release that
+pin costs 8.5 to 11 ps of the 50 to 78 ps of slack through the four flags,
+and an unbuffered 10 fF wire would make those paths fail. The ports'
+``stage1_valid`` flops are tapped the same way.
+
+8.2 ECO plan
+------------
+
+Revision 2 is made as an ECO on release 1.0's routed database, which the
+flow rebuilds unchanged. Its RTL and testbench changes are patches that the
+build applies to a copy of the released sources.
+
+1. Netlist. A delta netlist is synthesized from a description of the added
+   logic alone. Its inputs are existing signals of the routed block (the
+   ports' ``park_state`` and ``stage1_valid`` registers through their tap
+   buffers, the mailbox's request registers, the register block's state and
+   the read data register's present next-state nets). Its outputs are the
+   new next-state nets of read data bits 0 to 15, to which the read data
+   flops' D pins move. No start cell is removed or resized. The result is
+   proved equal to the patched RTL.
+2. Placement. Fill is removed and the new cells are placed, each at the mean
+   place of the cells it shares nets with, while every start cell is locked.
+   Fill is then laid again. Gaps that the edit left alone get the same fill
+   cells under the same names.
+3. Clock. Each of the 20 new flops joins the ``clk`` leaf of the nearest
+   ungated ``clk`` flop, so that it shares the insertion delay of the
+   registers around it. The tree's leaves drive 2 to 13 sinks, so a leaf
+   takes at most three new flops, which keeps its latency, and the timing of
+   its own flops, where they were.
+4. Scan. The new flops form one segment in the shortest chain that holds
+   register block flops, entered after its flop nearest to their centre.
+5. Repair and route. The nets with new or moved pins lose their wires and
+   are routed globally and in detail. The routed repair stage then repairs
+   to the routed margins of section 4.5, holding every start cell, so that
+   only the ECO's own logic is sized or buffered.
+
+The ports' flags sit 68 to 168 um (Manhattan) from the read data flops. The
+new paths from them leave registers and end at registers through the tap
+buffer, a three-bit sum and a 16-bit adder, so they have a whole ``clk``
+cycle. The write path from the mailbox's request registers through the
+word 14 decode and the load select into the count register is a crossing
+from ``hclk``, bounded like the other register writes by the 1,176 ps
+maximum delay between the clocks. Both sums (count plus new marks, and
+written value plus new marks) are formed at once, so the late decode only
+selects between them.
+
+8.3 Size
+--------
+
+The delta synthesizes to 190 cells (20 flops), and the ECO adds 8 tap
+buffers. Repair on the routed database was allowed 25 cells for hold on the
+new scan links and for the long wires from the ports, and fill laid again in
+the changed gaps about as many again. The estimate is therefore 250 added
+cells, and the ECO's sign-off bounds the cells added at twice that. Fill is
+not counted by the sign-off check.
