@@ -307,8 +307,11 @@ build applies to a copy of the released sources.
    registers around it. The tree's leaves drive 2 to 13 sinks, so a leaf
    takes at most three new flops, which keeps its latency, and the timing of
    its own flops, where they were.
-4. Scan. The new flops form one segment in the shortest chain that holds
-   register block flops, entered after its flop nearest to their centre.
+4. Scan. The chains must stay within 11 elements of each other, so the new
+   flops are shared out over the three chains that hold register block
+   flops (0, 1 and 2), each to the shortest of them in turn. Each share
+   forms one segment, entered after a register block flop of its chain.
+   The chains grow from 1,156, 1,157 and 1,156 elements to 1,163 each.
 5. Repair and route. The nets with new or moved pins lose their wires and
    are routed globally and in detail. The routed repair stage then repairs
    to the routed margins of section 4.5, holding every start cell, so that
