@@ -85,10 +85,14 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # ----------------------------------------------------------------------------
 
 # Every stage from a clean checkout, then the sign-off command and the
-# project's own checks. Each runs even when an earlier one failed, and the
-# target fails if any did. The views take the sign-off extraction, since
-# the router's own reads about 8% more wire capacitance.
+# project's own checks, for the release and then for each ECO on top of it.
+# Each runs even when an earlier one failed, and the target fails if any
+# did. The views take the sign-off extraction, since the router's own reads
+# about 8% more wire capacitance. The ECO has no placement, tree or global
+# route stage of its own, so the slack correlation and the RC fit, which
+# read those stages, run on the release only.
 BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
+ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-bench-bad eco1-repair-demo
 
 .PHONY: signoff
 signoff:
@@ -97,6 +101,11 @@ signoff:
 	 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(BACKEND_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || { echo "signoff: $$check failed"; status=1; }; \
+	 done; \
+	 $(MAKE) --no-print-directory eco1 || { echo "signoff: eco1 failed"; status=1; }; \
+	 signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 for check in $(ECO1_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
 	 exit $$status
 

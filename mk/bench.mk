@@ -7,12 +7,15 @@ ifndef SIM_BENCH_RUN
 include tools/sim.mk
 endif
 
-BENCH_OUT    := $(BUILD)/bench
+# An ECO's bench runs the same way on its patched copy, with BENCH_DESIGN
+# naming its design file and BENCH_RUNS its list of runs.
+BENCH_DESIGN ?= design.json
+BENCH_OUT    ?= $(BUILD)/bench
 BENCH_TOP    := tb_naknek_spm
-BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_FILES  := tb/spm_ahb_if.sv model/spm_model.sv tb/spm_tb_pkg.sv tb/tb_naknek_spm.sv
+BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 BENCH_SRAM   := tb/fakeram_256x64.v tb/asap7_cells.v
-BENCH_RUNS   := tb/runs.txt
+BENCH_RUNS   ?= tb/runs.txt
 BENCH_PERIOD := +period_ns=1.176
 BENCH_JOBS   ?= 3
 BENCH_LIMIT  ?= 300
@@ -23,7 +26,7 @@ VERILATOR_BIN := $(BENCH_OUT)/verilator/V$(BENCH_TOP)
 # Verilator
 # ----------------------------------------------------------------------------
 
-$(VERILATOR_BIN): $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) design.json
+$(VERILATOR_BIN): $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_OUT)/verilator
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_OUT)/verilator \

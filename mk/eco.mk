@@ -1,0 +1,161 @@
+# ============================================================================
+# eco.mk
+# ECO 1 sources, bench, layout and sign-off
+# ============================================================================
+
+ECO1_DIR     := eco/eco1
+ECO1_OUT     := $(BUILD)/eco1
+ECO1_SRC     := $(ECO1_OUT)/src
+ECO1_PATCHES := $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch
+ECO1_DESIGN  := $(ECO1_DIR)/design.json
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The released RTL, testbench and reference model are copied and patched in
+# a scratch folder. Files whose content changed are then copied over, so
+# later steps see new dates only on new content.
+.PHONY: eco1-src
+eco1-src:
+	@rm -rf $(ECO1_OUT)/src.new
+	@mkdir -p $(ECO1_OUT)/src.new $(ECO1_SRC)
+	@cp -r rtl tb model $(ECO1_OUT)/src.new/
+	@for patch in $(ECO1_PATCHES); do \
+	     test -f $$patch || { echo "eco1-src: missing $$patch"; exit 1; }; \
+	     patch -p1 -s -d $(ECO1_OUT)/src.new < $$patch || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
+	 done
+	@find $(ECO1_OUT)/src.new -name '*.orig' -delete
+	@rsync -rc --delete $(ECO1_OUT)/src.new/ $(ECO1_SRC)/
+	@rm -rf $(ECO1_OUT)/src.new
+	@echo "eco1-src: $(ECO1_SRC) patched"
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL and of the delta
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized in full, as the reference that sign-off's
+# equivalence check compares the ECO netlist with. The layout takes only the
+# delta, synthesized from a description of the added logic alone.
+ECO1_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
+ECO1_SYNTH     := $(ECO1_OUT)/synth/$(TOP).v
+ECO1_DELTA_TOP := spm_eco1_delta
+ECO1_DELTA     := $(ECO1_OUT)/delta/$(ECO1_DELTA_TOP).v
+
+.PHONY: eco1-synth eco1-delta
+eco1-synth: eco1-src
+	@$(MAKE) --no-print-directory $(ECO1_SYNTH)
+
+eco1-delta: $(ECO1_DELTA)
+
+$(ECO1_SYNTH): $(TECH_PLATFORM) $(ECO1_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(ECO1_DESIGN)
+	@mkdir -p $(dir $@)
+	$(SYNTH_RUN) $(TECH_PLATFORM) $(FUNC_SDC) $(dir $@) $(THREADS) - $(ECO1_RTL_FILES) \
+	    > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	@head -n 12 $(dir $@)cell_counts.rpt
+
+$(ECO1_DELTA): $(TECH_PLATFORM) $(ECO1_DIR)/delta.v $(ECO1_DIR)/delta.sdc $(DELTA_SYNTH_SCRIPT)
+	@mkdir -p $(dir $@)
+	$(DELTA_SYNTH_RUN) $(TECH_PLATFORM) $(ECO1_DIR)/delta.sdc $(dir $@) $(THREADS) $(ECO1_DELTA_TOP) $(ECO1_DIR)/delta.v \
+	    > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	@grep -h "$(SYNTH_NOTES)" $(dir $@)synth.log || true
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the release's final database as the flow rebuilds it.
+# Its stages write to their own folder and never touch the release's.
+ECO1_PNR       := $(ECO1_OUT)/pnr
+ECO1_DELTA_TCL := $(ECO1_OUT)/delta/delta_cells.tcl
+ECO1_FINAL_DEF := $(ECO1_PNR)/$(TOP).final.def
+ECO1_FINAL_GDS := $(ECO1_PNR)/$(TOP).gds
+ECO1_HELD      := $(ECO1_PNR)/eco1_held_cells.txt
+ECO1_ENV        = PNR_OUT=$(ECO1_PNR) ECO_START_ODB=$(PNR_OUT)/$(TOP).final.odb \
+                  ECO_START_CHAINS=$(PNR_OUT)/scan_chains.txt ECO_DELTA_TCL=$(ECO1_DELTA_TCL)
+
+$(ECO1_DELTA_TCL): $(ECO1_DELTA) flow/eco_netlist.py
+	python3 flow/eco_netlist.py $(ECO1_DELTA) $@
+
+$(ECO1_PNR)/eco1.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/eco1.tcl flow/scan.tcl $(ECO1_DELTA_TCL) \
+                        $(PNR_SDC) $(PNR_SHIFT_SDC) $(FINAL_DEF) FORCE
+	$(stamp)
+
+$(ECO1_PNR)/repair.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/route_repair.tcl $(ECO1_PNR)/eco1.stamp FORCE
+	$(stamp)
+
+$(ECO1_PNR)/finish.stamp: $(BACKEND_COMMON) flow/finish.tcl flow/merge_gds.py $(ECO1_PNR)/repair.stamp FORCE
+	$(stamp)
+
+$(ECO1_PNR)/5_route.odb: $(ECO1_PNR)/eco1.stamp
+	@mkdir -p $(ECO1_PNR)/logs
+	$(ECO1_ENV) $(PNR_RUN) flow/eco1.tcl 2>&1 | tee $(ECO1_PNR)/logs/5_eco1.log
+	@test -f $@
+
+$(ECO1_PNR)/5_repair.odb: $(ECO1_PNR)/repair.stamp $(ECO1_PNR)/5_route.odb
+	PNR_OUT=$(ECO1_PNR) REPAIR_HELD_CELLS=$(ECO1_HELD) $(PNR_RUN) flow/route_repair.tcl 2>&1 | tee $(ECO1_PNR)/logs/5_repair.log
+	@test -f $@
+
+$(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) &: $(ECO1_PNR)/finish.stamp $(ECO1_PNR)/5_repair.odb
+	PNR_OUT=$(ECO1_PNR) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO1_PNR)/logs/6_finish.log
+	@test -f $(ECO1_FINAL_DEF) && test -f $(ECO1_FINAL_GDS)
+
+.PHONY: eco1 eco1-layout
+eco1: eco1-src
+	@$(MAKE) --no-print-directory eco1-synth eco1-layout
+
+eco1-layout: $(ECO1_FINAL_DEF)
+
+# ----------------------------------------------------------------------------
+# Sign-off and the project's checks on the ECO layout
+# ----------------------------------------------------------------------------
+
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco1
+
+# The checks that read a layout run on the ECO's folder. make is told that
+# the ECO's final files are up to date, so that it never rebuilds the
+# release's stages inside that folder.
+ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL_DEF) -o $(ECO1_FINAL_GDS) PNR_OUT=$(ECO1_PNR)
+
+.PHONY: eco1-check-routed eco1-scan-sim eco1-xcheck eco1-views
+# The ECO keeps the release's floorplan
+eco1-check-routed:
+	CHECK_FLOORPLAN_DEF=$(PNR_OUT)/1_floorplan.def $(ECO1_LAYOUT_MAKE) check-routed
+
+eco1-scan-sim:
+	$(ECO1_LAYOUT_MAKE) scan-sim-bad scan-sim SCAN_NETLIST=$(ECO1_PNR)/$(TOP).final.v \
+	    SCAN_CHAINS=$(ECO1_PNR)/scan_chains.txt SCAN_OUT=$(ECO1_OUT)/scan
+
+eco1-xcheck: eco1-src
+	$(MAKE) --no-print-directory xcheck BENCH_DESIGN=$(ECO1_DESIGN) BENCH_OUT=$(ECO1_OUT)/bench
+
+# The abstract must equal the release's, since pins and blockages are frozen
+eco1-views:
+	$(ECO1_LAYOUT_MAKE) views VIEW_DIR=$(ECO1_OUT)/views VIEW_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef
+	cmp $(ECO1_OUT)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+	@echo "eco1-views: abstract equal to the release's"
+
+# The ECO netlist against the patched RTL, with the patched synthesis' hints
+.PHONY: eco1-eq
+eco1-eq: eco1-src
+	$(EQ_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq $(ECO1_PNR)/$(TOP).final.v $(SYNTH_DIR)/hints \
+	    $(THREADS) $(EQ_WALL_S) - $(ECO1_RTL_FILES)
+
+# The repair stage acting once: the ECO's routed database, copied, with the
+# hold margin raised above its worst endpoint and no cell held, must gain
+# cells and hold slack.
+ECO1_DEMO          := $(ECO1_OUT)/repair_demo
+ECO1_DEMO_HOLD_PS  ?= 14
+
+.PHONY: eco1-repair-demo
+eco1-repair-demo:
+	rm -rf $(ECO1_DEMO) && mkdir -p $(ECO1_DEMO)/logs
+	cp $(ECO1_PNR)/5_route.odb $(ECO1_PNR)/5_route.def $(ECO1_DEMO)/
+	PNR_OUT=$(ECO1_DEMO) REPAIR_HOLD_MARGIN=$(ECO1_DEMO_HOLD_PS) \
+	    $(PNR_RUN) flow/route_repair.tcl > $(ECO1_DEMO)/logs/5_repair.log 2>&1
+	@cat $(ECO1_DEMO)/reports/route_repair.txt
+	@grep -q "^action  [1-9][0-9]* cells added" $(ECO1_DEMO)/reports/route_repair.txt \
+	    || { echo "eco1-repair-demo: the stage added no cell"; exit 1; }
+	@awk '/^before/{before=$$6} /^after/{after=$$6} END{exit !(after > before)}' $(ECO1_DEMO)/reports/route_repair.txt \
+	    || { echo "eco1-repair-demo: hold slack did not improve"; exit 1; }
+	@echo "eco1-repair-demo: PASS"
