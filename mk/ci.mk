@@ -19,6 +19,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-step STEP=early      CMD="signoff run signoff/$(TOP).toml --early $(CI_EARLY_INPUT) --out $(BUILD)/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=floorplan  CMD="$(MAKE) --no-print-directory check-floorplan"
 	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
+	@$(MAKE) --no-print-directory ci-step STEP=eco1       CMD="$(MAKE) --no-print-directory ci-eco1"
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
 	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 	@cat $(CI_OUT)/results.txt
@@ -37,3 +38,9 @@ ci-step:
 	     echo "$(STEP) FAIL" >> $(CI_OUT)/results.txt; \
 	 fi
 	@tail -n 25 $(CI_OUT)/$(STEP).log
+
+# ECO 1's patched copy: its lock, design file and bench under its own
+# sign-off configuration
+.PHONY: ci-eco1
+ci-eco1: eco1-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco1 -j $(THREADS)
