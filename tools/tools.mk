@@ -35,6 +35,11 @@ DELTA_SYNTH_RUN     = $(SYNTH_TOOL) $(DELTA_SYNTH_SCRIPT)
 EQ_SCRIPT := tools/eq.tcl
 EQ_RUN     = tclsh $(EQ_SCRIPT)
 
+# Two netlists against each other. Words: platform.tcl, output folder,
+# golden netlist, candidate netlist, threads, wall budget in seconds.
+EQ_NETLISTS_SCRIPT := tools/eq_netlists.tcl
+EQ_NETLISTS_RUN     = tclsh $(EQ_NETLISTS_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Place and route, simulation
 # ----------------------------------------------------------------------------
