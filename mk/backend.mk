@@ -28,6 +28,10 @@ export ROUTE_THREADS PNR_HOOKS PNR_SHIFT_SDC
 # Content stamps
 # ----------------------------------------------------------------------------
 
+# A check that reads another folder's finished layout sets PNR_READ_ONLY,
+# so that no stage is rebuilt there.
+ifndef PNR_READ_ONLY
+
 $(PNR_OUT)/cts.stamp: $(BACKEND_COMMON) $(PNR_HOOKS) flow/cts.tcl flow/scan.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_OUT)/place.stamp FORCE
 	$(stamp)
 
@@ -65,6 +69,8 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(PNR_OUT)/finish.stamp $(PNR_OUT)/5_repair.odb
 	@mkdir -p $(BACKEND_LOGS)
 	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/6_finish.log
 	@test -f $(FINAL_DEF) && test -f $(FINAL_GDS)
+
+endif
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/routed_picture.tcl
 	@mkdir -p doc/img $(BACKEND_LOGS)

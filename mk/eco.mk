@@ -74,6 +74,10 @@ ECO1_HELD      := $(ECO1_PNR)/eco1_held_cells.txt
 ECO1_ENV        = PNR_OUT=$(ECO1_PNR) ECO_START_ODB=$(PNR_OUT)/$(TOP).final.odb \
                   ECO_START_CHAINS=$(PNR_OUT)/scan_chains.txt ECO_DELTA_TCL=$(ECO1_DELTA_TCL)
 
+# A check that reads another folder's finished layout sets PNR_READ_ONLY,
+# so that no stage is rebuilt there.
+ifndef PNR_READ_ONLY
+
 $(ECO1_DELTA_TCL): $(ECO1_DELTA) flow/eco_netlist.py
 	python3 flow/eco_netlist.py $(ECO1_DELTA) $@
 
@@ -100,6 +104,8 @@ $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) &: $(ECO1_PNR)/finish.stamp $(ECO1_PNR)/5_re
 	PNR_OUT=$(ECO1_PNR) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO1_PNR)/logs/6_finish.log
 	@test -f $(ECO1_FINAL_DEF) && test -f $(ECO1_FINAL_GDS)
 
+endif
+
 .PHONY: eco1 eco1-layout
 eco1: eco1-src
 	@$(MAKE) --no-print-directory eco1-synth eco1-layout
@@ -112,10 +118,9 @@ eco1-layout: $(ECO1_FINAL_DEF)
 
 ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco1
 
-# The checks that read a layout run on the ECO's folder. make is told that
-# the ECO's final files are up to date, so that it never rebuilds the
-# release's stages inside that folder.
-ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL_DEF) -o $(ECO1_FINAL_GDS) PNR_OUT=$(ECO1_PNR)
+# The checks that read a layout run on the ECO's folder, read-only, so that
+# no stage of the release or the ECO is rebuilt there.
+ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_OUT=$(ECO1_PNR) PNR_READ_ONLY=1
 
 .PHONY: eco1-check-routed eco1-scan-sim eco1-xcheck eco1-views
 # The ECO keeps the release's floorplan
@@ -135,11 +140,24 @@ eco1-views:
 	cmp $(ECO1_OUT)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
 	@echo "eco1-views: abstract equal to the release's"
 
-# The ECO netlist against the patched RTL, with the patched synthesis' hints
+# The ECO netlist against the patched RTL, in two proofs: the patched RTL
+# against its own synthesis, guided by that run's hints as in CI, and that
+# netlist against the ECO's routed netlist. A single proof from the RTL to
+# the routed netlist found no register relation within 30 minutes, since
+# the hints of either synthesis describe another netlist. The release's
+# synthesized netlist against the ECO's must fail as not equivalent.
 .PHONY: eco1-eq
-eco1-eq: eco1-src
-	$(EQ_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq $(ECO1_PNR)/$(TOP).final.v $(SYNTH_DIR)/hints \
+eco1-eq: eco1-synth
+	$(EQ_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_synth $(ECO1_SYNTH) $(ECO1_OUT)/synth/hints \
 	    $(THREADS) $(EQ_WALL_S) - $(ECO1_RTL_FILES)
+	$(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_layout $(ECO1_SYNTH) $(ECO1_FINAL_DEF:.def=.v) \
+	    $(THREADS) $(EQ_WALL_S)
+	@code=0; \
+	 $(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_bad $(SYNTH_NETLIST) $(ECO1_FINAL_DEF:.def=.v) \
+	     $(THREADS) $(EQ_WALL_S) > $(ECO1_OUT)/eq_bad.log 2>&1 || code=$$?; \
+	 tail -n 1 $(ECO1_OUT)/eq_bad.log; \
+	 test $$code -eq 1 || { echo "eco1-eq: the release netlist was not found different (exit $$code)"; exit 1; }
+	@echo "eco1-eq: PASS"
 
 # The repair stage acting once: the ECO's routed database, copied, with the
 # hold margin raised above its worst endpoint and no cell held, must gain

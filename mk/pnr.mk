@@ -27,6 +27,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A check that reads another folder's finished layout sets PNR_READ_ONLY,
+# so that no stage is rebuilt there.
+ifndef PNR_READ_ONLY
+
 $(PNR_OUT)/floorplan.stamp: $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl $(PNR_NETLIST) FORCE
 	$(stamp)
 
@@ -52,6 +56,8 @@ $(PNR_OUT)/2_place.odb: $(PNR_OUT)/place.stamp $(PNR_OUT)/1_grid.odb
 	@mkdir -p $(PNR_LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PNR_LOGS)/2_place.log
 	@test -f $@
+
+endif
 
 .PHONY: floorplan grid place place-ci
 floorplan: $(PNR_OUT)/1_floorplan.odb
