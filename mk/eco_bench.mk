@@ -33,6 +33,7 @@ ECO1_BAD := \
     write_ignored:+test=fill:PARK_COUNT \
     upper_bits:+test=fill:PARK_COUNT \
     no_reset:+test=fill:PARK_COUNT \
+    replay_counted:+test=fill:PARK_COUNT \
     old_version:+test=workload/+test=random~+seed=1:ID~register~reads
 
 .PHONY: eco1-bench-bad

@@ -1,6 +1,6 @@
 diff -ruN a/model/spm_model.sv b/model/spm_model.sv
---- a/model/spm_model.sv	2026-12-26 08:13:59.201424090 +0000
-+++ b/model/spm_model.sv	2026-12-26 08:29:29.041583739 +0000
+--- a/model/spm_model.sv	2026-12-26 09:16:34.463495639 +0000
++++ b/model/spm_model.sv	2026-12-26 09:44:19.262972268 +0000
 @@ -38,6 +38,14 @@
    localparam int SETTLE        = 24;
    localparam int VALIDATE_SLACK = 8;
@@ -300,8 +300,8 @@ diff -ruN a/model/spm_model.sv b/model/spm_model.sv
            for (int p = 0; p < 4; p++) begin
              value[p] = parked_line(p) >= 0;
 diff -ruN a/tb/spm_tb_pkg.sv b/tb/spm_tb_pkg.sv
---- a/tb/spm_tb_pkg.sv	2026-12-26 08:13:59.201034451 +0000
-+++ b/tb/spm_tb_pkg.sv	2026-12-26 08:29:29.041410054 +0000
+--- a/tb/spm_tb_pkg.sv	2026-12-26 09:16:34.463170030 +0000
++++ b/tb/spm_tb_pkg.sv	2026-12-26 09:44:19.262047086 +0000
 @@ -213,6 +213,7 @@
          if (rsp_ready) begin
            rsp_fire = 1;
@@ -342,8 +342,8 @@ diff -ruN a/tb/spm_tb_pkg.sv b/tb/spm_tb_pkg.sv
    endclass
  
 diff -ruN a/tb/tb_naknek_spm.sv b/tb/tb_naknek_spm.sv
---- a/tb/tb_naknek_spm.sv	2026-12-26 08:13:59.201114882 +0000
-+++ b/tb/tb_naknek_spm.sv	2026-12-26 08:29:29.041464095 +0000
+--- a/tb/tb_naknek_spm.sv	2026-12-26 09:16:34.463227226 +0000
++++ b/tb/tb_naknek_spm.sv	2026-12-26 09:44:19.262813992 +0000
 @@ -614,7 +614,7 @@
      #(6 * hperiod_ns);
      host.ahb_xfer(0, A_ID, 0, 3'b010, 0, NONSEQ, ahb_start_read);
@@ -396,7 +396,7 @@ diff -ruN a/tb/tb_naknek_spm.sv b/tb/tb_naknek_spm.sv
        report($sformatf("back-to-back write and read gave %0b %0b 0x%08x", r0.err, r1.err, r1.rdata));
      model.reg_write(A_ERR_COUNT, 0, r0.t_start, r0.t_end);
      host.reg_check(A_ERR_COUNT);
-@@ -2537,6 +2544,219 @@
+@@ -2537,6 +2544,321 @@
    endtask
  
    // ==========================================================================
@@ -449,6 +449,106 @@ diff -ruN a/tb/tb_naknek_spm.sv b/tb/tb_naknek_spm.sv
 +    wait_fill_idle();
 +    host.wait_tag_done(park_tag);
 +    host.reg_write(done_reg(park_tag), 32'(1) << (park_tag % 32));
++  endtask
++
++  // A load on port 0 parks on line 250 of tag 20 and replays once the last
++  // beat arrives, while ports 1 to 3 load from the same bank (3) every
++  // cycle and, in half the points, beats of tag 21 hold the bank pair. Tag
++  // 22 then opens the line again, its AHB write started at a range of
++  // offsets from the last beat. Where the OPEN lands before the replay is
++  // granted, the replay parks again and must still count once. A load still
++  // parked once the OPEN is accepted has parked again, since the close of
++  // tag 20 made its line valid and so released it.
++  task automatic replay_parks_again();
++    localparam int LINE = 250, WORD = 8 * LINE + 3, TAG = 20, HOLD_TAG = 21, HOLD_FIRST = 256,
++                   NEXT_TAG = 22;
++    logic [127:0] beats [4];
++    bit [31:0] word = cmd_word(OPEN, NEXT_TAG, LINE, 1);
++    bit [31:0] data;
++    int hits = 0;
++    int rejected = 0;
++
++    for (int k = 0; k < 24; k++) begin
++      int offset = k % 12 - 10;
++      bit hold = k >= 12;
++      string what = $sformatf("replay with the OPEN at %0d from the last beat and %0d beats after it",
++                              offset, hold ? 8 : 0);
++      int id, last;
++      longint c, closed;
++      bit reopened;
++      ahb_result_t r;
++
++      for (int b = 0; b < 4; b++) beats[b] = rand128();
++      host.reg_write(A_PARK_COUNT, 0);
++      host.tag_cmd(OPEN, TAG, LINE, 1, R_OK);
++      if (hold) host.tag_cmd(OPEN, HOLD_TAG, HOLD_FIRST, 16, R_OK);
++      id = issue(0, 0, WORD, 8'h00);
++      for (int b = 0; b < 3; b++) void'(fill.push(TAG, LINE, 2'(b), beats[b]));
++      wait_fill_idle();
++      cycles(4);
++      expect_parked(0, id, "load on a pending line");
++      host.reg_expect(A_PARK_STATUS, 32'h1);
++
++      // rivals on bank 3
++      gen_bank = 3;
++      gen_line_base = 0;
++      gen_line_count = 8;
++      for (int p = 1; p < 4; p++) load_stream_left[p] = 200;
++      gen = GEN_BANK;
++
++      c = cyc + 16 + k % 3;
++      last = fill.push(TAG, LINE, 2'd3, beats[3], 0, c);
++      if (hold)
++        for (int i = 0; i < 8; i++) void'(fill.push(HOLD_TAG, 9'(HOLD_FIRST + 2 * i), 2'd1, rand128()));
++      cycles(int'(c + offset - cyc));
++      host.ahb_xfer(1, A_TAG_CMD, word, 3'b010, 0, NONSEQ, r);
++      if (r.err || r.aborted) report($sformatf("%s: TAG_CMD answered ERROR or aborted", what));
++      while (!fill.done(last)) cycles(1);
++      closed = model.tclosed[TAG];
++
++      // An OPEN served before tag 20 closes is refused with code 4. The last
++      // beat is written within eight cycles of being taken, so a later start
++      // must be accepted.
++      host.reg_raw(A_CMD_STATUS, data);
++      reopened = (data == R_OK);
++      if (reopened) begin
++        if (model.tag_command(word, r.t_start > closed ? r.t_start : closed) != R_OK)
++          report($sformatf("bench: %s: the model refuses the OPEN", what));
++        model.command_done(r.t_end);
++        host.reg_check(A_CMD_STATUS);
++      end else if (data == R_TAG_OVERLAP && r.t_start <= closed + 8) begin
++        model.cmd_status = R_TAG_OVERLAP;
++        rejected++;
++      end else
++        report($sformatf("%s: CMD_STATUS reads %0d, OPEN started at %0d and the tag closed at %0d",
++                         what, data, r.t_start, closed));
++
++      for (int p = 1; p < 4; p++) load_stream_left[p] = 0;
++      gen = GEN_NONE;
++      for (int p = 1; p < 4; p++)
++        while (!core[p].idle()) cycles(1);
++      host.reg_read(A_PARK_STATUS, data);
++      if (reopened && data[0] && !core[0].done(id)) begin
++        hits++;
++        host.reg_expect(A_PARK_LINE0, LINE);
++      end
++      expect_park_count(1, what);
++
++      if (reopened) for (int b = 0; b < 4; b++) void'(fill.push(NEXT_TAG, LINE, 2'(b), beats[b]));
++      if (hold)
++        for (int l = HOLD_FIRST; l < HOLD_FIRST + 16; l++)
++          for (int b = 0; b < 4; b++)
++            if (l % 2 == 1 || b != 1) void'(fill.push(HOLD_TAG, 9'(l), 2'(b), rand128()));
++      wait_fill_idle();
++      host.wait_tag_done(TAG);
++      if (hold) host.wait_tag_done(HOLD_TAG);
++      if (reopened) host.wait_tag_done(NEXT_TAG);
++      host.reg_write(A_TAG_DONE0, (32'(1) << TAG) | (32'(1) << HOLD_TAG) | (32'(1) << NEXT_TAG));
++      core_wait(0, id);
++      expect_park_count(1, $sformatf("%s, answered", what));
++    end
++    $display("park count re-park sweep: %0d of 24 replays parked again, %0d OPENs refused", hits, rejected);
++    if (hits == 0) report("bench: no replay parked again in the sweep");
 +  endtask
 +
 +  task automatic test_park_count();
@@ -592,6 +692,8 @@ diff -ruN a/tb/tb_naknek_spm.sv b/tb/tb_naknek_spm.sv
 +      core_wait(0, id);
 +      expect_park_count(want, $sformatf("replay case %0d", v));
 +    end
++
++    replay_parks_again();
 +
 +    // the core reset clears the count, with an access parked at the time
 +    host.reg_write(A_PARK_COUNT, 32'h1234);
