@@ -138,3 +138,82 @@ targets.
      - Payload registers have no reset and load only for a new transfer.
        Each reset's minimum length covers the other side's last capture.
      - ``test=resets`` (reset in each cycle of a register access)
+
+2. Revision 2 (ECO 1)
+=====================
+
+The change and its ECO plan (Naknek-SPM Specification, section 8, and
+Naknek-SPM Interface Datasheet, section 8.5) were read before the patch by a
+reader who had not written them. The reader worked write and park in one
+cycle, parks at the start and end of the core reset, saturation, four ports
+parking at once, a replay that parks again, the new flops' clocking and
+scan, and the timing of the new wires. A property proof over the released
+core port, with every input free, showed that the parked flag and the
+advance flag are never high together and that the count's mark equals an
+independent "this access has parked" flag whenever the port is parked. The
+table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 16
+     - ``park_state`` starts the arbitration cycle, so the plan's "no load
+       on the arbitration path" was false. A new wire of 36 to 76 um on its
+       net (4 to 11 fF) took the paths through the flag from 50 to 78 ps of
+       slack to as low as -28 ps at SS.
+     - high
+     - Each flag is tapped by a buffer placed beside its flop, so the net
+       gains one pin (8.5 to 11 ps). An ECO layout without the taps missed
+       setup by 29 ps at an SRAM address.
+     - ECO sign-off slack; ECO routed timing reports
+   * - 17
+     - The ECO's testbench patch was empty, so the released bench, which
+       expects version 1 and reads 0x038 as unmapped, failed on every run.
+     - high
+     - Testbench and reference model patched for version 2 and
+       ``PARK_COUNT``.
+     - ECO bench runs (Naknek-SPM Verification, section 7)
+   * - 18
+     - The datasheet said a replay parks again only with ``rsp_ready`` low
+       and a FLUSH. A replay that loses its bank grant while an OPEN makes
+       its line pending again parks again too.
+     - low
+     - Reworded: a line that becomes pending again before the replay
+       proceeds, through an OPEN while the replay waits for its bank grant.
+       The credit case cannot occur, since a parked access keeps its
+       credit. The count is right in every case.
+     - mark proof above; ECO bench replay check
+   * - 19
+     - The register map said the count holds the accesses "parked since
+       reset or the last write", which is wrong after a write of a nonzero
+       value and for a replay that parks again after the write.
+     - low
+     - Reworded: the written value plus the accesses that first parked
+       since.
+     - ECO bench write checks
+   * - 20
+     - The plan gave the wires as "about 100 um" (they are 68 to 168 um) and
+       left out the write path from the mailbox's request registers through
+       the word 14 decode into the count.
+     - low
+     - Distances and the write path's bound (the 1,176 ps maximum delay
+       between the clocks) stated. Both sums are formed at once, so the
+       late decode only selects.
+     - ECO sign-off slack (path delay group)
+   * - 21
+     - The plan did not name the scan chain, and adding 20 flops to chain 1,
+       already the longest at 1,157 elements, makes it 1,177.
+     - low
+     - The new flops are shared out over the three chains that hold
+       register block flops, each to the shortest in turn (7, 6 and 7),
+       which then hold 1,163 elements each, 8 more than the other five.
+       Every pattern takes 6 more shift cycles. A single segment of 20
+       failed the routed scan check, which holds the chains within 11
+       elements.
+     - ECO scan shift simulation

@@ -452,8 +452,9 @@ Only one region command runs at a time.
 access counts once, the first time it parks (its port's bit of
 ``PARK_STATUS`` rises). Its replay does not count, whether it proceeds, fails
 or parks again. A replay parks again if its line becomes pending again
-before the replay is decided, for example through an OPEN while the replay
-waits for its bank grant or for a response credit (``rsp_ready`` held low).
+before the replay proceeds, which an OPEN can do while the replay waits for
+its bank grant. A parked access keeps its response credit, so its replay
+never waits for one.
 When several ports park in one cycle, each counts. The count saturates at
 0xFFFF and then holds until it is written or reset. Bits [31:16] read as
 zero and ignore writes.

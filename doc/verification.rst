@@ -183,3 +183,189 @@ The gaps below are known and not yet closed.
 - The reset runs cannot make a synchronizer's first stage resolve late, so
   the fourth-edge bounds of the Interface Datasheet, section 10, rest on
   analysis.
+
+7. Revision 2
+=============
+
+Revision 2 adds ``PARK_COUNT`` and raises the ID version field to 2
+(Naknek-SPM Interface Datasheet, sections 8.2 and 8.5). The bench keeps its
+twelve runs. The directed checks of the new register form one case, which
+``+test=fill`` runs after its own cases and ``+test=park_count`` selects
+alone.
+
+7.1 Reference model
+-------------------
+
+The model keeps, for each line, the spells in which it is pending, each with
+a window for its start and its end. An OPEN starts a spell somewhere in its
+AHB transfer, a line's last beat ends it within 48 cycles of the beat, and a
+CANCEL ends it somewhere in its transfer. A core access may have parked when
+its line may have been pending between its handshake and its response. It
+surely parked when the line was pending over every cycle in which its first
+decision can fall, which ends 10 cycles after every earlier response of its
+port has been taken. Each read of ``PARK_COUNT`` is judged against the lowest
+and highest count that these parks give, with the read rule (parks decided
+two or more cycles before it is served), the last write (parks decided from
+the cycle before it on are kept) and saturation at 0xFFFF. Bits 31 to 16
+must read zero. The core reset clears the count. Every register check of
+every run, the random runs included, now reads ``PARK_COUNT``, and the random
+runs also write it.
+
+7.2 Directed checks
+-------------------
+
+The directed checks are listed below. Where the case allows only one value,
+the read must give exactly that value as well as lie within the model's
+bound.
+
+==================================  ==========================================
+Check                               Content
+==================================  ==========================================
+version                             ID bits 15 to 8 read 2, at start-up in
+                                    every run and in the case
+upper bits                          a write of 0xA5A50000 reads back as zero
+each port                           one park on each port in turn counts one,
+                                    and its replay adds nothing
+one cycle                           four ports taken on one edge to four
+                                    pending lines on four banks count four
+saturation                          0xFFFD, then one park at a time to 0xFFFF,
+                                    two more and four in one cycle held at
+                                    0xFFFF, a write of 0x0005FFFE, and a
+                                    write of zero that lets the count run again
+write among parks                   24 writes of 0xFFFE with four parks in
+                                    one cycle, and 24 writes of 0x0100 with
+                                    parks in four successive cycles, the
+                                    parks moved across the write one cycle at
+                                    a time. The count after each lies in
+                                    [value, value + 4], saturated, and after
+                                    parks in one cycle it is one of the two
+                                    ends. The sweep must see both ends.
+replay                              a parked load whose response waits with
+                                    ``rsp_ready`` low while its line is
+                                    filled, flushed and opened again, with
+                                    three and with four loads ahead of it;
+                                    the count is 1 if the load was seen
+                                    parked at any time, else 0
+replay parks again                  24 points, each a load on port 0 parked
+                                    on a one-line tag whose last beat is
+                                    then sent while ports 1 to 3 load from
+                                    the same bank every cycle, in 12 points
+                                    followed by eight beats of another tag
+                                    on the bank pair. Another tag opens the
+                                    line again, its AHB write issued from
+                                    10 cycles before to 1 cycle after the
+                                    last beat is taken. The count must read
+                                    1 after the OPEN and again after the
+                                    load is answered. The run fails if no
+                                    point parks again.
+core reset                          a count of 0x1235 with an access parked
+                                    reads zero after ``rst_n``, and the first
+                                    park after it reads 1
+==================================  ==========================================
+
+A replay parks again only when an OPEN turns its line pending in the few
+cycles between the replay's first request for its bank and its grant. The
+OPEN cannot be accepted before the last beat of the line is written, and it
+takes about nine core cycles from the start of its AHB write to its first
+step, so the write must start close to the last beat. The cycle in which
+the core domain serves it is not visible at the pins. The bench therefore
+accepts code 4 from an OPEN started up to eight cycles after the last beat
+is taken, since the beat may still be waiting to be written, and otherwise
+requires code 0. A point counts as parked again when the OPEN was
+accepted and the load is still unanswered with bit 0 of ``PARK_STATUS``
+set. The close of tag 20 made the line valid and so released the load,
+which must therefore have parked a second time. Sign-off's design check
+does not allow the bench to read signals inside the design, so the pins
+are the only evidence. The table gives the sequence of one point, taken
+from a trace of the internal signals made while the case was developed,
+with the last beat taken in cycle 0.
+
+=====  ==========================================================
+Cycle  Event
+=====  ==========================================================
+0      last beat of line 250 taken
+2      line 250 valid, tag 20 closed
+3      parked flag low; replay requests bank 3 and loses it to
+       ports 1 to 3; OPEN of tag 22 takes its first step
+4      replay loses bank 3 again
+5      line 250 pending; the replay parks again
+=====  ==========================================================
+
+In ``+test=fill`` 5 of the 24 points parked again, with 6 OPENs refused in
+Verilator and 5 in the simulator, which orders the two clocks' first edges
+slightly differently. Runs of ``+test=park_count`` with seeds 3 to 7 gave 5
+to 7 points that parked again and 3 to 5 refused OPENs, the two trading
+against each other as the clock phase moves. In the traced run the points
+without the fill beats parked again only with the OPEN issued 9 cycles
+before the last beat, and those with the fill beats from 9 to 4 cycles
+before it.
+
+7.3 Bad variants
+----------------
+
+Each bad variant is a small patch of the revision 2 RTL. ``make
+eco1-bench-bad`` applies each one to a copy and fails unless the run named
+below fails with the message given.
+
+==================  ===================================  ==================  ==============================
+Variant             Fault                                Run                 First message
+==================  ===================================  ==================  ==============================
+one_park_a_cycle    several parks in one cycle count 1   ``+test=fill``      ``PARK_COUNT read ...``
+port3_lost          port 3's parks are not counted       ``+test=fill``      ``PARK_COUNT read ...``
+wraps               the count wraps past 0xFFFF          ``+test=fill``      ``PARK_COUNT read ...``
+write_wraps         a write adds its cycle's parks       ``+test=fill``      ``PARK_COUNT read ...``
+                    without saturation
+write_ignored       a write does not load the count      ``+test=fill``      ``PARK_COUNT read ...``
+upper_bits          bits 31 to 16 repeat the count       ``+test=fill``      ``PARK_COUNT read ...``
+no_reset            ``rst_n`` leaves the count           ``+test=fill``      ``PARK_COUNT read ...``
+replay_counted      every rise of a parked flag counts,  ``+test=fill``      ``PARK_COUNT read ...``
+                    so a replay that parks again counts
+                    twice
+old_version         the ID version field stays 1         ``+test=workload``  ``ID register reads ...``
+==================  ===================================  ==================  ==============================
+
+7.4 Run times
+-------------
+
+The table gives each run's time in Verilator, for the release 1 bench on its
+RTL and for the patched bench on the revision 2 RTL, before and after the
+re-park case was added to ``+test=fill``. The runs went one at a time while
+other jobs shared the machine, so a run's time moves by about 0.1 s between
+repeats, and by more under load (``+test=fill`` alone took 0.48 s and
+0.82 s in two repeats). All twelve took 5.4 s together in the last run with
+the re-park case, against the limit of 40 s.
+
+=================================  ==========  ==========  ============
+Run                                Release 1   Revision 2  With re-park
+=================================  ==========  ==========  ============
+``+test=workload``                   0.12 s      0.21 s      0.15 s
+``+test=random +seed=1``             0.43 s      0.51 s      0.50 s
+``+test=random +seed=2``             0.40 s      0.48 s      0.58 s
+``+test=fill``                       0.17 s      0.32 s      0.43 s
+``+test=flush``                      0.17 s      0.13 s      0.11 s
+``+test=errors``                     0.19 s      0.20 s      0.19 s
+``+test=partial``                    0.08 s      0.08 s      0.09 s
+``+test=resets``                     0.38 s      0.29 s      0.28 s
+``+test=reset_random``               0.16 s      0.16 s      0.10 s
+``+test=sweep``                      0.80 s      0.93 s      0.94 s
+``+test=testmode``                   0.39 s      0.24 s      0.78 s
+``+test=saturate``                   1.25 s      1.07 s      1.26 s
+Total                                4.54 s      4.62 s      5.41 s
+=================================  ==========  ==========  ============
+
+7.5 Gaps
+--------
+
+One fault is not caught. A write that loses the parks of its own cycle
+looks at the pins exactly like a write served one cycle later, and the
+cycle in which a write is served is not visible, so no check at the pins
+can tell them apart.
+
+An OPEN of tag 20 itself, in place of tag 22, was seen to return code 4
+when it raced the close of the tag. Section 8.3 of the Naknek-SPM
+Interface Datasheet checks the tag state (code 2) before the overlap (code
+4), and a served OPEN finds the tag either open or free, so only code 2 or
+code 0 is expected. The overlap flag in the fill tracker is registered and
+still shows the closed tag's range for one cycle. The re-park case uses
+another tag, for which code 4 is also what an OPEN served before the close
+returns, so the lag is not visible there. The same-tag race is not checked.
