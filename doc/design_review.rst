@@ -147,11 +147,12 @@ Naknek-SPM Interface Datasheet, section 8.5) were read before the patch by a
 reader who had not written them. The reader worked write and park in one
 cycle, parks at the start and end of the core reset, saturation, four ports
 parking at once, a replay that parks again, the new flops' clocking and
-scan, and the timing of the new wires. A property proof over the released
-core port, with every input free, showed that the parked flag and the
+scan, and the timing of the new wires. A property proof over the patched
+core port, with every input free, shows that the parked flag and the
 advance flag are never high together and that the count's mark equals an
-independent "this access has parked" flag whenever the port is parked. The
-table below gives the findings.
+independent "this access has parked" flag whenever the port is parked
+(``make eco1-mark-proof``, which also requires a wrong reference to fail).
+The table below gives the findings.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,7 @@ table below gives the findings.
        proceeds, through an OPEN while the replay waits for its bank grant.
        The credit case cannot occur, since a parked access keeps its
        credit. The count is right in every case.
-     - mark proof above; ECO bench replay check
+     - ``make eco1-mark-proof``; ECO bench replay check
    * - 19
      - The register map said the count holds the accesses "parked since
        reset or the last write", which is wrong after a write of a nonzero

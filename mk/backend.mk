@@ -98,7 +98,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # route stage of its own, so the slack correlation and the RC fit, which
 # read those stages, run on the release only.
 BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
-ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-bench-bad eco1-repair-demo
+ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
 
 .PHONY: signoff
 signoff:

@@ -177,3 +177,25 @@ eco1-repair-demo:
 	@awk '/^before/{before=$$6} /^after/{after=$$6} END{exit !(after > before)}' $(ECO1_DEMO)/reports/route_repair.txt \
 	    || { echo "eco1-repair-demo: hold slack did not improve"; exit 1; }
 	@echo "eco1-repair-demo: PASS"
+
+# The count's per-port mark against an independent "has parked" flag, over
+# the patched core port with every input free. The good task must end in a
+# k-induction proof, and a wrong reference must fail with a trace.
+ECO1_MARK_OUT := $(ECO1_OUT)/mark_proof
+ECO1_MARK_SBY := tests/cases/eco1_mark/mark_proof.sby
+
+.PHONY: eco1-mark-proof
+eco1-mark-proof: eco1-src
+	@mkdir -p $(ECO1_MARK_OUT)
+	@for task in good wrong; do \
+	     code=0; \
+	     timeout $(FORMAL_LIMIT) sby -f -d $(ECO1_MARK_OUT)/$$task $(ECO1_MARK_SBY) $$task \
+	         > $(ECO1_MARK_OUT)/$$task.log 2>&1 < /dev/null || code=$$?; \
+	     echo $$code > $(ECO1_MARK_OUT)/$$task.code; \
+	     echo "$$task: exit $$code, $$(grep -o 'DONE (.*)' $(ECO1_MARK_OUT)/$$task.log | tail -n 1)"; \
+	 done
+	@test "$$(cat $(ECO1_MARK_OUT)/good.code)" = 0 && grep -q "successful proof by k-induction" $(ECO1_MARK_OUT)/good.log \
+	    || { echo "eco1-mark-proof: the mark was not proved"; exit 1; }
+	@test "$$(cat $(ECO1_MARK_OUT)/wrong.code)" = 2 && ls $(ECO1_MARK_OUT)/wrong/engine_0/trace*.vcd > /dev/null 2>&1 \
+	    || { echo "eco1-mark-proof: the wrong reference gave no trace"; exit 1; }
+	@echo "eco1-mark-proof: PASS"
