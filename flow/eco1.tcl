@@ -44,8 +44,8 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
-# Every other start cell keeps its placement status, and is locked while
-# the new cells are legalized.
+# Every start cell keeps its placement status, and is locked while the new
+# cells are legalized. Repair later holds the same cells.
 array set start_status {}
 array set by_name {}
 array set by_register {}
@@ -97,8 +97,8 @@ proc inst_xy {inst} {
 # Delta ports on existing nets
 # ----------------------------------------------------------------------------
 
-# The port flags' flops sit about 100 um from the register block and drive
-# the arbitration cycle. Each is tapped through a buffer placed beside it,
+# The port flags' flops sit 68 to 168 um from the register block, and the
+# parked flag starts the arbitration cycle. Each is tapped through a buffer placed beside it,
 # so that its own net gains one pin and no long wire.
 set tap_buffer BUFx2_ASAP7_75t_R
 set new_cells {}
