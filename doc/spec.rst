@@ -331,8 +331,8 @@ selects between them.
 --------
 
 The delta synthesizes to 190 cells (20 flops), and the ECO adds 8 tap
-buffers. Repair on the routed database was allowed 25 cells for hold on the
-new scan links and for the long wires from the ports, and fill laid again in
-the changed gaps about as many again. The estimate is therefore 250 added
+buffers. Repair on the routed database is allowed 25 cells, for hold on the
+new scan links and for the long wires from the ports, and a new synthesis of
+the delta about 10% more cells (27). The estimate is therefore 250 added
 cells, and the ECO's sign-off bounds the cells added at twice that. Fill is
 not counted by the sign-off check.
