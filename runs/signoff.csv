@@ -15,3 +15,19 @@ naknek_spm,setup_slack_ns,0.063386
 naknek_spm,synth_cells,51236
 naknek_spm,timed_endpoints,41788
 naknek_spm,wire_length_um,737879
+naknek_spm-eco1,bench_core_accepts_per_cycle,4
+naknek_spm-eco1,bench_fill_beats_per_cycle,1
+naknek_spm-eco1,bench_load_latency_cycles,4
+naknek_spm-eco1,cell_area_um2,8863.46
+naknek_spm-eco1,core_area_um2,36869.2
+naknek_spm-eco1,die_area_um2,38582.6
+naknek_spm-eco1,excepted_endpoints,585
+naknek_spm-eco1,exceptions,14
+naknek_spm-eco1,hold_slack_ns,0.013152
+naknek_spm-eco1,max_delays_ns,3.676
+naknek_spm-eco1,period_ns,1.176
+naknek_spm-eco1,power_mw,74.646
+naknek_spm-eco1,setup_slack_ns,0.06347
+naknek_spm-eco1,synth_cells,51247
+naknek_spm-eco1,timed_endpoints,41868
+naknek_spm-eco1,wire_length_um,740811
