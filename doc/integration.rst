@@ -577,7 +577,40 @@ gives, for each stage, its setup or hold margin, the slack that its 1,000
 worst endpoints lost by sign-off, and whether the margin covered it. The
 figures of release 1.0 are in its run record in runs/.
 
-12. Open Items
+12. Release 1.1
+===============
+
+Release 1.1 is revision 2 of the block (Naknek-SPM Specification, section
+8), made as ECO 1 on the routed block of release 1.0. It adds the
+``PARK_COUNT`` register and the ID version 2, and changes nothing at the
+block's edge: ports, pin shapes, the outline, the M7 reservation and the
+supply pins are those of release 1.0, and its LEF abstract is the same file.
+Every start cell keeps its place, so the tile's placement, keep-out, grid
+alignment and routing over the block stay as sections 2 to 5 give them.
+
+The figures that change are listed below, from the ECO's sign-off in run
+``release-1.1-pre`` against release 1.0. All others in this document hold for
+both releases within the precision they are given to.
+
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  ==============
+flops in chains 0, 1 and 2       1,156 each      1,163, 1,162 and
+                                                1,163
+setup slack, ``func`` SS        +63.4 ps        +63.5 ps
+hold slack, FF                  +13.4 ps        +13.2 ps
+port register skew              17.5 ps         17.4 ps
+power, workload at TT           74.63 mW        74.65 mW
+static IR drop, VSS             1.02%           1.02%
+standard-cell area              8,840.6 um2     8,863.5 um2
+==============================  ==============  ==============
+
+Chain 1 in release 1.1 holds 131 ``hclk`` flops, the lockup latch and
+1,031 ``clk`` flops. The timing models, the portable SDC and the pin table
+of release 1.1 are built and checked as in section 10, from its own layout
+and sign-off extraction.
+
+13. Open Items
 ==============
 
 The following points are known and left open. Each is stated where it

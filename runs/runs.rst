@@ -19,7 +19,10 @@ count, and area the standard-cell area without the SRAMs. ``leaf1`` and
 ``leaf2`` ran only the timing checks of the sign-off command on the working
 build: ``leaf1`` was stopped after 49 minutes in the shift mode, and
 ``leaf2`` failed the check of bounded crossings (record Hold and Clock-Tree
-Buffers, section 2.2).
+Buffers, section 2.2). The ECO rows start from release 1.0's routed
+database. Their routed slack is the flow's own at the end of the ECO stage
+(setup at SS, hold at FF in ``func``), and the partial rows ran the
+sign-off command's logic, timing, layout and project groups.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -41,6 +44,12 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``full6``              28        sign-off     +63.4    0       +13.4     0         0    8,841
 ``release-1.0-pre``    28        sign-off     +63.4    0       +13.4     0         0    8,841
 ``release-1.0``        28        sign-off     +63.4    0       +13.4     0         0    8,841
+``eco1-dev1``          28        ECO routed   -279.5   -3,845  +11.7     0         0    n/a
+``eco1-dev2``          28        ECO routed   -33.3    -201    +11.7     0         0    n/a
+``eco1-dev3``          28        ECO routed   +37.8    0       +11.8     0         0    n/a
+``eco1-so1``           28        ECO partial  +63.4    0       +12.4     0         0    8,863
+``eco1-dev4``          28        ECO routed   +37.8    0       +11.8     0         0    n/a
+``eco1-so2``           28        ECO partial  +63.5    0       +13.2     0         0    8,863
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -57,5 +66,6 @@ The records below explain the runs that decided something.
 - Sign-off Run ``full6``: Frozen Outline and Fewer Hold Buffers
 - Release 1.0: Sign-off and Hand-off Views (``release-1.0-pre``,
   ``release-1.0``)
+- ECO 1: PARK_COUNT on the Routed Block (``eco1-dev1`` to ``eco1-so2``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

@@ -9,20 +9,24 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.0, signed off.** Release 1.0 is commit 1c1493f.
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit
-(run `release-1.0`) rebuilt the block from RTL to GDS, and the sign-off
-command gave SIGNOFF PASS with the release bars and nothing open: 29 check
-groups passed, the locked limits, the frozen outline and the record of
-`full6` among them, and the rest did not apply (the kit has no antenna
-rules, and the block has no hardened blocks, frozen items, committed views
-or listed faults). The project's own checks passed on the same layout, the
-hand-off views among them, and both flow results of the specification held
-on it. The layout is the layout of `full6`: the final DEF is the same file.
-The landing checks pass on a clean clone of commit 1c1493f.
-`signoff/pending` is empty. The DRC deck judges a sample of 85 of the die's
-425 windows a run, and eight more draws on the same layout are listed in
-the run record of `full6`.
+**Status: Release 1.1 candidate, signed off on its pre-release run.**
+Release 1.1 is release 1.0 with ECO 1, which adds the `PARK_COUNT` register
+and raises the ID version to 2 (revision 2, Naknek-SPM Specification,
+section 8). The ECO is a script on release 1.0's routed database, which the
+flow rebuilds unchanged, with its RTL and testbench changes as patches in
+eco/. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+b02cb61 (run `release-1.1-pre`) rebuilt release 1.0 from RTL to GDS and
+signed it off, applied ECO 1 and signed that off with its own configuration
+(`signoff/naknek_spm_eco1.toml`), and ran the project's checks on both
+layouts. Both configurations gave SIGNOFF PASS (28 and 29 groups passed),
+and `signoff/pending` is empty. Later commits add the bench's replay case,
+the mark proof and documents.
+
+Release 1.0 is commit 1c1493f (run `release-1.0`). Its figures below still
+hold for the base configuration: the pre-release run rebuilt the same final
+DEF (SHA-256 fdeffb61...) and signed it off with the same figures. The DRC
+deck judges a sample of 85 of the die's 425 windows a run, and eight more
+draws on the release 1.0 layout are listed in the run record of `full6`.
 
 The RTL is frozen at commit 828f7f3 (run record RTL Freeze). The outline is
 fixed at 240.57 x 160.38 um (38,582.6 um2): the floorplan builds it from
@@ -69,6 +73,31 @@ specification's 1.8 mW a SRAM at full activity to each, so the SRAMs count
 67.7 mW of the 74.6 mW. The IR check used the same instance powers, 4.23 mW
 a SRAM, rather than 1.8 mW alone, so its drop is on the high side of the
 specification's case.
+
+## ECO 1 (release 1.1)
+
+ECO 1 is signed off by its own configuration, which includes the same
+locked limits, holds release 1.0's ports, pins, pin order, outline,
+placement and clock tree (20 new flops excepted) to its final DEF, and sets
+the ECO's own goals (record ECO 1 in runs/). The ECO's figures against
+release 1.0 are listed below, from run `release-1.1-pre`.
+
+| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) |
+|---|---|---|---|
+| Start cells moved | 0 | | 0 (none removed or resized) |
+| Cells added | <= 500, twice the estimate of 250 | | 198 (190 delta cells, 8 tap buffers) |
+| Nets routed again | none | | 295 |
+| Setup, `clk` at SS, `func` | >= 0 | +63.4 ps | +63.5 ps |
+| Hold, both modes, every corner | >= 0 | +13.4 ps | +13.2 ps |
+| Port register skew to the mean | <= 58.8 ps | 17.5 ps | 17.4 ps |
+| Static IR drop, worst rail | <= 2% | 1.02% | 1.02% |
+| Power, workload at TT | none | 74.63 mW | 74.65 mW |
+| Standard-cell area | none | 8,840.6 um2 | 8,863.5 um2 |
+| Die area | 38,580 to 38,585 um2 | 38,582.6 um2 | 38,582.6 um2 |
+| Scan | 8 chains within 11 elements | 1,155 to 1,157 | 1,155 to 1,163, shift passes |
+| LEF abstract | equal to release 1.0's | | the same file |
+| Equivalence to the patched RTL | proved | | sign-off equiv and rtl; the equivalence tool in two steps |
+| Testbench, 12 runs | pass | 12 of 12 | 12 of 12 on the patched RTL; nine bad variants caught on the working build |
 
 ## Hold and clock-tree buffers
 
@@ -147,10 +176,43 @@ project, each of which was seen to fail on a bad input:
 Skew and insertion delay at the port registers are judged by the sign-off
 clocks check; `check-routed` reports them from the flow's own timing.
 
+On the ECO's layout `make signoff` runs these, each also seen to fail on a
+bad input:
+
+| Check | Target |
+|---|---|
+| `eco1-check-routed`, `eco1-scan-sim`, `eco1-views` | the routed checks, the scan shift through all eight chains and the hand-off views with their checks, on the ECO's layout; the abstract must be the same file as release 1.0's |
+| `eco1-xcheck` | the four-state check on the patched RTL |
+| `eco1-eq` | the patched RTL against its synthesis, and that netlist against the ECO's routed netlist, with the equivalence tool; the release's netlist must be found different |
+| `eco1-mark-proof` | k-induction proof of the count's per-port mark over the patched core port; a wrong reference must fail |
+| `eco1-bench-bad` | nine bad variants of the patched RTL, each of which a bench run must catch |
+| `eco1-repair-demo` | the routed repair stage acting on a copy of the ECO's database with a raised hold margin |
+
 ## Open items and known weaknesses
 
 Nothing is pending in `signoff/pending`. The items below are known and
 left open.
+
+- An OPEN of a tag that the core domain serves in the cycle after the same
+  tag closes was seen in the testbench to return code 4 (overlap), where
+  the datasheet's order of checks allows only 2 or 0. The fill tracker's
+  overlap flag is registered and still holds the closed range for that
+  cycle. This is in the released RTL, which stays as it is, and the
+  same-tag race is not checked by the bench.
+- A write to `PARK_COUNT` that lost the parks of its own cycle would look at
+  the pins like a write served a cycle later, so the bench checks the
+  write rule as a bound and cannot catch that fault.
+- The ECO's tap buffers add one pin to each port's parked flag, which costs
+  8.5 to 11 ps on the arbitration paths that start there (estimated by a
+  lumped load on the release's extraction). The ECO's sign-off setup slack
+  is that of release 1.0.
+- One proof from the patched RTL to the ECO's routed netlist found no
+  register relation in 30 minutes, so the equivalence tool proves it in two
+  steps through the patched RTL's own synthesis.
+- The ECO stage's own timing reads shift-mode hold on the new scan links
+  as about -30 ps, because the new flops' clock arrival is not updated in
+  that session. The repair stage's fresh reading (+11.8 ps) and sign-off's
+  (+13.2 ps) are the ones used.
 
 - The SRAM is the kit's black box with a typical timing view only: timing
   through it, its power and the IR drop are estimates, and DRC and LVS read
@@ -211,6 +273,9 @@ step.
 | `make mutant-proof`, `make buffer-census` | equivalence proof of the surviving mutant; hold and clock-tree buffer census of the routed block |
 | `make drc-draws` | the DRC check alone on seeds 1 to 8, and the count of windows that they judged |
 | `make correlate`, `make rc-fit` | slack correlation, margin table and RC fit against a sign-off run |
+| `make eco1` | ECO 1: patched sources, synthesis of the patched RTL and of the delta, and the ECO's layout in build/eco1 |
+| `make eco1-bench`, `make eco1-bench-sim` | the patched testbench on the patched RTL, in Verilator and the simulator |
+| `make route-repair` | the routed repair stage alone |
 
 ## Documents
 
