@@ -199,3 +199,18 @@ eco1-mark-proof: eco1-src
 	@test "$$(cat $(ECO1_MARK_OUT)/wrong.code)" = 2 && ls $(ECO1_MARK_OUT)/wrong/engine_0/trace*.vcd > /dev/null 2>&1 \
 	    || { echo "eco1-mark-proof: the wrong reference gave no trace"; exit 1; }
 	@echo "eco1-mark-proof: PASS"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The ECO's cells in green over the SRAM outlines, everything else hidden
+ECO1_PICTURE := doc/img/eco1.png
+
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p doc/img $(ECO1_PNR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL_DEF) PICTURE_PNG=$(ECO1_PNR)/eco1_full.png \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/eco1_picture.tcl > $(ECO1_PNR)/logs/picture.log 2>&1
+	magick $(ECO1_PNR)/eco1_full.png -resize 900x -colors 64 $(ECO1_PICTURE)
+	@test -s $(ECO1_PICTURE)

@@ -76,6 +76,13 @@ specification's case.
 
 ## ECO 1 (release 1.1)
 
+![ECO 1 cells](doc/img/eco1.png)
+
+The picture (`make eco1-picture`) shows the block from x = 20 to 160 um and
+y = 45 to 140 um with everything hidden but the SRAM outlines and the ECO's
+cells, in green: the delta's cells beside the register block at the upper
+left, and the eight tap buffers beside the core ports' flags.
+
 ECO 1 is signed off by its own configuration, which includes the same
 locked limits, holds release 1.0's ports, pins, pin order, outline,
 placement and clock tree (20 new flops excepted) to its final DEF, and sets
