@@ -589,13 +589,13 @@ Every start cell keeps its place, so the tile's placement, keep-out, grid
 alignment and routing over the block stay as sections 2 to 5 give them.
 
 The figures that change are listed below, from the ECO's sign-off in run
-``release-1.1-pre`` against release 1.0. All others in this document hold for
+``release-1.1`` against release 1.0. All others in this document hold for
 both releases within the precision they are given to.
 
 ==============================  ==============  ==============
 Figure                          Release 1.0     Release 1.1
 ==============================  ==============  ==============
-flops in chains 0, 1 and 2       1,156 each      1,163, 1,162 and
+flops in chains 0, 1 and 2      1,156 each      1,163, 1,162 and
                                                 1,163
 setup slack, ``func`` SS        +63.4 ps        +63.5 ps
 hold slack, FF                  +13.4 ps        +13.2 ps

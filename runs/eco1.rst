@@ -94,14 +94,18 @@ setup 37.73 ps and hold 11.81 ps against margins of 5 and 10 ps and no
 limit violation, and copied the database, so the final DEF kept its
 SHA-256. On the ECO it found 37.8 and 11.8 ps and copied it too. To show it
 acting, ``make eco1-repair-demo`` runs it on a copy of the ECO's routed
-database with the hold margin raised to 14 ps and no cell held:
+database with the hold margin raised to 14 ps and no cell held. In the
+release run (eight routing threads) it gave:
 
 .. code-block:: text
 
    before  setup    37.76 ps  hold    11.80 ps  limit violations 0
    margins setup     5.00 ps  hold    14.00 ps
-   action  1087 cells added, 340 resized, 2734 nets routed again
-   after   setup    37.73 ps  hold    16.99 ps  limit violations 0
+   action  1085 cells added, 339 resized, 2728 nets routed again
+   after   setup    37.75 ps  hold    16.99 ps  limit violations 0
+
+A run on the working build with four routing threads added 1,087 cells and
+resized 340, with the same slack after.
 
 4. Equivalence
 ==============
@@ -116,3 +120,90 @@ together. The release's synthesized netlist against the ECO's routed
 netlist ends as not equivalent (exit 1), as the check requires. The sign-off
 command's equiv check (against the patched synthesis) and rtl check
 (against the patched RTL) passed on both partial runs.
+
+5. Release Runs
+===============
+
+Release 1.1 is commit 0bb8db0. ``make signoff SIGNOFF_FLAGS=--release`` ran
+on a clean checkout of it with an empty build folder (run ``release-1.1``),
+in 93 minutes, and make ended with status 0. The release's
+final DEF had release 1.0's SHA-256 and the ECO's final DEF that of the
+pre-release run, and both configurations gave SIGNOFF PASS with the release
+bars and nothing open:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS naknek_spm: 29 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 251 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS naknek_spm-eco1: 30 passed; not applicable: antenna,
+                rebuilt, levels, faults
+
+Every project check passed on both layouts, the ECO's nine bad bench
+variants, its two-step equivalence proof and its mark proof among them.
+Every figure of both configurations equalled the pre-release run's but the
+bench's simulation time. The landing checks (``.ci/run`` on a clean clone
+with an empty home folder) passed on commit 0bb8db0: 8 passed, 0 failed,
+in 12 minutes.
+
+Before it, ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout
+of commit b02cb61 (run ``release-1.1-pre``), in 84 minutes, and make ended
+with status 0. It rebuilt release 1.0, whose final
+DEF had release 1.0's SHA-256, and the routed repair stage copied its
+database. Both configurations gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS naknek_spm: 28 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults, record
+   SIGNOFF PASS naknek_spm-eco1: 29 passed; not applicable: antenna,
+                rebuilt, levels, faults, record
+
+The record check does not apply to a run that writes the record; the ECO's
+figures were then committed to runs/signoff.csv. Every project check passed
+on both layouts. On the ECO's, the chains held 1,163, 1,162 (with the
+lockup latch, 1,163 elements) and 1,163 flops, the eight bad variants of
+that commit's bench were caught, the abstract equalled release 1.0's, and
+the repair stage's demonstration acted as in section 3. The new flops hung
+on ``clknet_leaf_90_clk`` (two) and ``clknet_leaf_91_clk`` to
+``clknet_leaf_96_clk`` (three each), the leaves of the register block's
+read data flops.
+
+The ECO's figures against release 1.0 are listed below, both from
+``release-1.1``.
+
+=============================  ===============  ===============
+Figure                         Release 1.0      ECO 1
+=============================  ===============  ===============
+cells added                                     198
+cells moved, removed, resized                   0, 0, 0
+nets routed again                               295
+setup slack, ``func`` SS       +63.4 ps         +63.5 ps
+hold slack, FF                 +13.4 ps         +13.2 ps
+power, workload at TT          74.63 mW         74.65 mW
+IR drop, VDD and VSS           0.79%, 1.02%     0.79%, 1.02%
+port register skew             17.5 ps          17.4 ps
+standard-cell area             8,840.6 um2      8,863.5 um2
+wire length                    737,879 um       740,811 um
+synthesized cells              51,236           51,247
+timed endpoints                41,788           41,868
+=============================  ===============  ===============
+
+The synthesized cells of the ECO are those of the patched RTL's full
+synthesis, the reference of the equivalence check; the layout takes the
+delta alone.
+
+6. What Failed or Went Unchecked
+================================
+
+Nothing failed in the release runs. The DRC deck judged 85 of the 425
+windows on each layout, as on every run. The frozen check does not count
+fill, so the fill that the new cells replaced is not listed under its
+exceptions; the configuration's comment says so. The bench cannot tell a
+write that loses its own cycle's parks from one served a cycle later, and
+it does not check an OPEN of a tag racing that tag's close, which returned
+code 4 in one trial (Naknek-SPM Verification, section 7.5). The points left
+open by release 1.0 stand, and the README lists them.

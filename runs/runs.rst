@@ -22,7 +22,8 @@ build: ``leaf1`` was stopped after 49 minutes in the shift mode, and
 Buffers, section 2.2). The ECO rows start from release 1.0's routed
 database. Their routed slack is the flow's own at the end of the ECO stage
 (setup at SS, hold at FF in ``func``), and the partial rows ran the
-sign-off command's logic, timing, layout and project groups.
+sign-off command's logic, timing, layout and project groups. The release
+runs give a row for each configuration, the ECO's as ``ECO final``.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -50,6 +51,10 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``eco1-so1``           28        ECO partial  +63.4    0       +12.4     0         0    8,863
 ``eco1-dev4``          28        ECO routed   +37.8    0       +11.8     0         0    n/a
 ``eco1-so2``           28        ECO partial  +63.5    0       +13.2     0         0    8,863
+``release-1.1-pre``    28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.1-pre``    28        ECO final    +63.5    0       +13.2     0         0    8,863
+``release-1.1``        28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.1``        28        ECO final    +63.5    0       +13.2     0         0    8,863
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -66,6 +71,7 @@ The records below explain the runs that decided something.
 - Sign-off Run ``full6``: Frozen Outline and Fewer Hold Buffers
 - Release 1.0: Sign-off and Hand-off Views (``release-1.0-pre``,
   ``release-1.0``)
-- ECO 1: PARK_COUNT on the Routed Block (``eco1-dev1`` to ``eco1-so2``)
+- ECO 1: PARK_COUNT on the Routed Block (``eco1-dev1`` to ``eco1-so2``,
+  ``release-1.1-pre``, ``release-1.1``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

@@ -9,21 +9,23 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.1 candidate, signed off on its pre-release run.**
-Release 1.1 is release 1.0 with ECO 1, which adds the `PARK_COUNT` register
-and raises the ID version to 2 (revision 2, Naknek-SPM Specification,
-section 8). The ECO is a script on release 1.0's routed database, which the
-flow rebuilds unchanged, with its RTL and testbench changes as patches in
-eco/. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-b02cb61 (run `release-1.1-pre`) rebuilt release 1.0 from RTL to GDS and
-signed it off, applied ECO 1 and signed that off with its own configuration
+**Status: Release 1.1, signed off.** Release 1.1 is commit 0bb8db0. It is
+release 1.0 with ECO 1, which adds the `PARK_COUNT` register and raises the
+ID version to 2 (revision 2, Naknek-SPM Specification, section 8). The ECO
+is a script on release 1.0's routed database, which the flow rebuilds
+unchanged, with its RTL and testbench changes as patches in eco/. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 0bb8db0 (run
+`release-1.1`) rebuilt release 1.0 from RTL to GDS and signed it off,
+applied ECO 1 and signed that off with its own configuration
 (`signoff/naknek_spm_eco1.toml`), and ran the project's checks on both
-layouts. Both configurations gave SIGNOFF PASS (28 and 29 groups passed),
-and `signoff/pending` is empty. Later commits add the bench's replay case,
-the mark proof and documents.
+layouts. Both configurations gave SIGNOFF PASS with the release bars and
+nothing open (29 and 30 check groups passed, the record among them), and
+every project check passed. `signoff/pending` is empty. The landing checks
+pass on a clean clone of commit 0bb8db0. Later commits add the ECO picture
+and documents.
 
 Release 1.0 is commit 1c1493f (run `release-1.0`). Its figures below still
-hold for the base configuration: the pre-release run rebuilt the same final
+hold for the base configuration: the release 1.1 run rebuilt the same final
 DEF (SHA-256 fdeffb61...) and signed it off with the same figures. The DRC
 deck judges a sample of 85 of the die's 425 windows a run, and eight more
 draws on the release 1.0 layout are listed in the run record of `full6`.
@@ -87,7 +89,8 @@ ECO 1 is signed off by its own configuration, which includes the same
 locked limits, holds release 1.0's ports, pins, pin order, outline,
 placement and clock tree (20 new flops excepted) to its final DEF, and sets
 the ECO's own goals (record ECO 1 in runs/). The ECO's figures against
-release 1.0 are listed below, from run `release-1.1-pre`.
+release 1.0 are listed below, from run `release-1.1`, whose figures equal
+those of the pre-release run `release-1.1-pre`.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO 1) |
 |---|---|---|---|
@@ -104,7 +107,7 @@ release 1.0 are listed below, from run `release-1.1-pre`.
 | Scan | 8 chains within 11 elements | 1,155 to 1,157 | 1,155 to 1,163, shift passes |
 | LEF abstract | equal to release 1.0's | | the same file |
 | Equivalence to the patched RTL | proved | | sign-off equiv and rtl; the equivalence tool in two steps |
-| Testbench, 12 runs | pass | 12 of 12 | 12 of 12 on the patched RTL; nine bad variants caught on the working build |
+| Testbench, 12 runs | pass | 12 of 12 | 12 of 12 on the patched RTL; nine bad variants caught |
 
 ## Hold and clock-tree buffers
 
