@@ -99,7 +99,7 @@ release run (eight routing threads) it gave:
 
 .. code-block:: text
 
-   before  setup    37.76 ps  hold    11.80 ps  limit violations 0
+   before  setup    37.77 ps  hold    11.80 ps  limit violations 0
    margins setup     5.00 ps  hold    14.00 ps
    action  1085 cells added, 339 resized, 2728 nets routed again
    after   setup    37.75 ps  hold    16.99 ps  limit violations 0
