@@ -647,6 +647,13 @@ write_checkpoint_files 5_route
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# The constraints are read again on the edited netlist. Their register pin
+# lists were taken before the new flops existed, so the shift mode's hold
+# exceptions missed the new D pins and their hclk paths read about 30 ps
+# short. This comes before read_spef, as in a fresh session, because the
+# port budgets take their reference pin from the clock arrival at read time.
+read_mode_constraints {func shift}
+
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $out_dir/5_route.spef
 read_spef $out_dir/5_route.spef

@@ -61,12 +61,15 @@ puts $report [format "before  setup %8.2f ps  hold %8.2f ps  limit violations %d
 puts $report [format "margins setup %8.2f ps  hold %8.2f ps" $setup_target $hold_target]
 
 # A block that meets both margins with no limit broken is left exactly as it
-# was routed: the file is copied, so the stage changes no byte.
+# was routed: the file is copied, so the stage changes no byte. The copies
+# are made with cp, which dates them now. file copy kept the source's date
+# cut to whole seconds, so make found them older than 5_route.odb and reran
+# the stage on every call.
 if {$setup_before >= $setup_target && $hold_before >= $hold_target && $limits_before == 0} {
     puts $report "action  none, the routed block meets the margins"
     close $report
-    file copy -force $routed_odb $repaired_odb
-    file copy -force $out_dir/5_route.def $out_dir/5_repair.def
+    exec cp $routed_odb $repaired_odb
+    exec cp $out_dir/5_route.def $out_dir/5_repair.def
     puts "route_repair: margins met, 5_route.odb kept unchanged"
     exit
 }

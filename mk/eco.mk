@@ -48,13 +48,22 @@ eco1-synth: eco1-src
 
 eco1-delta: $(ECO1_DELTA)
 
-$(ECO1_SYNTH): $(TECH_PLATFORM) $(ECO1_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(ECO1_DESIGN)
+# Both rerun on new input content only, as the block's own synthesis does
+$(ECO1_OUT)/synth/synth.stamp: $(TECH_PLATFORM) flow/layer_rc.tcl $(ECO1_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) \
+                               $(ECO1_DESIGN) FORCE
+	$(stamp)
+
+$(ECO1_OUT)/delta/delta.stamp: $(TECH_PLATFORM) flow/layer_rc.tcl $(ECO1_DIR)/delta.v $(ECO1_DIR)/delta.sdc \
+                               $(DELTA_SYNTH_SCRIPT) FORCE
+	$(stamp)
+
+$(ECO1_SYNTH): $(ECO1_OUT)/synth/synth.stamp
 	@mkdir -p $(dir $@)
 	$(SYNTH_RUN) $(TECH_PLATFORM) $(FUNC_SDC) $(dir $@) $(THREADS) - $(ECO1_RTL_FILES) \
 	    > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
 	@head -n 12 $(dir $@)cell_counts.rpt
 
-$(ECO1_DELTA): $(TECH_PLATFORM) $(ECO1_DIR)/delta.v $(ECO1_DIR)/delta.sdc $(DELTA_SYNTH_SCRIPT)
+$(ECO1_DELTA): $(ECO1_OUT)/delta/delta.stamp
 	@mkdir -p $(dir $@)
 	$(DELTA_SYNTH_RUN) $(TECH_PLATFORM) $(ECO1_DIR)/delta.sdc $(dir $@) $(THREADS) $(ECO1_DELTA_TOP) $(ECO1_DIR)/delta.v \
 	    > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }

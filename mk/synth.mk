@@ -23,7 +23,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(TECH_PLATFORM) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json
+# Synthesis reruns on new input content, as the layout stages do (stamp in
+# pnr.mk). The wire values of flow/layer_rc.tcl are read through platform.tcl.
+$(SYNTH_DIR)/synth.stamp: $(TECH_PLATFORM) flow/layer_rc.tcl $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(TECH_PLATFORM) $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) $(SYNTH_PARAMETER) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
