@@ -23,10 +23,9 @@ proc repair_limits {} {
     repair_design -case_ports
 }
 
-proc route_details {drc_report seconds} {
+proc route_details {drc_report args} {
     detailed_route \
         -output_drc         $drc_report \
         -droute_end_iter    64 \
-        -droute_time_limit  $seconds \
         -verbose            1
 }
