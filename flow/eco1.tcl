@@ -10,7 +10,6 @@ set start_odb    [setting ECO_START_ODB $root_dir/build/pnr/naknek_spm.final.odb
 set start_chains [setting ECO_START_CHAINS $root_dir/build/pnr/scan_chains.txt]
 set delta_tcl    [setting ECO_DELTA_TCL $root_dir/build/eco1/delta/delta_cells.tcl]
 set route_threads [setting ROUTE_THREADS 8]
-set route_seconds [setting ROUTE_TIME_LIMIT 3600]
 
 foreach path [list $start_odb $start_chains $delta_tcl] {
     if {![file exists $path]} {
@@ -25,7 +24,7 @@ source $LAYER_RC_TCL
 set_dont_use [concat $DONT_USE_CELLS $SLVT_CELLS]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-proc route_details {drc_report seconds} {
+proc route_details {drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
@@ -637,7 +636,7 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/eco1_route_check_placement.txt
 
 set_thread_count $route_threads
-route_details $report_dir/eco1_route_drc.rpt $route_seconds
+route_details $report_dir/eco1_route_drc.rpt
 set_thread_count $threads
 
 check_antennas -report_file $report_dir/antenna_eco1.txt

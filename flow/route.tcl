@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set route_threads  [setting ROUTE_THREADS 8]
-set route_seconds  [setting ROUTE_TIME_LIMIT 3600]
 set stop_after     [setting PNR_STOP_AFTER detail]
 
 load_corners $out_dir/3_cts.odb
@@ -24,7 +23,7 @@ proc repair_limits {} {
     repair_design
 }
 
-proc route_details {drc_report seconds} {
+proc route_details {drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
@@ -99,7 +98,7 @@ check_placement -verbose -report_file_name $report_dir/route_check_placement.txt
 # ----------------------------------------------------------------------------
 
 set_thread_count $route_threads
-route_details $report_dir/route_drc.rpt $route_seconds
+route_details $report_dir/route_drc.rpt
 set_thread_count $threads
 
 check_antennas -report_file $report_dir/antenna_route.txt

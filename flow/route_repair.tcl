@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set route_threads [setting ROUTE_THREADS 8]
-set route_seconds [setting ROUTE_TIME_LIMIT 3600]
 set routed_odb    $out_dir/5_route.odb
 set repaired_odb  $out_dir/5_repair.odb
 
@@ -21,7 +20,7 @@ source $LAYER_RC_TCL
 set_dont_use [concat $DONT_USE_CELLS $SLVT_CELLS]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-proc route_details {drc_report seconds} {
+proc route_details {drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
@@ -173,7 +172,7 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/route_repair_check_placement.txt
 
 set_thread_count $route_threads
-route_details $report_dir/route_repair_drc.rpt $route_seconds
+route_details $report_dir/route_repair_drc.rpt
 set_thread_count $threads
 check_antennas -report_file $report_dir/antenna_route_repair.txt
 
