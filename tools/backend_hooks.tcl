@@ -23,7 +23,7 @@ proc repair_limits {} {
     repair_design -case_ports
 }
 
-proc route_details {drc_report args} {
+proc route_details {drc_report} {
     detailed_route \
         -output_drc         $drc_report \
         -droute_end_iter    64 \
