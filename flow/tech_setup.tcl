@@ -6,6 +6,9 @@
 # Run from the repository root as: tclsh flow/tech_setup.tcl OUT_DIR
 # Nothing of the kit is copied. OUT_DIR receives platform.tcl, which names the
 # kit's files in place, and the plain cell lists that the stages read.
+# Project files are named from the repository root, where every stage runs,
+# so that platform.tcl, and the content stamps over it, do not change with the
+# checkout's location.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/tech_setup.tcl OUT_DIR"
@@ -258,8 +261,6 @@ proc tcl_list {values} {
     return $text
 }
 
-set repo_root [file normalize [file dirname [info script]]/..]
-
 set channel [open $out_dir/platform.tcl w]
 puts $channel "# ============================================================================
 # platform.tcl
@@ -277,7 +278,7 @@ set GDS_FILES         [tcl_list $gds_files]
 set TRACKS_TCL        [list $platform_dir/openRoad/make_tracks.tcl]
 set RCX_RULES         [list $platform_dir/rcx_patterns.rules]
 set KIT_RC_TCL        [list $platform_dir/setRC.tcl]
-set LAYER_RC_TCL      [list $repo_root/flow/layer_rc.tcl]
+set LAYER_RC_TCL      flow/layer_rc.tcl
 
 set MACRO_NAME        [list $macro_name]
 set MACRO_LEF         [list $macro_lef]
