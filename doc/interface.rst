@@ -385,11 +385,14 @@ Code  Meaning
 1     tag at or above ``NUM_TAGS``
 2     OPEN: tag not free (open, cancelling or fenced)
 3     OPEN: count zero, or first + count beyond 512
-4     OPEN: range overlaps the range of an open or cancelling tag
+4     OPEN: range overlaps the range of an open or cancelling tag (in
+      revisions 1 and 2 also of a tag that closed one cycle earlier, see
+      the erratum below)
 5     OPEN: range overlaps the region of a running FLUSH or VALIDATE
 6     CANCEL: tag not open; RELEASE: tag not fenced
 7     REGION_CMD: a region command is running
 8     REGION_CMD: region overlaps the range of an open or cancelling tag
+      (in revisions 1 and 2 also of a tag that closed one cycle earlier)
 9     unknown operation
 ====  =========================================================================
 
@@ -421,6 +424,44 @@ RELEASE or RELEASE_ALL once the gather engine has confirmed that no beat of
 the cancelled transfer is still on its way, so that a late beat of that
 transfer can never be taken by a new one. After ``rst_n`` every tag below
 ``NUM_TAGS`` is fenced, for the same reason.
+
+Revisions 1 and 2 have an erratum in the overlap checks of codes 4 and 8.
+A tag that closes on the edge that ends core cycle *t* is free from cycle
+*t* + 1 on (section 6.2), and the check of code 2 sees it free in that
+cycle. The overlap checks of a command served in cycle *t* + 1, however,
+still count the tag's range as the range of an open tag. From cycle *t* + 2
+on they see the tag as free. No other check is affected.
+
+An OPEN of the closing tag itself, on a range that overlaps the range just
+closed, therefore returns the codes below, by the cycle in which the core
+domain serves it. They differ from the rules above in cycle *t* + 1 only.
+
+==================  ===========================================================
+Cycle served        Result
+==================  ===========================================================
+*t* or earlier      code 2, since the tag is still open
+*t* + 1             code 4, even where the rules above give code 0 or 5
+*t* + 2 or later    the code that the rules above give for a free tag
+==================  ===========================================================
+
+An OPEN of the tag on a range clear of the one just closed is not affected.
+An OPEN of another tag, or a REGION_CMD, whose range overlaps the closing
+tag's range and which is served in cycle *t* + 1 likewise returns code 4
+or code 8 where the rules above give code 0 (or code 5 for an OPEN). Served
+in cycle *t* or earlier it is refused with the same code by those rules, so
+for these commands the refusal lasts one cycle longer.
+
+The host cannot see the cycle in which a register access is served, so it
+must expect code 4 from an OPEN, and code 8 from a REGION_CMD, written
+while the last beat of an overlapping tag may still be waiting to be
+written. Software avoids the
+race by reading the closing tag's bit in ``TAG_DONE`` as set before it
+writes the command, because a command written after that read is served
+after it, in cycle *t* + 2 or later. Software that does not wait writes an
+OPEN refused with code 4, or a REGION_CMD refused with code 8, again once
+``TAG_OPEN`` and ``TAG_INFO`` show no open or cancelling tag over the
+range. The retry follows a read that found the tag closed, so it is served
+in cycle *t* + 2 or later and is not affected.
 
 8.4 Region commands
 -------------------
@@ -511,6 +552,13 @@ operation                           in which the core domain serves it
 against a park in flight            decided two or more cycles before it is
                                     served; a write adds the parks counted in
                                     its own cycle (section 8.5)
+OPEN or REGION_CMD against the      decided by the close. Served in the
+close of a tag whose range it       cycle of the close or earlier, it finds
+overlaps, the tag's own included    the tag open (code 2 for an OPEN of the
+                                    same tag, else code 4 or 8). Served in
+                                    the next cycle, it gets code 4 or 8 in
+                                    revisions 1 and 2, an erratum (section
+                                    8.3). Served later, it finds the tag free
 ==================================  ==========================================
 
 Per bank the order is: a write-back that an OPEN or FLUSH waits on (both

@@ -362,10 +362,87 @@ cycle in which a write is served is not visible, so no check at the pins
 can tell them apart.
 
 An OPEN of tag 20 itself, in place of tag 22, was seen to return code 4
-when it raced the close of the tag. Section 8.3 of the Naknek-SPM
-Interface Datasheet checks the tag state (code 2) before the overlap (code
-4), and a served OPEN finds the tag either open or free, so only code 2 or
-code 0 is expected. The overlap flag in the fill tracker is registered and
-still shows the closed tag's range for one cycle. The re-park case uses
-another tag, for which code 4 is also what an OPEN served before the close
-returns, so the lag is not visible there. The same-tag race is not checked.
+when it raced the close of the tag, where the result codes of the
+Naknek-SPM Interface Datasheet, section 8.3, allowed only code 2 or code 0.
+The overlap flag in the fill tracker is registered and still shows the
+closed tag's range for one cycle. The datasheet now gives this as an
+erratum of revisions 1 and 2, and the case of section 7.6 checks the
+same-tag race against it. For an OPEN of another tag, as in the re-park
+case, and for a region command, the code returned in the erratum cycle is
+the one that a command served a cycle earlier gets, so the lag cannot be
+seen at the pins there. Those races were traced once with internal signals
+(section 7.6) and are not checked by the bench.
+
+7.6 OPEN race
+-------------
+
+The case checks the rule of the Interface Datasheet, section 8.3, for an
+OPEN that races the close of its own tag. ``+test=fill`` runs it after the
+park count case, and ``+test=open_race`` selects it alone, so the bench
+keeps its twelve runs.
+
+At each of twelve points tag 24 is opened on line 300 and sent beats 0 to
+2, and then the last beat and a second OPEN of tag 24 on line 300 are sent.
+Every point starts the AHB write at the same phase of the two clocks, which
+recurs every 625 ``clk`` cycles (294 ``hclk`` cycles) at the functional
+periods, and sends the last beat one cycle later than the point before. The
+core domain therefore serves the OPEN at the same distance from its write
+at every point, while the close moves by one cycle from point to point.
+That cycle is not visible at the pins, so the points are placed by their
+codes. The first point with code 2 is the one served in the cycle of the
+close, since an OPEN served after the close finds the tag free.
+Code 2 is required there and at every later point, code 0 or 4 at the
+point before it, and code 0 at all earlier points. The first code 2 must
+fall on the fourth to the tenth point, so that the sweep reaches from three
+cycles after the close to two cycles before it. An accepted OPEN is filled
+again, and every point ends with loads of the line checked by the model, so
+a refused OPEN must have left the line valid with its data.
+
+The table gives the codes of the sweep on revision 2, with the cycle that
+served the command counted from the close, as a trace of the internal
+signals showed. The trace was made in a scratch copy of the bench, since
+sign-off's design check does not allow the bench to read signals inside
+the design. The other rows repeat the sweep with the second command
+replaced, and the last row repeats the first on revision 1. The bench runs
+only the first row, and Verilator and the simulator give it the same codes.
+
+==========================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Command, cycle served       +6  +5  +4  +3  +2  +1  0   -1  -2  -3  -4  -5
+==========================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+OPEN tag 24, line 300       0   0   0   0   0   4   2   2   2   2   2   2
+OPEN tag 24, line 302       0   0   0   0   0   0   2   2   2   2   2   2
+OPEN tag 25, line 300       0   0   0   0   0   4   4   4   4   4   4   4
+VALIDATE line 300           0   0   0   0   0   8   8   8   8   8   8   8
+FLUSH line 300              0   0   0   0   0   8   8   8   8   8   8   8
+Revision 1, OPEN tag 24     0   0   0   0   0   4   2   2   2   2   2   2
+==========================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+``make eco2-bench-bad`` applies each bad variant below to a copy of the
+revision 2 RTL and fails unless ``+test=fill`` fails with the message
+``OPEN race: tag 24 served ...``. Both fail with ``OPEN race: tag 24 served
+2 cycles after its close gave code 4, expected 0``. Since the points are
+placed by their codes, the check names the code 4 that the second variant
+returns in the cycle of the close as one two cycles after it.
+
+==================  ==============================================  ========================
+Variant             Fault                                           Codes
+==================  ==============================================  ========================
+overlap_lag         the overlap check sees a closed tag's range     0 0 0 0 4 4 2 2 2 2 2 2
+                    for two cycles
+closing_free        a closing tag counts as free in the cycle of    0 0 0 0 0 4 4 2 2 2 2 2
+                    its close, so the OPEN meets the overlap check
+==================  ==============================================  ========================
+
+The rule of the datasheet before the erratum (code 2 or 0) is contained in
+the amended rule, so no RTL that met it fails the case. A copy of the RTL
+with the overlap flag taken from the tag states of the same cycle gave
+``0 0 0 0 0 0 0 2 2 2 2 2`` and passes, since the erratum allows code 4 in
+the cycle after the close but does not require it. Its first code 2 falls
+one point later because the case starts at another phase of the two
+clocks, which depends on the cases run before it.
+
+The case adds 9 us of simulated time to ``+test=fill`` (31 us before, 40 us
+after). In five alternating repeats while other jobs shared the machine,
+``+test=fill`` took 0.42 to 0.68 s without the case and 0.54 to 0.76 s with
+it, and ``+test=open_race`` alone took 0.14 to 0.30 s. All twelve runs took
+5.6 s and 6.6 s together in two repeats, against the limit of 40 s.
