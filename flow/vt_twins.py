@@ -8,7 +8,8 @@ import argparse
 import re
 import sys
 
-SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)\b")
+IMPLANT = re.compile(r"\b(SLVT|LVT|RVT)(N|P)\b")
 
 
 def read_macros(paths):
@@ -35,13 +36,15 @@ def read_macros(paths):
 
 
 def geometry(body):
-    """The lines that fix where metal and pins lie"""
+    """The lines that fix where metal and pins lie. The threshold implant
+    layers (RVTN, LVTN and the like) are the flavour itself and are
+    compared under one name."""
     kept = []
     for line in body:
         key = line.split()[0]
         if key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "END",
                    "DIRECTION", "USE", "PORT", "LAYER", "RECT", "POLYGON", "OBS", "SHAPE"):
-            kept.append(SUFFIX.sub("", line))
+            kept.append(IMPLANT.sub(r"VT\2", SUFFIX.sub("", line)))
     return kept
 
 
