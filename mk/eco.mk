@@ -165,7 +165,8 @@ eco1-eq: eco1-synth
 	 $(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_bad $(SYNTH_NETLIST) $(ECO1_FINAL_DEF:.def=.v) \
 	     $(THREADS) $(EQ_WALL_S) > $(ECO1_OUT)/eq_bad.log 2>&1 || code=$$?; \
 	 tail -n 1 $(ECO1_OUT)/eq_bad.log; \
-	 test $$code -eq 1 || { echo "eco1-eq: the release netlist was not found different (exit $$code)"; exit 1; }
+	 test $$code -eq 1 && grep -q "^eq_netlists: .*exit 1 " $(ECO1_OUT)/eq_bad.log \
+	     || { echo "eco1-eq: the release netlist was not found different (exit $$code)"; exit 1; }
 	@echo "eco1-eq: PASS"
 
 # The repair stage acting once: the ECO's routed database, copied, with the

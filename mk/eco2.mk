@@ -97,8 +97,9 @@ eco2-census:
 	$(ECO2_LAYOUT_MAKE) buffer-census CENSUS_CTS_DEF=$(PNR_OUT)/3_cts.def
 
 # ECO 2 changes no function: its routed netlist against ECO 1's. A netlist
-# with one gate of ECO 1's replaced by another function must fail.
-ECO2_EQ_BAD := $(ECO2_OUT)/eq_bad/$(TOP).bad.v
+# with the buffer on one output port made an inverter must be found not
+# equivalent (exit 1 with the proof's own verdict line, not a failed start).
+ECO2_EQ_BAD := $(ECO2_OUT)/eq_bad_input/$(TOP).bad.v
 
 eco2-eq:
 	$(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO2_OUT)/eq_layout $(ECO1_FINAL_DEF:.def=.v) $(ECO2_FINAL_DEF:.def=.v) \
@@ -109,7 +110,8 @@ eco2-eq:
 	 $(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO2_OUT)/eq_bad $(ECO1_FINAL_DEF:.def=.v) $(ECO2_EQ_BAD) \
 	     $(THREADS) $(EQ_WALL_S) > $(ECO2_OUT)/eq_bad.log 2>&1 || code=$$?; \
 	 tail -n 1 $(ECO2_OUT)/eq_bad.log; \
-	 test $$code -eq 1 || { echo "eco2-eq: the altered netlist was not found different (exit $$code)"; exit 1; }
+	 test $$code -eq 1 && grep -q "^eq_netlists: .*exit 1 " $(ECO2_OUT)/eq_bad.log \
+	     || { echo "eco2-eq: the altered netlist was not found different (exit $$code)"; exit 1; }
 	@echo "eco2-eq: PASS"
 
 # LVT and RVT twins have the same size, pins and obstructions in the LEFs,
