@@ -91,7 +91,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # ----------------------------------------------------------------------------
 
 # Every stage from a clean checkout, then the sign-off command and the
-# project's own checks, for the release and then for each ECO on top of it.
+# project's own checks, for the release and then for each ECO in turn.
 # Each runs even when an earlier one failed, and the target fails if any
 # did. The views take the sign-off extraction, since the router's own reads
 # about 8% more wire capacitance. The ECO has no placement, tree or global
@@ -99,6 +99,7 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # read those stages, run on the release only.
 BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
 ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
+ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census eco2-vt-twins eco2-bench-bad
 
 .PHONY: signoff
 signoff:
@@ -111,6 +112,12 @@ signoff:
 	 $(MAKE) --no-print-directory eco1 || { echo "signoff: eco1 failed"; status=1; }; \
 	 signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(ECO1_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	 done; \
+	 $(MAKE) --no-print-directory eco2-estimate || { echo "signoff: eco2-estimate failed"; status=1; }; \
+	 $(MAKE) --no-print-directory eco2 || { echo "signoff: eco2 failed"; status=1; }; \
+	 signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 for check in $(ECO2_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
 	 exit $$status

@@ -20,6 +20,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-step STEP=floorplan  CMD="$(MAKE) --no-print-directory check-floorplan"
 	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=eco1       CMD="$(MAKE) --no-print-directory ci-eco1"
+	@$(MAKE) --no-print-directory ci-step STEP=eco2       CMD="$(MAKE) --no-print-directory ci-eco2"
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
 	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 	@cat $(CI_OUT)/results.txt
@@ -44,3 +45,8 @@ ci-step:
 .PHONY: ci-eco1
 ci-eco1: eco1-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco1 -j $(THREADS)
+
+# ECO 2's copy with the erratum check: its lock, design file and bench
+.PHONY: ci-eco2
+ci-eco2: eco2-src
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco2 -j $(THREADS)
