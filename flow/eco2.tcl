@@ -621,14 +621,16 @@ foreach inst [$block getInsts] {
 }
 close $held_out
 
+# Fill is laid again under the same names where it can, so it is left out
 set removed_cells 0
 set resized 0
 foreach name [array names start_master] {
+    if {[cell_class $name $start_master($name)] eq "fill"} {
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL" || $inst eq ""} {
-        if {[cell_class $name $start_master($name)] ne "fill"} {
-            incr removed_cells
-        }
+        incr removed_cells
     } elseif {[odb_master $inst] ne $start_master($name)} {
         incr resized
     }

@@ -9,6 +9,7 @@ import re
 import sys
 
 SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)\b")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 IMPLANT = re.compile(r"\b(SLVT|LVT|RVT)(N|P)\b")
 
 
@@ -49,7 +50,8 @@ def geometry(body):
 
 
 def swapped_cells(start_def, final_def):
-    """Masters of each instance whose flavour changed between two DEFs"""
+    """Masters of each instance whose flavour changed between two DEFs.
+    Fill is laid again under reused names, so it is left out."""
     def components(path):
         found = {}
         inside = False
@@ -71,6 +73,8 @@ def swapped_cells(start_def, final_def):
     pairs = {}
     for name, master in after.items():
         old = before.get(name)
+        if PHYSICAL.match(master):
+            continue
         if old and old != master and SUFFIX.sub("", old) == SUFFIX.sub("", master):
             pairs[(old, master)] = pairs.get((old, master), 0) + 1
     return pairs
