@@ -133,3 +133,20 @@ eco2-vt-twins:
 	 fi
 	@tail -n 1 $(ECO2_TWINS_BAD)/run.log
 	@echo "eco2-vt-twins: PASS"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Cells that ECO 2 resized or swapped, over the SRAM outlines
+ECO2_PICTURE := doc/img/eco2.png
+
+.PHONY: eco2-picture
+eco2-picture:
+	@mkdir -p doc/img $(ECO2_OUT)/picture $(ECO2_PNR)/logs
+	python3 flow/eco_changes.py --start-def $(ECO1_FINAL_DEF) --def $(ECO2_FINAL_DEF) --out-dir $(ECO2_OUT)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_FINAL_DEF) PICTURE_PNG=$(ECO2_PNR)/eco2_full.png \
+	    PICTURE_RESIZED=$(ECO2_OUT)/picture/resized.txt PICTURE_SWAPPED=$(ECO2_OUT)/picture/swapped.txt \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/eco2_picture.tcl > $(ECO2_PNR)/logs/picture.log 2>&1
+	magick $(ECO2_PNR)/eco2_full.png -resize 900x -colors 64 $(ECO2_PICTURE)
+	@test -s $(ECO2_PICTURE)
