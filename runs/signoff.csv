@@ -31,3 +31,19 @@ naknek_spm-eco1,setup_slack_ns,0.06347
 naknek_spm-eco1,synth_cells,51247
 naknek_spm-eco1,timed_endpoints,41868
 naknek_spm-eco1,wire_length_um,740811
+naknek_spm-eco2,bench_core_accepts_per_cycle,4
+naknek_spm-eco2,bench_fill_beats_per_cycle,1
+naknek_spm-eco2,bench_load_latency_cycles,4
+naknek_spm-eco2,cell_area_um2,8682.59
+naknek_spm-eco2,core_area_um2,36869.2
+naknek_spm-eco2,die_area_um2,38582.6
+naknek_spm-eco2,excepted_endpoints,585
+naknek_spm-eco2,exceptions,14
+naknek_spm-eco2,hold_slack_ns,0.008736
+naknek_spm-eco2,max_delays_ns,3.676
+naknek_spm-eco2,period_ns,1.176
+naknek_spm-eco2,power_mw,74.5084
+naknek_spm-eco2,setup_slack_ns,0.028135
+naknek_spm-eco2,synth_cells,51247
+naknek_spm-eco2,timed_endpoints,41868
+naknek_spm-eco2,wire_length_um,741304
