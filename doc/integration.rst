@@ -610,7 +610,41 @@ Chain 1 in release 1.1 holds 131 ``hclk`` flops, the lockup latch and
 of release 1.1 are built and checked as in section 10, from its own layout
 and sign-off extraction.
 
-13. Open Items
+13. Release 1.2
+===============
+
+Release 1.2 is release 1.1 after ECO 2, which recovers power and area on
+the routed block without a change of function: 1,409 hold buffers that the
+extracted layout does not need are removed, 5,369 cells go one size down and
+3,382 LVT cells go to RVT. The function, the ports, pin shapes, outline, M7
+reservation, supply pins, clock tree and scan order are those of release
+1.1, every remaining cell keeps its place, and the LEF abstract is release
+1.0's file. The Interface Datasheet of release 1.2 states the erratum of
+revisions 1 and 2 on an OPEN that races the close of a tag (Interface
+Datasheet, section 8.3); the block itself is unchanged.
+
+The figures that change are listed below, from the sign-off of ECO 2 against
+release 1.1's (run record ECO 2: Power and Area Recovery, section 4). All
+others in this document hold for all three releases within the precision
+they are given to.
+
+==============================  ==============  ==============
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ==============
+setup slack, ``func`` SS        +63.5 ps        +28.1 ps
+hold slack, FF                  +13.2 ps        +8.7 ps
+port register skew              17.4 ps         18.4 ps
+power, workload at TT           74.65 mW        74.51 mW
+standard-cell area              8,863.5 um2     8,682.6 um2
+hold buffers                    3,890           2,481
+==============================  ==============  ==============
+
+The hold slack at FF is met but smaller: a tile that times the block flat
+keeps 8.7 ps of hold inside it rather than 13.2 ps. The timing models, the
+portable SDC and the pin table of release 1.2 are built and checked as in
+section 10, from its own layout and sign-off extraction.
+
+14. Open Items
 ==============
 
 The following points are known and left open. Each is stated where it

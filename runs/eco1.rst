@@ -79,12 +79,19 @@ A rebuild that put the segment into the shortest chain instead (chain 0,
 block flops gave 1,163 each (``eco1-dev4``), and ``eco1-so2`` passed frozen
 as well (cells added 198, moved 0).
 
-The flow's timing at the end of the ECO stage reads shift-mode hold on the
-new scan links as -29 to -32 ps. The same database and extraction, loaded
-in a fresh session by the repair stage, reads +11.8 ps, and sign-off
-+13.2 ps. The new flops' clock arrival is not brought up to date in the
-session that connected them, so the ECO stage's own timing report is not
-used for hold; the repair stage decides on the fresh reading.
+The flow's timing at the end of the ECO stage reads shift-mode hold as
+-29 to -32 ps. The same database and extraction, loaded in a fresh session
+by the repair stage, reads +11.8 ps, and sign-off +13.2 ps, so the ECO
+stage's own timing report was not used for hold; the repair stage decides
+on the fresh reading. The cause, found after release 1.1, is not the new
+flops' clock arrival, which both sessions read alike, but the shift mode's
+hold exception from ``hclk`` to the functional D pins: its pin list is
+taken when the constraints are read, before the new flops exist, so the
+ECO session timed the ``hclk`` paths into the 16 count flops' D pins. The
+stage now reads the constraints again after writing its database, and all
+endpoints agree with a fresh session within 0.01 ps; the written database,
+and so the final DEF, is unchanged (run record ECO 2: Power and Area
+Recovery, section 6).
 
 3. Routed Repair Stage
 ======================

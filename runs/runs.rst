@@ -23,7 +23,9 @@ Buffers, section 2.2). The ECO rows start from release 1.0's routed
 database. Their routed slack is the flow's own at the end of the ECO stage
 (setup at SS, hold at FF in ``func``), and the partial rows ran the
 sign-off command's logic, timing, layout and project groups. The release
-runs give a row for each configuration, the ECO's as ``ECO final``.
+runs give a row for each configuration, the ECOs' as ``ECO final``. The ECO 2
+rows start from ECO 1's final database, and ``eco2-so1`` and ``eco2-record``
+ran every group of the sign-off command on the working build.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -55,6 +57,13 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``release-1.1-pre``    28        ECO final    +63.5    0       +13.2     0         0    8,863
 ``release-1.1``        28        sign-off     +63.4    0       +13.4     0         0    8,841
 ``release-1.1``        28        ECO final    +63.5    0       +13.2     0         0    8,863
+``eco2-dev1``          28        ECO routed   +36.8    0       +9.4      0         0    n/a
+``eco2-dev2``          28        ECO routed   n/a      n/a     n/a       0         47   n/a
+``eco2-dev3``          28        ECO routed   +3.9     0       +8.5      0         0    n/a
+``eco2-dev4``          28        ECO routed   +6.2     0       +7.0      0         0    n/a
+``eco2-dev5``          28        ECO routed   +7.7     0       +10.0     0         0    n/a
+``eco2-so1``           28        ECO partial  +28.1    0       +8.7      0         0    8,683
+``eco2-record``        28        ECO final    +28.1    0       +8.7      0         0    8,683
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -73,5 +82,7 @@ The records below explain the runs that decided something.
   ``release-1.0``)
 - ECO 1: PARK_COUNT on the Routed Block (``eco1-dev1`` to ``eco1-so2``,
   ``release-1.1-pre``, ``release-1.1``)
+- ECO 2: Power and Area Recovery (``eco2-dev1`` to ``eco2-so1``,
+  ``eco2-record``, ``release-1.2``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

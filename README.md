@@ -9,20 +9,23 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.1, signed off.** Release 1.1 is commit 0bb8db0. It is
-release 1.0 with ECO 1, which adds the `PARK_COUNT` register and raises the
-ID version to 2 (revision 2, Naknek-SPM Specification, section 8). The ECO
-is a script on release 1.0's routed database, which the flow rebuilds
-unchanged, with its RTL and testbench changes as patches in eco/. `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 0bb8db0 (run
-`release-1.1`) rebuilt release 1.0 from RTL to GDS and signed it off,
-applied ECO 1 and signed that off with its own configuration
-(`signoff/naknek_spm_eco1.toml`), and ran the project's checks on both
-layouts. Both configurations gave SIGNOFF PASS with the release bars and
-nothing open (29 and 30 check groups passed, the record among them), and
-every project check passed. `signoff/pending` is empty. The landing checks
-pass on a clean clone of commit 0bb8db0. Later commits add the ECO picture
-and documents.
+**Status: Release 1.2, sign-off run pending.** Release 1.2 is release 1.1
+after ECO 2, a power and area recovery on the routed block with no change
+of function: hold buffers that the extracted layout does not need are
+removed, cells off the critical paths go one size down, and LVT cells whose
+paths have slack go to RVT. The ECO is a script on release 1.1's routed
+database, which the flow rebuilds unchanged. The Interface Datasheet now
+states an erratum of revisions 1 and 2 (an OPEN that races the close of its
+own tag can return code 4, section 8.3), and a bench patch in eco/eco2
+checks it. `make signoff SIGNOFF_FLAGS=--release` rebuilds release 1.0,
+applies ECO 1 and ECO 2 in turn, signs off each with its own configuration
+and runs the project's checks on each layout. A sign-off run of ECO 2 on the
+working build (`eco2-so1`) passed every check group but the record, which
+had no row yet. `signoff/pending` is empty.
+
+Release 1.1 is commit 0bb8db0 (run `release-1.1`), and its figures below
+hold for the ECO 1 configuration: the ECO 2 runs rebuilt its final DEF with
+the same SHA-256 (73dfde31...).
 
 Release 1.0 is commit 1c1493f (run `release-1.0`). Its figures below still
 hold for the base configuration: the release 1.1 run rebuilt the same final
@@ -108,6 +111,46 @@ those of the pre-release run `release-1.1-pre`.
 | LEF abstract | equal to release 1.0's | | the same file |
 | Equivalence to the patched RTL | proved | | sign-off equiv and rtl; the equivalence tool in two steps |
 | Testbench, 12 runs | pass | 12 of 12 | 12 of 12 on the patched RTL; nine bad variants caught |
+
+## ECO 2 (release 1.2)
+
+![ECO 2 cells](doc/img/eco2.png)
+
+The picture (`make eco2-picture`) shows the whole block with everything
+hidden but the SRAMs and the cells that ECO 2 changed: one size down in
+green, LVT to RVT in place in yellow. The removed hold buffers' sites are
+filled again.
+
+ECO 2 is signed off by its own configuration
+(`signoff/naknek_spm_eco2.toml`), which includes the same locked limits,
+holds ECO 1's ports, pins, pin order, outline, placement and clock tree to
+its final DEF with the removed hold buffers excepted, and sets goals from
+the estimate that `make eco2-estimate` derives before the stage (record
+ECO 2 in runs/). The passes, their order and the estimate are described
+there. Its figures against release 1.1 are listed below, from the sign-off
+run `eco2-so1` on the working build and the project's checks on the same
+layout.
+
+| Target | Limit | Release 1.1 | Release 1.2 (ECO 2) |
+|---|---|---|---|
+| Cells moved | 0 | | 0 |
+| Cells added | 0, twice the estimate of 0 | | 0 |
+| Cells removed, resized | none | | 1,409 hold buffers; 7,944 resized (5,369 one size down, 2,575 LVT to RVT in place) |
+| Nets routed again | none | | 15,410 |
+| Power, workload at TT | <= 74.611 mW (estimated saving 0.069 mW, half of it) | 74.646 mW | 74.508 mW |
+| Macro, clock, leakage, combinational, sequential power | none | 67.649, 2.666, 2.082, 2.331, 1.999 mW | 67.646, 2.671, 2.078, 2.197, 1.994 mW |
+| Standard-cell area | <= 8,770.0 um2 (estimated saving 186.8 um2, half of it) | 8,863.5 um2 | 8,682.6 um2 |
+| Hold buffers (SRAM, port, scan, clk flops) | none | 3,890 (1,841, 1,339, 379, 331) | 2,481 (876, 1,220, 186, 199) |
+| LVT and RVT logic cells | SLVT 0 | 6,843 and 55,978 | 3,461 and 57,951 |
+| Setup, `clk` at SS, `func` | >= 0 | +63.5 ps | +28.1 ps |
+| Hold, both modes, every corner | >= 0 | +13.2 ps | +8.7 ps |
+| Static IR drop, worst rail | <= 2% | 1.02% | 1.02% |
+| Port register skew to the mean | <= 58.8 ps | 17.4 ps | 18.4 ps |
+| Wire length | none | 740,811 um | 741,304 um |
+| Scan | 8 chains within 11 elements | 1,155 to 1,163, shift passes | the same chains, shift passes |
+| LEF abstract | equal to release 1.0's | the same file | the same file |
+| Equivalence | ECO 1's routed netlist | | proved by the equivalence tool; sign-off equiv and rtl against revision 2 |
+| Testbench, 12 runs | pass | 12 of 12 | 12 of 12 with the erratum check; two bad variants caught |
 
 ## Hold and clock-tree buffers
 
@@ -198,17 +241,30 @@ bad input:
 | `eco1-bench-bad` | nine bad variants of the patched RTL, each of which a bench run must catch |
 | `eco1-repair-demo` | the routed repair stage acting on a copy of the ECO's database with a raised hold margin |
 
+On ECO 2's layout it runs these, each also seen to fail on a bad input where
+it judges:
+
+| Check | Target |
+|---|---|
+| `eco2-estimate` | the expected savings, from ECO 1's sign-off extraction and power table and a trial of the hold pass (a measurement) |
+| `eco2-check-routed`, `eco2-scan-sim`, `eco2-views` | the routed checks, the scan shift through all eight chains and the hand-off views with their checks; the abstract must be the same file as release 1.0's |
+| `eco2-eq` | ECO 2's routed netlist against ECO 1's with the equivalence tool; a copy with an output buffer made an inverter must be found different |
+| `eco2-census` | the hold and clock-tree buffer census of ECO 2's layout |
+| `eco2-vt-twins` | every LVT master swapped in place has the RVT twin's size, pins and obstructions in the LEFs; a copy with moved pins must fail |
+| `eco2-bench-bad` | two bad variants of the revision 2 RTL, each of which the erratum check must catch |
+
 ## Open items and known weaknesses
 
 Nothing is pending in `signoff/pending`. The items below are known and
 left open.
 
-- An OPEN of a tag that the core domain serves in the cycle after the same
-  tag closes was seen in the testbench to return code 4 (overlap), where
-  the datasheet's order of checks allows only 2 or 0. The fill tracker's
-  overlap flag is registered and still holds the closed range for that
-  cycle. This is in the released RTL, which stays as it is, and the
-  same-tag race is not checked by the bench.
+- Revisions 1 and 2 return code 4 (or 8 for a REGION_CMD) from a command
+  served in the cycle after an overlapping tag closes, because the fill
+  tracker's overlap flag is registered. The RTL stays as it is; the
+  Interface Datasheet states it as an erratum (section 8.3) and ECO 2's
+  bench checks the same-tag case. The other-tag and region cases are
+  characterized from a trace but not checked at the pins, where they look
+  like a command served a cycle earlier.
 - A write to `PARK_COUNT` that lost the parks of its own cycle would look at
   the pins like a write served a cycle later, so the bench checks the
   write rule as a bound and cannot catch that fault.
@@ -219,10 +275,15 @@ left open.
 - One proof from the patched RTL to the ECO's routed netlist found no
   register relation in 30 minutes, so the equivalence tool proves it in two
   steps through the patched RTL's own synthesis.
-- The ECO stage's own timing reads shift-mode hold on the new scan links
-  as about -30 ps, because the new flops' clock arrival is not updated in
-  that session. The repair stage's fresh reading (+11.8 ps) and sign-off's
-  (+13.2 ps) are the ones used.
+- ECO 2's sign-off hold slack at FF is +8.7 ps, met but under the 10 ps
+  that the flow's routed margin aims for: sign-off reads it 1.3 ps under
+  the flow's extraction here, where it read ECO 1 1.4 ps over.
+- ECO 2's estimate read half the power saving that sign-off measured, since
+  it leaves out switching power. Its hold part is timed on the flow's
+  extraction, which reads about 8% more wire capacitance than sign-off's.
+- The buffer census's slack less delay still marks 542 of the SRAM-input
+  hold buffers of ECO 2 as not needed, but each of their chains broke the
+  hold margin when it was taken out, so that figure is no guide there.
 
 - The SRAM is the kit's black box with a typical timing view only: timing
   through it, its power and the IR drop are estimates, and DRC and LVS read
@@ -232,10 +293,6 @@ left open.
   drc-draws`) passed, and together they judged 230 of the 425 windows.
   Each new draw added fewer windows, and the other 195, much of them over
   the SRAMs, were never judged.
-- 1,239 of the 1,841 hold buffers at SRAM inputs would meet the routed hold
-  margin without their delay on the router's extraction. They come from
-  repairs on estimated parasitics, and removing them is an ECO left for
-  power and area recovery after the release.
 - No capture mode with both clocks pulsed is defined or timed. The shift
   mode checks only setup on functional paths between `clk` and `hclk`.
 - The surviving control mutant is proved equivalent on the RTL with the
@@ -245,8 +302,6 @@ left open.
 - One four-state run on an intermediate RTL revision showed an unknown
   `req_ready`; it did not recur on the frozen RTL and its cause was not
   found.
-- Synthesis is redone by file dates in make; the layout stages go by
-  content hashes.
 - The abstract has been routed only in a small tile of two copies with 18
   nets, without supply connections, standard cells or a tile-level DRC. An
   MY copy needs a second M5 track pattern whose cost in the tile's routing
