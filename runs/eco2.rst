@@ -192,7 +192,10 @@ port register skew             17.4 ps          18.4 ps
 wire length                    740,811 um       741,304 um
 =============================  ===============  ===============
 
-The power fell by 0.138 mW, twice the estimate. By the sign-off command's
+Both power figures are the sign-off command's at TT with the activity of
+the same workload run (``+test=workload``), which the erratum patch leaves
+as it was; only the netlist it is simulated on differs. The power fell by
+0.138 mW, twice the estimate. By the sign-off command's
 per-cell table, the removed hold buffers saved 0.060 mW (0.023 internal and
 0.037 switching, which the estimate left out), and the combinational cells
 0.074 mW (0.041 internal and 0.030 switching). The clock's power rose by
