@@ -116,8 +116,8 @@ FF, and the last row the sign-off command's.
 Run            Change                                           Setup ps   Hold ps    Limits
 =============  ===============================================  =========  =========  ======
 ``eco2-dev1``  hold pass alone, fill taken out for the stage    +36.8      +9.4       0
-``eco2-dev2``  all passes; any smaller size                     no extraction: 47 routing
-                                                                violations
+``eco2-dev2``  all passes; any smaller size; routing            n/a        n/a        47
+               violations left, so no extraction
 ``eco2-dev3``  smaller sizes only with less area; cells near    +3.9       +8.5       373
                violations go back
 ``eco2-dev4``  slew check mended, limits checked after the      +6.2       +7.0       18
@@ -271,7 +271,49 @@ release run (section 7).
 7. Release Runs
 ===============
 
-To be completed with the release run.
+Release 1.2 is commit b91f7d3. ``make signoff SIGNOFF_FLAGS=--release`` ran
+on a clean checkout of it with an empty build folder (run ``release-1.2``),
+in 151 minutes (4 threads a stage, 8 for detailed routing and the sign-off
+command), and make ended with
+status 0. It rebuilt release 1.0's final DEF (SHA-256 fdeffb61...), ECO 1's
+(73dfde31...) and ECO 2's (850c1bc4...), each equal to the working build's,
+and all three configurations gave SIGNOFF PASS with the release bars and
+nothing open:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS naknek_spm: 29 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 288 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS naknek_spm-eco1: 30 passed; not applicable: antenna,
+                rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 226 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS naknek_spm-eco2: 30 passed; not applicable: antenna,
+                rebuilt, levels, faults
+
+The record group compares each configuration's figures with the rows in
+``runs/signoff.csv``, so every figure of the three configurations equalled
+that of the earlier runs (``release-1.1`` for the first two, ``eco2-record``
+for ECO 2); the ECO 2 figures in section 4 hold for the release. Every
+project check passed on the three layouts. On the ECO 2 layout: the routed
+checks, the scan shift on all eight chains (and the broken link caught), the
+equivalence proof of ECO 2's routed netlist against ECO 1's (and the
+inverter copy found different), the views with the abstract equal to
+release 1.0's, the buffer census (2,481 hold buffers in 1,375 chains), the
+LEF check of the 44 swapped master pairs, and both erratum bad variants
+caught by the OPEN race check's own message. The estimate stage gave the
+same savings as in section 2 (0.0694 mW, 186.84 um2). The damaged inputs
+of the project's checks failed as they must; their ``FAIL`` lines in the
+log are those cases.
+
+The landing checks (``.ci/run`` on a clean clone with an empty home
+folder) passed on commit b91f7d3: 9 passed, 0 failed, in 15 minutes.
 
 8. What Failed or Went Unchecked
 ================================

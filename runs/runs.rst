@@ -23,7 +23,8 @@ Buffers, section 2.2). The ECO rows start from release 1.0's routed
 database. Their routed slack is the flow's own at the end of the ECO stage
 (setup at SS, hold at FF in ``func``), and the partial rows ran the
 sign-off command's logic, timing, layout and project groups. The release
-runs give a row for each configuration, the ECOs' as ``ECO final``. The ECO 2
+runs give a row for each configuration, the ECOs' as ``ECO final`` (ECO 1's
+first, then ECO 2's). The ECO 2
 rows start from ECO 1's final database, and ``eco2-so1`` and ``eco2-record``
 ran every group of the sign-off command on the working build.
 
@@ -64,6 +65,9 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``eco2-dev5``          28        ECO routed   +7.7     0       +10.0     0         0    n/a
 ``eco2-so1``           28        ECO partial  +28.1    0       +8.7      0         0    8,683
 ``eco2-record``        28        ECO final    +28.1    0       +8.7      0         0    8,683
+``release-1.2``        28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.2``        28        ECO final    +63.5    0       +13.2     0         0    8,863
+``release-1.2``        28        ECO final    +28.1    0       +8.7      0         0    8,683
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.

@@ -53,7 +53,7 @@ NUM_TAGS  Instances  Registers  Area (um2)   Est. slack
 24        48,814     9,072      17,889.6     +1 ps
 26        49,513     9,158      17,991.9     +5 ps
 27        48,912     9,201      17,936.2     +1 ps
-**28**    **49,552** 9,244      18,009.2     +8 ps
+**28**    49,552     9,244      18,009.2     +8 ps
 29        52,091     9,289      18,213.0     +1 ps
 30        50,666     9,332      18,123.0     +1 ps
 32        50,823     9,418      18,168.1     +14 ps

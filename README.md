@@ -9,27 +9,28 @@ the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.2, sign-off run pending.** Release 1.2 is release 1.1
-after ECO 2, a power and area recovery on the routed block with no change
-of function: hold buffers that the extracted layout does not need are
-removed, cells off the critical paths go one size down, and LVT cells whose
-paths have slack go to RVT. The ECO is a script on release 1.1's routed
-database, which the flow rebuilds unchanged. The Interface Datasheet now
-states an erratum of revisions 1 and 2 (an OPEN that races the close of its
-own tag can return code 4, section 8.3), and a bench patch in eco/eco2
-checks it. `make signoff SIGNOFF_FLAGS=--release` rebuilds release 1.0,
-applies ECO 1 and ECO 2 in turn, signs off each with its own configuration
-and runs the project's checks on each layout. A sign-off run of ECO 2 on the
-working build (`eco2-so1`) passed every check group but the record, which
-had no row yet. `signoff/pending` is empty.
+**Status: Release 1.2, signed off.** Release 1.2 is commit b91f7d3 (run
+`release-1.2`): release 1.1 after ECO 2, a power and area recovery on the
+routed block with no change of function. Hold buffers that the extracted
+layout does not need are removed, cells off the critical paths go one size
+down, and LVT cells whose paths have slack go to RVT. The ECO is a script on
+release 1.1's routed database, which the flow rebuilds unchanged. The
+Interface Datasheet now states an erratum of revisions 1 and 2 (an OPEN that
+races the close of its own tag can return code 4, section 8.3), and a bench
+patch in eco/eco2 checks it. `make signoff SIGNOFF_FLAGS=--release` ran on a
+clean checkout of b91f7d3 with an empty build folder: it rebuilt release
+1.0, applied ECO 1 and ECO 2 in turn, and gave SIGNOFF PASS with the release
+bars on all three configurations (`naknek_spm`, `naknek_spm-eco1`,
+`naknek_spm-eco2`), with every project check passing on each layout
+(run record ECO 2, section 7). `signoff/pending` is empty.
 
 Release 1.1 is commit 0bb8db0 (run `release-1.1`), and its figures below
-hold for the ECO 1 configuration: the ECO 2 runs rebuilt its final DEF with
-the same SHA-256 (73dfde31...).
+hold for the ECO 1 configuration: the release 1.2 run rebuilt its final DEF
+with the same SHA-256 (73dfde31...) and signed it off with the same figures.
 
 Release 1.0 is commit 1c1493f (run `release-1.0`). Its figures below still
-hold for the base configuration: the release 1.1 run rebuilt the same final
-DEF (SHA-256 fdeffb61...) and signed it off with the same figures. The DRC
+hold for the base configuration: the release 1.1 and 1.2 runs rebuilt the
+same final DEF (SHA-256 fdeffb61...) and signed it off with the same figures. The DRC
 deck judges a sample of 85 of the die's 425 windows a run, and eight more
 draws on the release 1.0 layout are listed in the run record of `full6`.
 
@@ -127,9 +128,9 @@ holds ECO 1's ports, pins, pin order, outline, placement and clock tree to
 its final DEF with the removed hold buffers excepted, and sets goals from
 the estimate that `make eco2-estimate` derives before the stage (record
 ECO 2 in runs/). The passes, their order and the estimate are described
-there. Its figures against release 1.1 are listed below, from the sign-off
-run `eco2-so1` on the working build and the project's checks on the same
-layout.
+there. Its figures against release 1.1 are listed below, from the release
+run `release-1.2` and the project's checks on the same layout; they equal
+those of `eco2-so1` and `eco2-record` on the working build.
 
 | Target | Limit | Release 1.1 | Release 1.2 (ECO 2) |
 |---|---|---|---|
