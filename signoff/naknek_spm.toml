@@ -3,7 +3,7 @@
 # Naknek-SPM sign-off configuration
 # ============================================================================
 
-include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml"]
+include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml", "signoff/naknek_spm.modes.toml"]
 design  = "design.json"
 
 # CI does not route, so it measures the frozen die for the outline goal on

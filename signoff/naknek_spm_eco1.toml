@@ -3,7 +3,7 @@
 # ECO 1 sign-off configuration
 # ============================================================================
 
-include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml"]
+include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml", "signoff/naknek_spm.modes.toml"]
 name    = "naknek_spm-eco1"
 design  = "eco/eco1/design.json"
 

@@ -3,7 +3,7 @@
 # ECO 2 sign-off configuration
 # ============================================================================
 
-include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml"]
+include = ["signoff/naknek_spm.limits.toml", "signoff/naknek_spm.common.toml", "signoff/naknek_spm.modes.toml"]
 name    = "naknek_spm-eco2"
 design  = "eco/eco2/design.json"
 
