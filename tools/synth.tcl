@@ -13,6 +13,14 @@ source $platform_tcl
 file mkdir $out_dir
 set_thread_count $threads
 
+# A grade's settings file (FLOW_SETTINGS) may change the options below
+set synth_nested_clock_gates 1
+set synth_goal               balanced
+set synth_effort             medium
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries and wires
 # ----------------------------------------------------------------------------
@@ -43,7 +51,13 @@ set_register_policy keep
 set_keep_registers
 
 # Inferred gates get SE tied low; the scan step ties it to test_mode later.
-set_clock_gating -cells $ICG_CELL
+# Without nested gates, registers behind a gate of the RTL keep their enable
+# multiplexers, so that no gate is clocked by another.
+if {$synth_nested_clock_gates} {
+    set_clock_gating -cells $ICG_CELL
+} else {
+    set_clock_gating -cells $ICG_CELL -not_behind_gates
+}
 
 # ----------------------------------------------------------------------------
 # Design and constraints
@@ -62,7 +76,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+set build_options {}
+if {$synth_goal ne "balanced"} {
+    lappend build_options -goal $synth_goal
+}
+if {$synth_effort ne "medium"} {
+    lappend build_options -effort $synth_effort
+}
+synthesize -stages $out_dir/stages {*}$build_options
 write_hints $out_dir/hints
 write_netlist $out_dir/$top.v
 
