@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 TOP         := naknek_spm
-BUILD       := build
+GRADE       ?= base
 THREADS     ?= 4
 NUM_TAGS    ?= 32
 
@@ -15,8 +15,9 @@ NUM_TAGS    ?= 32
 all: help
 
 help:
-	@echo "make bench | model | synth | floorplan | place | check-floorplan | ci | signoff"
+	@echo "make bench | model | synth | floorplan | place | check-floorplan | ci | signoff  (GRADE=base|fast)"
 
+include mk/grade.mk
 include tools/tools.mk
 include mk/tech.mk
-include $(filter-out mk/tech.mk,$(sort $(wildcard mk/*.mk)))
+include $(filter-out mk/grade.mk mk/tech.mk,$(sort $(wildcard mk/*.mk)))

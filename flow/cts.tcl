@@ -94,6 +94,10 @@ scan_order_by_leaf $out_dir/scan_chains_place.txt $out_dir/scan_chains.txt
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(cts)
+if {[info exists sram_hold_on_branches] && $sram_hold_on_branches} {
+    repair_sram_input_hold $hold_margin(cts) $setup_margin(cts) 4 $report_dir/cts_sram_hold.txt
+    keep_sram_pin_nets
+}
 repair_timing -hold -hold_margin $hold_margin(cts)
 detailed_placement
 improve_placement

@@ -168,6 +168,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.txt
 report_design_area > $report_dir/place_area.txt
 write_endpoint_slacks place {} {}
+report_path_classes $report_dir/place_classes.txt
 
 # ----------------------------------------------------------------------------
 # Congestion

@@ -69,6 +69,20 @@ set hold_margin(groute)  15  ;# covers the global-route-to-sign-off hold loss, a
 set hold_margin(route)   10  ;# covers the routed-to-sign-off hold loss, at most 7.4 ps on run full4
 
 # ----------------------------------------------------------------------------
+# Settings of another grade
+# ----------------------------------------------------------------------------
+
+# A grade other than the base keeps its own targets, margins and stage
+# options in a settings file (FLOW_SETTINGS), read over the values above.
+set settings_file [setting FLOW_SETTINGS ""]
+if {$settings_file ne ""} {
+    if {![file readable $settings_file]} {
+        error "missing settings file $settings_file"
+    }
+    source $settings_file
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -159,6 +173,9 @@ proc core_area_um2 {} {
     return [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 }
 
+source $flow_dir/path_classes.tcl
+source $flow_dir/sram_hold.tcl
+
 # Tool hooks (PNR_HOOKS) redefine steps with the router's own options
 proc source_hooks {} {
     set hooks [setting PNR_HOOKS ""]
@@ -227,6 +244,7 @@ proc report_timing_summary {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_limits.txt
     report_design_area > $::report_dir/${stage}_area.txt
     write_endpoint_slacks $stage {func_slow} {func_fast shift_fast}
+    report_path_classes $::report_dir/${stage}_classes.txt func_slow
 }
 
 # Slack of every endpoint, one file per check, for the margin table and the

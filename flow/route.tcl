@@ -49,6 +49,10 @@ report_timing_summary groute_before_repair
 global_route -start_incremental
 repair_limits
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(groute)
+if {[info exists sram_hold_on_branches] && $sram_hold_on_branches} {
+    repair_sram_input_hold $hold_margin(groute) $setup_margin(groute) 4 $report_dir/groute_sram_hold.txt global_routing
+    keep_sram_pin_nets
+}
 repair_timing -hold -hold_margin $hold_margin(groute)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt

@@ -110,6 +110,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
+if {[info exists sram_hold_on_branches] && $sram_hold_on_branches} {
+    keep_sram_pin_nets
+}
 repair_timing -hold -hold_margin $hold_target
 
 foreach inst $held {

@@ -36,7 +36,18 @@ set lib_dir      $platform_dir/lib/NLDM
 # everywhere; SL is loaded for late repair only, under the cap below.
 set flavours      {R L SL}
 set synth_flavours {R L}
+set synth_barred_flavours {}
 array set vt_tag  {R RVT L LVT SL SLVT}
+set layer_rc_file  flow/layer_rc.tcl
+
+# A grade other than the base reads its own settings file (FLOW_SETTINGS),
+# which may replace the values above
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
+    if {![file readable $env(FLOW_SETTINGS)]} {
+        fail "missing settings file $env(FLOW_SETTINGS)"
+    }
+    source $env(FLOW_SETTINGS)
+}
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set sc_lefs {}
@@ -203,9 +214,18 @@ foreach cell $barred {
 set slvt_cells [cells_matching {*_ASAP7_75t_SL}]
 set physical_cells [cells_matching {TAPCELL* FILLER* DECAP*}]
 
-# Synthesis reads R and L only, and maps without delay cells
+# Synthesis reads R and L only, and maps without delay cells. A flavour
+# that a grade bars from synthesis keeps only the special cells above.
+set synth_barred {}
+foreach flavour $synth_barred_flavours {
+    foreach cell [cells_matching [list *_ASAP7_75t_$flavour]] {
+        if {$cell ni [list $tap_cell $tie_hi $tie_lo $icg_cell $lockup_cell]} {
+            lappend synth_barred $cell
+        }
+    }
+}
 set synth_dont_use {}
-foreach cell [lsort -unique [concat $dont_use $hold_cells [cells_matching {HB*}]]] {
+foreach cell [lsort -unique [concat $dont_use $hold_cells [cells_matching {HB*}] $synth_barred]] {
     if {[string match *_SL $cell] || $cell eq "BUFx2_ASAP7_75t_R" || $cell in $physical_cells} {
         continue
     }
@@ -278,7 +298,7 @@ set GDS_FILES         [tcl_list $gds_files]
 set TRACKS_TCL        [list $platform_dir/openRoad/make_tracks.tcl]
 set RCX_RULES         [list $platform_dir/rcx_patterns.rules]
 set KIT_RC_TCL        [list $platform_dir/setRC.tcl]
-set LAYER_RC_TCL      flow/layer_rc.tcl
+set LAYER_RC_TCL      $layer_rc_file
 
 set MACRO_NAME        [list $macro_name]
 set MACRO_LEF         [list $macro_lef]

@@ -5,12 +5,18 @@
 
 PNR_OUT     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
-PNR_SDC     ?= constraints/$(TOP).func.sdc
+PNR_SDC     ?= constraints/$(SDC_STEM).func.sdc
 PNR_LOGS    := $(PNR_OUT)/logs
 
 export PNR_OUT PNR_NETLIST PNR_SDC THREADS
 
-PNR_COMMON  := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.tcl
+# The base grade's stages find build/tech by default
+ifneq ($(GRADE),base)
+PNR_PLATFORM ?= $(BUILD)/tech/platform.tcl
+export PNR_PLATFORM
+endif
+
+PNR_COMMON  := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -5,8 +5,8 @@
 
 TECH_PLATFORM ?= $(BUILD)/tech/platform.tcl
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FUNC_SDC  := constraints/$(TOP).func.sdc
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+FUNC_SDC  := constraints/$(SDC_STEM).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
 
 # NUM_TAGS given on the command line is for the sizing study only: the run
@@ -24,8 +24,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns on new input content, as the layout stages do (stamp in
-# pnr.mk). The wire values of flow/layer_rc.tcl are read through platform.tcl.
-$(SYNTH_DIR)/synth.stamp: $(TECH_PLATFORM) flow/layer_rc.tcl $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json FORCE
+# pnr.mk). The grade's wire values are read through platform.tcl.
+$(SYNTH_DIR)/synth.stamp: $(TECH_PLATFORM) $(LAYER_RC_FILE) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp

@@ -1,0 +1,54 @@
+# ============================================================================
+# layer_rc.tcl
+# Fast grade wire resistance and capacitance before routing
+# ============================================================================
+#
+# Units are the ASAP7 Liberty's: kohm and fF per micron. M2 to M7 are fitted
+# to the sign-off extraction of the routed block (run full3), against each
+# net's global-route length on each layer, by least squares on the relative
+# error of nets of 10 um and more (flow/fit_layer_rc.py). They are effective
+# values for global-route estimates, not wire properties: the global router
+# puts more wire on M3 than the detailed router, and counts short nets in
+# whole routing cells. Vias keep the kit's resistance.
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# The kit's fit gives M1 no capacitance. M1 carries only pin stubs here, so
+# M2's value is used to avoid counting those stubs as free.
+set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.236e-01
+set_layer_rc -layer M2 -resistance 1.977e-02 -capacitance 1.236e-01
+set_layer_rc -layer M3 -resistance 2.340e-02 -capacitance 1.013e-01
+set_layer_rc -layer M4 -resistance 1.675e-02 -capacitance 1.422e-01
+set_layer_rc -layer M5 -resistance 1.796e-02 -capacitance 1.513e-01
+set_layer_rc -layer M6 -resistance 1.126e-02 -capacitance 1.622e-01
+set_layer_rc -layer M7 -resistance 1.474e-02 -capacitance 1.602e-01
+
+# Power-only layers. The grid's drop analysis stops on a layer without
+# resistance (PSM-0021), and the kit gives M8 and M9 none.
+set_layer_rc -layer M8 -resistance 8.40e-03
+set_layer_rc -layer M9 -resistance 8.90e-03
+
+# ----------------------------------------------------------------------------
+# Vias
+# ----------------------------------------------------------------------------
+
+set_layer_rc -via V1 -resistance 1.72e-02
+set_layer_rc -via V2 -resistance 1.72e-02
+set_layer_rc -via V3 -resistance 1.72e-02
+set_layer_rc -via V4 -resistance 1.18e-02
+set_layer_rc -via V5 -resistance 1.18e-02
+set_layer_rc -via V6 -resistance 8.20e-03
+set_layer_rc -via V7 -resistance 8.20e-03
+set_layer_rc -via V8 -resistance 6.30e-03
+
+# ----------------------------------------------------------------------------
+# Estimates before global routing
+# ----------------------------------------------------------------------------
+
+# Signal wires keep the kit's fitted mean over M2 to M7. Clock wires are
+# estimated on M5, where the tree is routed; the kit's clock figure
+# (51 ohm/um) is nearly three times M5's resistance.
+set_wire_rc -signal -resistance 3.23151e-02 -capacitance 1.73323e-01
+set_wire_rc -clock -layer M5
