@@ -6,10 +6,10 @@
 # This file is read before pnr.mk, so the names that targets use are set here
 # with the same defaults.
 PNR_OUT          ?= $(BUILD)/pnr
-PNR_SDC          ?= constraints/$(TOP).func.sdc
+PNR_SDC          ?= constraints/$(SDC_STEM).func.sdc
 PNR_SHIFT_SDC    ?= constraints/$(TOP).shift.sdc
 BACKEND_LOGS     := $(PNR_OUT)/logs
-BACKEND_COMMON   := flow/pnr_setup.tcl $(BUILD)/tech/platform.tcl flow/layer_rc.tcl
+BACKEND_COMMON   := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS)
 ROUTE_THREADS    ?= 8
 SIGNOFF_THREADS  ?= 8
 SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
@@ -17,7 +17,7 @@ SIGNOFF_FLAGS    ?=
 
 FINAL_DEF        := $(PNR_OUT)/$(TOP).final.def
 FINAL_GDS        := $(PNR_OUT)/$(TOP).gds
-ROUTED_PICTURE   := doc/img/routed.png
+ROUTED_PICTURE   ?= doc/img/routed.png
 
 # The router's own options for the tree and routing, kept with the tools
 PNR_HOOKS        ?= tools/backend_hooks.tcl
@@ -120,6 +120,22 @@ signoff:
 	 for check in $(ECO2_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
+	 $(MAKE) --no-print-directory check-released || { echo "signoff: check-released failed"; status=1; }; \
+	 $(MAKE) --no-print-directory fast-signoff-grade || { echo "signoff: the fast grade failed"; status=1; }; \
+	 exit $$status
+
+# One grade alone: every stage, the sign-off command and the grade's own
+# checks. The base grade's ECOs and their checks are in signoff above.
+GRADE_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit buffer-census-bad eq-routed
+
+.PHONY: signoff-grade
+signoff-grade:
+	@$(MAKE) --no-print-directory tech synth place cts route finish gds
+	@status=0; \
+	 signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 for check in $(GRADE_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || { echo "signoff: $$check failed"; status=1; }; \
+	 done; \
 	 exit $$status
 
 # ----------------------------------------------------------------------------
@@ -156,7 +172,7 @@ correlate-cases:
 
 correlate: correlate-cases
 	python3 flow/correlate_slack.py --reports $(PNR_OUT)/reports --signoff $(SIGNOFF_OUT) \
-	    --margins flow/pnr_setup.tcl --layer-rc flow/layer_rc.tcl --out $(CORRELATION_REPORT)
+	    --margins $(MARGINS_FILE) --layer-rc $(LAYER_RC_FILE) --out $(CORRELATION_REPORT)
 
 # ----------------------------------------------------------------------------
 # Routed block checks
@@ -187,6 +203,6 @@ check-routed: $(FINAL_DEF)
 rc-fit:
 	LENGTHS_OUT=$(PNR_OUT)/reports/route_wire_lengths.tsv $(PNR_RUN) flow/wire_lengths.tcl > $(BACKEND_LOGS)/wire_lengths.log 2>&1
 	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/route_wire_lengths.tsv \
-	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc flow/layer_rc.tcl --out $(PNR_OUT)/reports/rc_fit_routed.txt
+	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc $(LAYER_RC_FILE) --out $(PNR_OUT)/reports/rc_fit_routed.txt
 	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/groute_wire_lengths.txt \
-	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc flow/layer_rc.tcl --out $(PNR_OUT)/reports/rc_fit_groute.txt
+	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc $(LAYER_RC_FILE) --out $(PNR_OUT)/reports/rc_fit_groute.txt

@@ -1,0 +1,23 @@
+# ============================================================================
+# release.mk
+# Released final layouts against their recorded SHA-256 sums
+# ============================================================================
+
+# Releases 1.0, 1.1 and 1.2 must rebuild byte for byte: the fast grade's
+# settings live in its own files, and a change to a shared stage that moved
+# any of these layouts would show here. A copy of release 1.0's DEF with one
+# added byte must fail the same comparison.
+RELEASED_SUMS := signoff/released.sha256
+RELEASED_BAD  := $(BUILD)/check/released_bad
+
+.PHONY: check-released
+check-released:
+	sha256sum --check --strict $(RELEASED_SUMS)
+	@rm -rf $(RELEASED_BAD) && mkdir -p $(RELEASED_BAD)
+	@cp build/pnr/$(TOP).final.def $(RELEASED_BAD)/$(TOP).final.def
+	@echo >> $(RELEASED_BAD)/$(TOP).final.def
+	@head -n 1 $(RELEASED_SUMS) | sed 's# build/pnr/# $(RELEASED_BAD)/#' > $(RELEASED_BAD)/sums
+	@if sha256sum --check --status $(RELEASED_BAD)/sums; then \
+	     echo "check-released passed a changed layout"; exit 1; \
+	 fi
+	@echo "check-released: a changed copy of release 1.0's layout fails"
