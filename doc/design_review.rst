@@ -12,7 +12,8 @@ Naknek-SPM Design Review
 
 The plan was read against the requirements by reviewers who took no part in
 it, working concrete cases through the pipeline, the fill protocol, the
-resets, the budgets and the floorplan. A second reading added cases 11 to 15.
+resets, the budgets and the floorplan. A second reading added cases 11 to 15,
+and a review of the speed grade plan added cases 22 to 28.
 Each row below gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Run names
 are the testbench's plusargs (Naknek-SPM Verification, section 2) or the flow
@@ -138,6 +139,86 @@ targets.
      - Payload registers have no reset and load only for a new transfer.
        Each reset's minimum length covers the other side's last capture.
      - ``test=resets`` (reset in each cycle of a register access)
+   * - 22
+     - With a return-path stage, a load after a store could take more than
+       five cycles. Core 1 stores a partial word to bank 3, and bank 3
+       starts the read for its drain in an idle cycle. Core 0 then loads
+       another word of bank 3 on a filled line. If the drain's write took
+       the bank first, the load would return at edge 5 in revision 2 and at
+       edge 6 with the stage.
+     - high
+     - In revision 2 the idle drain uses only cycles without a core, fill
+       or flush grant. A core grant therefore suppresses it, and the load
+       keeps four cycles. A return-path stage is allowed only if every
+       conflict-free load, this one included, stays within five cycles
+       (Naknek-SPM Specification, section 9.5).
+     - fast grade ``test=idle_drain`` (the load's latency at 1.0 ns, also
+       run within ``test=partial``), which catches two bad RTL variants in
+       ``make fast-bench-bad``
+   * - 23
+     - The cycle budgets undercounted the derate. The arbitration row
+       charged 5% of 600 ps, but the launch data path is about 850 ps and
+       the clock branches below the common point are derated too, and
+       1.05 x 880 ps does not fit in 910 ps. The return row left the
+       branches out, and the text gave a third target of 0.965 ns.
+     - medium
+     - Both rows derate the whole launch path and about 150 ps of clock
+       branch on each side, which leaves 852 and 657 ps of logic and wire.
+       One target remains, with 40 to 115 ps to gain on the worst paths of
+       run ``full5`` and release 1.0.
+     - placed and routed timing of the fast grade at SS with OCV, and the
+       worst path of each class in its run record
+   * - 24
+     - Hold buffers at the SRAM pins would sit on the arbitration path,
+       delaying every branch and costing about twice their FF delay at SS.
+     - medium
+     - Hold buffers are placed on the short branches before the select.
+     - fast grade buffer census (hold buffers at the SRAM pins by branch),
+       and no hold buffer on the worst arbitration path of its run record
+   * - 25
+     - The fixed outline and a starting utilization of 52% cannot both
+       hold. The netlist at 1.0 ns with LVT may be larger, and each 350 um2
+       added raises the starting utilization by about a point. The
+       floorplan check would fail or invite a change of ``NUM_TAGS``.
+     - medium
+     - The outline stays as the tile's site and ``NUM_TAGS`` stays 28. The
+       starting utilization is measured, not sized, and the die area is a
+       locked goal.
+     - fast grade floorplan check (measured utilization, die, pins and
+       macros)
+   * - 26
+     - One flow for both grades could change the released databases.
+       Merged clock gates, new Vt lists and a refitted RC table and margins,
+       made as edits to shared stages, would rebuild release 1.0
+       differently. The ECO scripts, which edit that database by instance
+       name, would then no longer apply.
+     - medium
+     - Every fast grade setting is held in files of its own configuration.
+     - ``make signoff``, which compares the final layouts of releases 1.0,
+       1.1 and 1.2 with their recorded SHA-256 values
+   * - 27
+     - The bench clocks stayed at the base grade's periods. At 1.176 ns the
+       crossing and reset tests run at a ratio of 17:8 instead of 5:2, and
+       the workload toggles about 15% less per ns than at 1.0 GHz, which
+       understates power.
+     - medium
+     - The fast grade's bench runs with ``clk`` at 1.0 ns and ``hclk`` at
+       2.5 ns.
+     - fast grade bench runs, with the reset tests at minimum length at the
+       new ratio, and its power from the workload at 1.0 GHz
+   * - 28
+     - The tile's IR budget was set with the base grade's current. The SRAM
+       load of one block rises from 28.8 to 33.9 mW at full activity, cell
+       power rises with the clock, and the drops of the levels add.
+     - medium
+     - The integration notes give the fast grade's supply current per rail
+       and its drop within the block.
+     - fast grade IR check at 2.12 mW per SRAM, and its current in the
+       Naknek-SPM Integration Notes (fast grade section)
+
+Port register skew was first planned as a project check. The sign-off
+clocks check already holds it to 5% of the period (50 ps at 1.0 ns), so no
+project check was added.
 
 2. Revision 2 (ECO 1)
 =====================

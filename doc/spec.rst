@@ -336,3 +336,210 @@ new scan links and for the long wires from the ports, and a new synthesis of
 the delta about 10% more cells (27). The estimate is therefore 250 added
 cells, and the ECO's sign-off bounds the cells added at twice that. Fill is
 not counted by the sign-off check.
+
+9. Fast Speed Grade
+===================
+
+9.1 Grade
+---------
+
+The fast grade is a second implementation of the revision 2 RTL with a
+1.0 GHz core clock, built as configuration ``naknek_spm_fast``. It keeps the
+base grade's outline of 240.570 x 160.380 um, its pins with their order and
+sides, its layers, the M7 reservation and the supply pins, so that a tile can
+place either grade in the same site. The function, ``NUM_TAGS`` (28), the
+modes, the port names and the port delays are unchanged.
+
+The figures that differ between the grades are listed below. Every other
+figure of this document holds for both.
+
+===============================  ==========================  ===================
+Figure                           Base grade                  Fast grade
+===============================  ==========================  ===================
+configuration and limits         ``naknek_spm``,             ``naknek_spm_fast``
+                                 ``naknek_spm-eco1``,
+                                 ``naknek_spm-eco2``
+``clk`` period, func,            1.176 ns                    1.0 ns
+SS 0.63 V 100 C
+SRAM power at full activity,     1.8 mW                      2.12 mW
+for the drop and power checks
+port register skew to the        58.8 ps                     50 ps
+mean, 5% of the period
+starting utilization             52%, sized at the RTL       measured on the
+                                 freeze                      fixed outline
+===============================  ==========================  ===================
+
+The SRAM power is the base grade's figure scaled with the clock. The port
+register skew is judged by the sign-off clocks check. The ``hclk`` period
+of 2.5 ns, the shift period of 10 ns and the uncertainties of 35, 75 and
+8 ps stay as in section 3.1.
+
+9.2 Port budgets
+----------------
+
+The port delays stay in picoseconds, because the neighbours' wires and
+registers do not get faster with this block. The block's side of each port
+at 1.0 ns is given below.
+
+==============  ============  ===========================================
+Ports           Delay (ps)    Remaining for the block's side (ps)
+==============  ============  ===========================================
+core*           470           495 after uncertainty
+fill_*, wb_*    590           375 after uncertainty
+h*              1100          1325 after uncertainty, on ``hclk``
+==============  ============  ===========================================
+
+Most port paths start or end at a register near the pins. The longest is
+``wb_ready`` into the region engine's state, whose logic took about 320 ps
+of its 375 ps after the first clock tree (run record Fast Grade,
+section 2).
+
+9.3 Arbitration cycle
+---------------------
+
+The derate of 5% applies to the whole launch data path and to the clock
+branches below the common point of launch and capture, late on the launch
+side and early on the capture side. Those branches are about 150 ps each
+and cost about 15 ps together. The SRAM's own arcs
+take 10%, because its view is typical only. The arbitration cycle runs from
+the request register through arbitration, the line-state lookup and the
+select to the SRAM address pin. Its budget at 1.0 ns is derived below.
+
+==================================================  ==========
+Item                                                ps
+==================================================  ==========
+clock period                                        1000
+setup uncertainty                                   -35
+SRAM address setup, 50 ps with a 10% derate         -55
+OCV on the clock branches, 5% of about 150 ps on    -15
+each side
+launch data path, derated                           895
+launch data path before its 5% derate (895 / 1.05)  852
+==================================================  ==========
+
+Clock-to-output, decode, select, lookup and wire therefore have 852 ps.
+
+9.4 Return cycle
+----------------
+
+The return cycle runs from the SRAM clock through the read data, the
+sixteen-way select and the write-buffer merge into the port's return
+register. Its budget at 1.0 ns is derived below.
+
+==================================================  ==========
+Item                                                ps
+==================================================  ==========
+clock period                                        1000
+setup uncertainty                                   -35
+OCV on the clock branches, 5% of about 150 ps on    -15
+each side
+SRAM clock-to-output, 218 ps with a 10% derate      -240
+setup of the return register                        -20
+select, merge and wire, derated                     690
+select, merge and wire before the 5% derate         657
+(690 / 1.05)
+==================================================  ==========
+
+Both cycles begin or end at the SRAM, whose pins no retiming can move. The
+arbitration cycle cannot be split at all, and the return cycle only by the
+return-path stage of section 9.5.
+
+Section 4.2 charged the derate on about 700 ps of the launch path, and
+sections 4.2 and 4.3 both left the clock branches out. With the rule of
+section 9.3 the base grade leaves 1,020 ps for the arbitration cycle and
+825 ps for the return cycle, rather than the 1,051 ps and about 850 ps
+given there. The release figures come from sign-off timing with the full
+derate and are not affected.
+
+9.5 Timing closure
+------------------
+
+The levers below are used in this order, and each is judged at placement or
+global routing before the next is taken.
+
+1. Threshold voltage. The fast grade maps its logic to LVT from the first
+   run. SLVT is used only on cones that still fail, within the 35% SLVT cap
+   as the routed check counts it.
+2. Clock structure. The worst path of releases 1.0 to 1.2 ends at the
+   enable of a fill-tracker clock gate, which is clocked about 140 ps before
+   its flops, and 420 of the 768 gates sit below another gate. Nested gates
+   are merged or placed at the leaf level, so that an enable path gets
+   nearly the whole cycle and the insertion delay falls from about 300 ps.
+3. Placement of the worst cones. These run from the request register
+   through the bank select into the write buffer, and from the write buffer
+   back to the port's credit flag.
+4. RTL, only for a path that the first three cannot close. A change makes
+   revision 3, a patch on revision 2 that is reviewed as an architecture
+   change and stated in the Naknek-SPM Interface Datasheet.
+
+The arbitration cycle stays one cycle in every revision. The load latency
+uses 4 of its 5 cycles, and the spare cycle may carry a return-path stage
+only if every load that the datasheet counts as conflict-free stays within
+five cycles. This includes a load that meets its bank's write-buffer drain.
+In revision 2 a core grant suppresses the idle drain, so that load keeps
+four cycles.
+
+9.6 Hold
+--------
+
+Hold is met at FF in both modes. Hold buffers at the SRAM inputs are placed
+on the short branches before the select (the write-buffer row and data, and
+the fill and flush rows). They must never go on the pin that the arbitration
+path shares, because a buffer there delays every branch, the arbitration
+path included, and costs about twice its FF delay at SS.
+
+9.7 Stage margins
+-----------------
+
+The stages repair to margins as in section 4.5. The margins of this grade
+are held in the fast grade's settings file, each with its reason on its
+line, and the table below gives the reasons.
+
+=======  ========  ==============  ====================================
+Check    Stage     Margin          Reason for the value
+=======  ========  ==============  ====================================
+setup    place     settings file   room for the tree's skew, the hold
+                                   buffers and the area trade after
+                                   global routing
+setup    tree      settings file   room for the hold buffers, routing
+                                   detours and that area trade
+setup    groute    settings file   repair there trades slack for area
+                                   down to it
+setup    route     settings file   floor for the routed repair, set
+                                   from the correlation of routed
+                                   extraction with sign-off
+hold     tree      settings file   tree-to-sign-off loss
+hold     groute    settings file   global-route loss
+hold     route     settings file   routed loss, set from the same
+                                   correlation
+=======  ========  ==============  ====================================
+
+The routed margins are set from a correlation of the flow's routed
+extraction with sign-off. At the end of ECO 2 the routed extraction read
+setup about 20 ps under sign-off (+7.7 ps against +28.1 ps) and hold 1.3 ps
+over it. The two flow results of the requirements are measured on this
+grade's own final run. At least 90% of the 1,000 worst endpoints must have
+a global-route slack within 30 ps of sign-off, with the two WNS figures
+within 20 ps. No endpoint that met its clock-tree margin may fail at
+sign-off. The margins and their measured losses are given in the run record
+of the fast grade.
+
+9.8 Settings and build
+----------------------
+
+Every setting of the fast grade is held in files of its own configuration,
+which each stage reads. These are the fast grade's settings file, its own
+RC table and its own functional constraints, and they hold the period, the
+Vt lists, the clock-gate structure, the synthesis options and the margins.
+The grade builds in its own folder (build/fast). The base grade's stages
+read none of these files, and the sign-off run compares the final layouts
+of releases 1.0, 1.1 and 1.2 with their recorded SHA-256 values.
+
+9.9 Power and supply
+--------------------
+
+Power rises with the clock and with the LVT share. It has no limit and is
+recorded against the base grade on the same workload. The SRAM load of one
+block rises from 28.8 mW to 33.9 mW at full activity, which the tile's drop
+budget must take. The Naknek-SPM Integration Notes therefore give the fast
+grade's supply current per rail and its drop within the block.
