@@ -122,6 +122,7 @@ signoff:
 	 done; \
 	 $(MAKE) --no-print-directory check-released || { echo "signoff: check-released failed"; status=1; }; \
 	 $(MAKE) --no-print-directory fast-signoff-grade || { echo "signoff: the fast grade failed"; status=1; }; \
+	 $(MAKE) --no-print-directory fast-check-abstract-pins || { echo "signoff: fast-check-abstract-pins failed"; status=1; }; \
 	 exit $$status
 
 # One grade alone: every stage, the sign-off command and the grade's own

@@ -21,3 +21,23 @@ check-released:
 	     echo "check-released passed a changed layout"; exit 1; \
 	 fi
 	@echo "check-released: a changed copy of release 1.0's layout fails"
+
+# ----------------------------------------------------------------------------
+# Abstract pins of another grade
+# ----------------------------------------------------------------------------
+
+# A grade's abstract must have release 1.0's pins, shapes and layers, so
+# that the tile takes either grade in the same site. The base grade's views
+# must be built first (make signoff does). A copy with each pin's first
+# shape moved must fail.
+BASE_ABSTRACT := build/views/$(TOP).lef
+PINS_BAD      := $(BUILD)/check/moved_pins.lef
+
+.PHONY: check-abstract-pins
+check-abstract-pins:
+	python3 flow/lef_pins.py $(BASE_ABSTRACT) $(BUILD)/views/$(TOP).lef
+	@mkdir -p $(dir $(PINS_BAD))
+	python3 tests/cases/moved_pin_lef.py $(BUILD)/views/$(TOP).lef $(PINS_BAD)
+	@if python3 flow/lef_pins.py $(BASE_ABSTRACT) $(PINS_BAD); then \
+	     echo "check-abstract-pins passed moved pins"; exit 1; \
+	 fi
