@@ -13,7 +13,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 INPUTS = ["cells.tsv", "clock_cells.tsv", "clock_sinks.tsv", "clock_arrivals.tsv",
-          "hold_cells.tsv", "hold_paths.tsv", "scan_hops.tsv", "settings.tsv"]
+          "hold_cells.tsv", "hold_paths.tsv", "scan_hops.tsv", "settings.tsv",
+          "sram_input_holds.tsv"]
 
 CLASS_NAMES = {
     "a": "(a) scan hop",
@@ -25,6 +26,11 @@ CLASS_NAMES = {
     "unclassified": "unclassified",
 }
 NEEDS = ["both modes", "func only", "shift only", "margin only", "none"]
+SRAM_GROUPS = ["addr_in", "ce_in", "we_in", "wd_in"]
+SHARED_GROUPS = ["addr_in", "ce_in", "we_in"]
+POSITIONS = ["at the pin", "before the select"]
+BRANCHES = [("u_arbiter.buffer_row", "write-buffer row"), ("u_arbiter.buffer_data", "write-buffer data"),
+            ("u_fill_tracker", "fill"), ("u_region_engine", "flush"), ("u_port", "core request")]
 
 
 def read_table(path):
@@ -75,6 +81,29 @@ def base_kind(kind):
     return kind
 
 
+def sram_group(pin):
+    match = re.search(r"/(addr_in|ce_in|we_in|wd_in)(\[\d+\])?$", pin)
+    if not match:
+        raise ValueError(f"not an SRAM input pin: {pin}")
+    return match.group(1)
+
+
+def branch_of(source_kind, source):
+    # Register paths fold their bank, bit and flop suffix away
+    if source_kind.startswith("port"):
+        return "port", base_kind(source_kind)
+    instance = source.rsplit("/", 1)[0].split("$")[0]
+    path = re.sub(r"\[\d+\]", "", instance)
+    for key, label in BRANCHES:
+        if f".{key}" in f".{path}":
+            return label, key
+    if ".u_arbiter." in f".{path}":
+        return "other", "u_arbiter." + path.split("u_arbiter.", 1)[1]
+    if not source_kind.startswith(("flop", "latch")):
+        return "other", f"{source_kind.split()[0]} {path}"
+    return "other", path
+
+
 def classify(row):
     start = row["start_kind"]
     end = row["endpoint_kind"]
@@ -113,8 +142,13 @@ def main():
     hold_cells = read_table(args.census / "hold_cells.tsv")
     hold_paths = read_table(args.census / "hold_paths.tsv")
     hops = read_table(args.census / "scan_hops.tsv")
+    sram_holds = read_table(args.census / "sram_input_holds.tsv")
     settings = dict(line.rstrip("\n").split("\t", 1) for line in open(args.census / "settings.tsv"))
     margin = float(settings["hold_margin_route"])
+    if settings.get("sram_hold_on_branches") not in ("0", "1"):
+        print("buffer_census: settings.tsv gives no sram_hold_on_branches (0 or 1)", file=sys.stderr)
+        return 2
+    on_branches = settings["sram_hold_on_branches"] == "1"
 
     area = {row["name"]: float(row["area_um2"]) for row in cells}
     origin = {row["name"]: row["origin"] for row in cells}
@@ -255,7 +289,7 @@ def main():
     lines.append("")
 
     # Hold buffers already in the tree stage's layout came from its repair
-    cts_names = set(re.findall(r"^\s*-\s+(hold\d+)\s", args.cts_def.read_text(), re.M))
+    cts_names = set(re.findall(r"^\s*-\s+(hold\d+|hold_branch_\d+)\s", args.cts_def.read_text(), re.M))
     lines.append("Hold buffers by the stage whose repair inserted them:")
     lines.append("")
     rows = []
@@ -281,6 +315,78 @@ def main():
     for label, (count, buffers) in sorted(grouped.items(), key=lambda item: (item[0][0], -item[1][1])):
         rows.append(list(label) + [count, buffers])
     table(lines, ["class", "source", "sink", "clocks", "chains", "buffers"], rows)
+
+    # ------------------------------------------------------------------------
+    # Hold cells at SRAM inputs by branch
+    # ------------------------------------------------------------------------
+
+    # One place per cell: the pin before a branch, and the shared pins first
+    place = {}
+    for row in sram_holds:
+        row["pin"] = row["pin"].replace("\\", "")
+        group = sram_group(row["pin"])
+        if row["position"] not in POSITIONS:
+            raise ValueError(f"sram_input_holds.tsv: {row['name']} has position {row['position']!r}")
+        rank = (POSITIONS.index(row["position"]), SRAM_GROUPS.index(group))
+        if row["name"] not in place or rank < place[row["name"]]["rank"]:
+            place[row["name"]] = dict(row, group=group, rank=rank)
+
+    # Cells further up a branch, past other logic, are known by their paths
+    hold_names = {cell["name"] for cell in hold_cells}
+    for name in sorted(hold_names - place.keys()):
+        ends = [row for row in paths_of[name] if row["endpoint"] != "-" and row["scene"].endswith("_fast")
+                and re.match(r"sram (addr_in|ce_in|we_in|wd_in)\b", row["endpoint_kind"])]
+        if ends:
+            worst = min(ends, key=lambda row: row["slack"])
+            group = sram_group(worst["endpoint"])
+            place[name] = {"name": name, "origin": origin[name], "pin": worst["endpoint"], "select_input": "-",
+                           "position": "before the select", "source_kind": worst["start_kind"],
+                           "source": worst["startpoint"], "group": group}
+
+    grouped = defaultdict(lambda: [set(), set()])
+    for name, row in place.items():
+        if row["position"] == "at the pin":
+            branch, source = "all branches", "-"
+        else:
+            branch, source = branch_of(row["source_kind"], row["source"])
+        record = info.get(name, {})
+        chain = (record["source"], record["class"]) if record.get("binding") else (name,)
+        label = (row["group"], row["position"], branch, source)
+        grouped[label][0].add(name)
+        grouped[label][1].add(chain)
+    order = [label for _, label in BRANCHES] + ["other", "port", "all branches"]
+    rows = []
+    for label, (names, chain_keys) in sorted(grouped.items(), key=lambda item: (
+            SRAM_GROUPS.index(item[0][0]), POSITIONS.index(item[0][1]), order.index(item[0][2]), item[0][3])):
+        origins = Counter(origin[name] for name in names)
+        rows.append(list(label) + [len(names), len(chain_keys), origins["hold_repair"], origins["hold_branch"]])
+
+    lines.append("Hold cells at SRAM inputs by branch:")
+    lines.append("")
+    lines.append("A hold cell whose path ends at an SRAM input sits either at the pin, after its")
+    lines.append("select and so on every branch, or before the select on the branch named by")
+    lines.append("the register or port where its path starts.")
+    lines.append("")
+    if rows:
+        table(lines, ["pin", "position", "branch", "source", "cells", "chains", "hold_repair", "hold_branch"], rows)
+    else:
+        lines.append("None.")
+        lines.append("")
+
+    at_pin = sorted((row["pin"], name) for name, row in place.items() if row["position"] == "at the pin")
+    shared = [(pin, name) for pin, name in at_pin if sram_group(pin) in SHARED_GROUPS]
+    if on_branches:
+        lines.append("The grade puts SRAM hold on the select's branches (sram_hold_on_branches 1), so")
+        lines.append(f"a hold cell at an addr_in, ce_in or we_in pin fails the census. Found: {len(shared)}.")
+        lines.append("")
+        lines.append("Hold cells at SRAM pins:")
+        lines.append("")
+        table(lines, ["pin", "cell", "check"],
+              [[pin, name, "FAIL" if sram_group(pin) in SHARED_GROUPS else "listed"] for pin, name in at_pin])
+    else:
+        lines.append("The grade leaves SRAM hold at the pins (sram_hold_on_branches 0), so their")
+        lines.append("positions are not checked.")
+        lines.append("")
 
     # ------------------------------------------------------------------------
     # What calls for the delay
@@ -426,6 +532,11 @@ def main():
     args.out.write_text("\n".join(lines))
     print(f"buffer_census: {totals['buffers']} hold buffers in {totals['chains']} chains, "
           f"{len(in_tree)} clock-tree cells, {len(unclassified)} unclassified; report {args.out}")
+    if on_branches and shared:
+        print(f"buffer_census: {len(shared)} hold cells at addr_in, ce_in or we_in pins, where they delay "
+              f"the arbitration path too (the grade sets sram_hold_on_branches), first {shared[0][1]} "
+              f"at {shared[0][0]}", file=sys.stderr)
+        return 1
     return 1 if unclassified else 0
 
 

@@ -94,6 +94,8 @@ proc net_loads {net} {
 proc cell_origin {name master} {
     if {[regexp {^hold[0-9]+$} $name]} {
         return hold_repair
+    } elseif {[regexp {^hold_branch_[0-9]+$} $name]} {
+        return hold_branch
     } elseif {[regexp {^rebuffer[0-9]+$} $name]} {
         return setup_repair
     } elseif {[regexp {^(load_slew|max_length|wire)[0-9]+$} $name]} {
@@ -108,6 +110,11 @@ proc cell_origin {name master} {
         return tie
     }
     return synthesis
+}
+
+# The general repair's and the SRAM branches' delay cells
+proc is_hold_cell {inst} {
+    return [expr {[cell_origin [$inst getName] [master_of $inst]] in {hold_repair hold_branch}}]
 }
 
 # Kind of a timing or graph pin: flop, latch, gate, SRAM, port or logic
@@ -324,7 +331,7 @@ proc hold_depth {inst} {
         if {![is_buffer [master_of $driver]]} {
             return $depth
         }
-        if {[cell_origin [$driver getName] [master_of $driver]] eq "hold_repair"} {
+        if {[is_hold_cell $driver]} {
             incr depth
         }
         set net [[input_iterm $driver] getNet]
@@ -336,7 +343,7 @@ puts $handle "name\tmaster\tsource_kind\tsource\tdepth\tsinks"
 set hold_by_source [dict create]
 foreach inst [$block getInsts] {
     set master [master_of $inst]
-    if {[cell_origin [$inst getName] $master] ne "hold_repair"} {
+    if {![is_hold_cell $inst]} {
         continue
     }
     lassign [data_source [[input_iterm $inst] getNet]] source_kind source
@@ -429,6 +436,103 @@ foreach inst [$block getInsts] {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Hold cells at SRAM inputs
+# ----------------------------------------------------------------------------
+
+# Walk up from each SRAM input through buffers and inverters to its select.
+# Hold cells on that walk are at the pin. The select's own inputs are walked
+# the same way, and hold cells there are before the select. The branch is
+# named by the start of the worst hold path through the cell to the pin.
+proc hold_cells_up_to_driver {net} {
+    set found {}
+    while {1} {
+        lassign [net_driver $net] type term
+        if {$type ne "iterm"} {
+            return [list $found $type $term]
+        }
+        set inst [$term getInst]
+        set master [master_of $inst]
+        if {!([is_buffer $master] || [is_inverter $master])} {
+            return [list $found iterm $term]
+        }
+        if {[is_hold_cell $inst]} {
+            lappend found $inst
+        }
+        set net [[input_iterm $inst] getNet]
+    }
+}
+
+proc driver_kind {type term} {
+    if {$type eq "port"} {
+        return [list "port [$term getName]" [$term getName]]
+    } elseif {$type eq "none"} {
+        return [list none -]
+    }
+    return [list [pin_kind [master_of [$term getInst]] [[$term getMTerm] getName]] [pin_name $term]]
+}
+
+proc hold_path_start {inst sram_pin} {
+    set through [get_pins [$inst getName]/[[[input_iterm $inst] getMTerm] getName]]
+    foreach scene {func_fast shift_fast} {
+        set ends [find_timing_paths -through $through -to [get_pins $sram_pin] -path_delay min \
+            -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            set start [[lindex $ends 0] startpoint]
+            return [list [sta_pin_kind $start] [get_full_name $start]]
+        }
+    }
+    return ""
+}
+
+set handle [open $census_dir/sram_input_holds.tsv w]
+puts $handle "name\torigin\tpin\tselect\tselect_input\tposition\tsource_kind\tsource\tsource_from"
+foreach sram [sram_insts] {
+    foreach iterm [$sram getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {![regexp {^(addr_in|ce_in|we_in|wd_in)} $mterm] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set sram_pin [pin_name $iterm]
+        lassign [hold_cells_up_to_driver [$iterm getNet]] at_pin type term
+        lassign [driver_kind $type $term] end_kind end_name
+        set select -
+        set branches {}
+        if {$type eq "iterm" && [lindex $end_kind 0] eq "logic"} {
+            set select [[$term getInst] getName]
+            foreach input [[$term getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend branches [pin_name $input] [hold_cells_up_to_driver [$input getNet]]
+                }
+            }
+        }
+
+        set rows {}
+        foreach inst $at_pin {
+            lappend rows [list $inst - "at the pin" $end_kind $end_name]
+        }
+        foreach {input branch} $branches {
+            lassign $branch cells type term
+            lassign [driver_kind $type $term] branch_kind branch_name
+            foreach inst $cells {
+                lappend rows [list $inst $input "before the select" $branch_kind $branch_name]
+            }
+        }
+        foreach row $rows {
+            lassign $row inst input position source_kind source
+            set source_from walk
+            set start [hold_path_start $inst $sram_pin]
+            if {$start ne ""} {
+                lassign $start source_kind source
+                set source_from path
+            }
+            puts $handle [join [list [$inst getName] [cell_origin [$inst getName] [master_of $inst]] \
+                $sram_pin $select $input $position $source_kind $source $source_from] \t]
+        }
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
 # Scan hops
 # ----------------------------------------------------------------------------
 
@@ -454,7 +558,7 @@ proc hold_cells_up {iterm} {
         if {![is_buffer [master_of $driver]]} {
             return $count
         }
-        if {[cell_origin [$driver getName] [master_of $driver]] eq "hold_repair"} {
+        if {[is_hold_cell $driver]} {
             incr count
         }
         set net [[input_iterm $driver] getNet]
@@ -508,7 +612,7 @@ dict for {chain positions} $elements {
             if {$type ne "iterm" || ![is_buffer [master_of [$term getInst]]]} {
                 break
             }
-            if {[cell_origin [[$term getInst] getName] [master_of [$term getInst]]] eq "hold_repair"} {
+            if {[is_hold_cell [$term getInst]]} {
                 incr holds
             }
             set net [[input_iterm [$term getInst]] getNet]
@@ -528,6 +632,7 @@ foreach stage {cts groute route} {
     puts $handle "hold_margin_$stage\t$hold_margin($stage)"
 }
 puts $handle "hold_cells\t[join $HOLD_CELLS ,]"
+puts $handle "sram_hold_on_branches\t[expr {[info exists sram_hold_on_branches] ? $sram_hold_on_branches : 0}]"
 close $handle
 
 puts "buffer_census: tables written to $census_dir"
