@@ -446,3 +446,106 @@ after). In five alternating repeats while other jobs shared the machine,
 ``+test=fill`` took 0.42 to 0.68 s without the case and 0.54 to 0.76 s with
 it, and ``+test=open_race`` alone took 0.14 to 0.30 s. All twelve runs took
 5.6 s and 6.6 s together in two repeats, against the limit of 40 s.
+
+8. 1.0 GHz Grade
+================
+
+The 1.0 GHz grade runs the revision 2 RTL with ``clk`` at 1.0 ns and
+``hclk`` at 2.5 ns, so the two clocks stand at 5:2. Its bench is the bench of
+section 7 with one more case, and every run is given ``+period_ns=1.0``.
+``make fast-bench`` patches the sources and runs the twelve runs in
+Verilator, and ``make fast-bench-sim`` runs them in the simulator. The reset
+runs apply each reset for its minimum length, which stays 30 ns because the
+12 ``hclk`` cycles are the longer bound.
+
+8.1 Loads around an idle write-back
+-----------------------------------
+
+A partial store that leaves its word incomplete is written back by a read
+and then a write, each in a cycle in which the bank has no other grant
+(Naknek-SPM Interface Datasheet, section 5.3). A core load therefore holds
+the write-back off and keeps its four cycles. If the write took the bank
+first, a load decided in the cycle of the write would return one cycle late.
+``+test=partial`` runs the case after its own cases, and
+``+test=idle_drain`` selects it alone, so the bench keeps its twelve runs.
+
+At each point core 1 stores a word of bank 3 with a random mask that is
+neither empty nor full, and core 0 loads another word of bank 3 on a filled
+line a set number of edges after the store. The latency of each load is
+counted at the pins, from its request handshake to the first edge at which
+its response can be taken with ``rsp_ready`` high, and must be 4. Loads of
+the stored line, checked by the model, end the point. The cycles of the
+write-back are not visible at the pins, so the points are placed by the
+pipeline of the Naknek-SPM Specification, section 4.1. The store is decided
+in the cycle after its handshake, and the read and the write follow in the
+next two cycles. A load taken on the store's edge would meet a bank
+conflict, so that point is left out.
+
+The points are listed below with the latencies that the ``make fast-bench``
+run printed. Each single load was run twice, on other words and masks.
+
+==========  ==========================================  ==========
+Load edge   Place of the load                           Latency
+==========  ==========================================  ==========
+-2          two cycles ahead of the store               4, 4
+-1          one cycle ahead of the store                4, 4
++1          in the read cycle, which it takes over      4, 4
++2          in the write cycle                          4, 4
++3          one cycle after the write                   4, 4
++4          two cycles after the write                  4, 4
++1 to +4    four loads in a row from the read cycle     4 4 4 4
++2 to +5    four loads in a row from the write cycle    4 4 4 4
+==========  ==========================================  ==========
+
+8.2 Bad variants
+----------------
+
+``make fast-bench-bad`` applies each variant below to a copy of the grade's
+sources and fails unless ``+test=idle_drain`` fails with the message
+``idle drain: core0 load ...``. Both failed with ``idle drain: core0 load of
+word 0x163 in the drain's write cycle took 5 cycles, not 4``, after the
+points at -2, -1 and +1 had taken 4 cycles, which also shows that the point
+at +2 meets the write. The twelve runs were then repeated on each variant's
+build, with the result given in the table.
+
+==================  ======================================  ====================================
+Variant             Fault                                   Twelve runs
+==================  ======================================  ====================================
+drain_first         the write goes ahead of every core      ``+test=partial`` fails in its own
+                    access                                  cases first (``lw 2 cycles after sw
+                                                            of word 0x021 took 5 cycles``)
+drain_first_miss    the write goes ahead of a load that     only ``+test=partial`` fails, in
+                    does not read the buffered word         the idle write-back case
+==================  ======================================  ====================================
+
+Without the case the second variant passes every run, because the only
+earlier check that times a load against a write-back loads the stored word
+itself.
+
+8.3 Results
+-----------
+
+All twelve runs passed at 1.0 ns in Verilator (``make fast-bench``), in the
+simulator (``make fast-bench-sim``) and in the sign-off run ``fn-bench``,
+which ran the lock, design, bench, coverage and mutants checks only. The
+figures of ``fn-bench`` are given below.
+
+==============================  ===================
+Figure                          ``fn-bench``
+==============================  ===================
+``core_accepts_per_cycle``      4.0
+``fill_beats_per_cycle``        1.0
+``load_latency_cycles``         4
+line coverage                   99.5 % (757 of 761)
+branch coverage                 99.0 % (405 of 409)
+mutants caught                  30 of 30
+control mutants caught          19 of 20
+==============================  ===================
+
+The control mutant that survives is the one of section 5 (``stage1_valid``
+held at 1 as the load enable of ``stage2_load``, here on port 1), which is
+sequentially equivalent to the design. The case lengthens ``+test=partial``
+from 3 us to 4 us of simulated time, and in two ``make fast-bench`` runs
+without and with it the run took 0.08 s and 0.10 s and all twelve took
+6.4 s and 7.4 s, while other jobs shared the machine. Gate-level runs and
+the other sign-off checks were not run for this grade's bench.

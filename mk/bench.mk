@@ -16,7 +16,7 @@ BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('
 BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 BENCH_SRAM   := tb/fakeram_256x64.v tb/asap7_cells.v
 BENCH_RUNS   ?= tb/runs.txt
-BENCH_PERIOD := +period_ns=1.176
+BENCH_PERIOD ?= +period_ns=1.176
 BENCH_JOBS   ?= 3
 BENCH_LIMIT  ?= 300
 

@@ -24,6 +24,8 @@ MARGINS_FILE   := fast/settings.tcl
 SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 SIGNOFF_OUT    ?= build/fast/signoff/$(TOP)_fast
 BENCH_DESIGN   ?= $(DESIGN_JSON)
+BENCH_RUNS     ?= build/fast/src/tb/runs.txt
+BENCH_PERIOD   ?= +period_ns=1.0
 ROUTED_PICTURE ?= doc/img/fast_routed.png
 else
 $(error GRADE must be base or fast, not $(GRADE))
