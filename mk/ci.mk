@@ -21,6 +21,10 @@ ci:
 	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=eco1       CMD="$(MAKE) --no-print-directory ci-eco1"
 	@$(MAKE) --no-print-directory ci-step STEP=eco2       CMD="$(MAKE) --no-print-directory ci-eco2"
+	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
+	@$(MAKE) --no-print-directory ci-step STEP=fast-place CMD="$(MAKE) --no-print-directory fast-place-ci"
+	@$(MAKE) --no-print-directory ci-step STEP=fast-early CMD="signoff run signoff/$(TOP)_fast.toml --early build/fast/pnr/2_1_global.def --out build/fast/signoff/ci-early -j $(THREADS)"
+	@$(MAKE) --no-print-directory ci-step STEP=fast-floorplan CMD="$(MAKE) --no-print-directory fast-check-floorplan"
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
 	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 	@cat $(CI_OUT)/results.txt
@@ -50,3 +54,8 @@ ci-eco1: eco1-src
 .PHONY: ci-eco2
 ci-eco2: eco2-src
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco2 -j $(THREADS)
+
+# The 1.0 GHz grade's lock, design file and bench at its own clock periods
+.PHONY: ci-fast-function
+ci-fast-function: fast-src
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/fast/signoff/ci-function -j $(THREADS)
