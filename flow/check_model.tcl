@@ -40,7 +40,7 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 
 if {$check_step eq "block"} {
-    set mode_sdc $root_dir/constraints/naknek_spm.$check_mode.sdc
+    set mode_sdc [expr {$check_mode eq "func" ? $sdc_file : $shift_sdc_file}]
     foreach path [list $out_dir/naknek_spm.final.odb $spef_file $mode_sdc] {
         if {![file exists $path]} {
             fail "missing $path"

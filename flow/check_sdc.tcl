@@ -68,7 +68,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
     # the sign-off helper that it sources.
     if {$kind eq "reference"} {
         set ::clock_tree_built 1
-        set sdc $source_dir/naknek_spm.$mode.sdc
+        set sdc [setting CHECK_[string toupper $mode]_SDC $source_dir/naknek_spm.$mode.sdc]
     } else {
         set sdc $view_dir/naknek_spm.$mode.$corner.sdc
     }

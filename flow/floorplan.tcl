@@ -262,7 +262,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set_io_pin_constraint -pin_names {scan_en test_mode} -region [edge_span top [expr {$middle - 6.0}] [expr {$middle + 6.0}]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
+# A grade that must fit release 1.0's site takes its pin table instead
+if {[info exists pin_table] && $pin_table ne ""} {
+    source $pin_table
+} else {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
+}
 
 # ----------------------------------------------------------------------------
 # M7 reservation

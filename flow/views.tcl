@@ -32,7 +32,7 @@ file mkdir $view_dir $view_dir/work $view_dir/reports
 # The mode's SDC without set_driving_cell, which would add the driver's delay
 # to every arc and hide hold at the top. Sessions of one mode run side by
 # side, so the copy is written under its own name and then renamed.
-set mode_sdc  $root_dir/constraints/naknek_spm.$view_mode.sdc
+set mode_sdc  [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set model_sdc $view_dir/work/naknek_spm.$view_mode.model.sdc
 set handle [open $mode_sdc r]
 set mode_lines [split [read $handle] \n]

@@ -14,6 +14,7 @@ FLOW_SETTINGS  :=
 LAYER_RC_FILE  := flow/layer_rc.tcl
 MARGINS_FILE   := flow/pnr_setup.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+PIN_TABLE      :=
 else ifeq ($(GRADE),fast)
 BUILD          := build/fast
 DESIGN_JSON    := fast/design.json
@@ -21,6 +22,7 @@ SDC_STEM       := $(TOP)_fast
 FLOW_SETTINGS  := fast/settings.tcl
 LAYER_RC_FILE  := fast/layer_rc.tcl
 MARGINS_FILE   := fast/settings.tcl
+PIN_TABLE      := fast/pins.tcl
 SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 SIGNOFF_OUT    ?= build/fast/signoff/$(TOP)_fast
 BENCH_DESIGN   ?= $(DESIGN_JSON)

@@ -37,7 +37,7 @@ FORCE:
 # so that no stage is rebuilt there.
 ifndef PNR_READ_ONLY
 
-$(PNR_OUT)/floorplan.stamp: $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl $(PNR_NETLIST) FORCE
+$(PNR_OUT)/floorplan.stamp: $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl $(PIN_TABLE) $(PNR_NETLIST) FORCE
 	$(stamp)
 
 $(PNR_OUT)/grid.stamp: $(PNR_COMMON) flow/pdn.tcl $(PNR_OUT)/floorplan.stamp FORCE

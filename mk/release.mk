@@ -41,3 +41,13 @@ check-abstract-pins:
 	@if python3 flow/lef_pins.py $(BASE_ABSTRACT) $(PINS_BAD); then \
 	     echo "check-abstract-pins passed moved pins"; exit 1; \
 	 fi
+
+# ----------------------------------------------------------------------------
+# Pin table of another grade
+# ----------------------------------------------------------------------------
+
+# Release 1.0's pin positions for a grade that must take the same site,
+# written from the base grade's floorplan and committed
+.PHONY: pin-table
+pin-table:
+	python3 flow/pin_table.py build/pnr/1_floorplan.def fast/pins.tcl

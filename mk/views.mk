@@ -119,7 +119,8 @@ tile-smoke:
 # Each portable SDC is read back with the netlist, SPEF and Liberty alone,
 # and must give the sign-off SDC's slacks. A copy with a misspelled port and
 # one without an output delay must fail.
-SDC_VIEWS := CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNERS="$(CHECK_CORNERS)"
+SDC_VIEWS := CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_SPEF=$(VIEW_DIR)/$(TOP).spef CHECK_CORNERS="$(CHECK_CORNERS)" \
+             CHECK_FUNC_SDC=$(PNR_SDC) CHECK_SHIFT_SDC=$(PNR_SHIFT_SDC)
 
 check-sdc:
 	@mkdir -p $(VIEW_CHECKS) $(VIEW_LOGS)
