@@ -47,3 +47,19 @@ naknek_spm-eco2,setup_slack_ns,0.028135
 naknek_spm-eco2,synth_cells,51247
 naknek_spm-eco2,timed_endpoints,41868
 naknek_spm-eco2,wire_length_um,741304
+naknek_spm_fast,bench_core_accepts_per_cycle,4
+naknek_spm_fast,bench_fill_beats_per_cycle,1
+naknek_spm_fast,bench_load_latency_cycles,4
+naknek_spm_fast,cell_area_um2,8886.44
+naknek_spm_fast,core_area_um2,36869.2
+naknek_spm_fast,die_area_um2,38582.6
+naknek_spm_fast,excepted_endpoints,585
+naknek_spm_fast,exceptions,14
+naknek_spm_fast,hold_slack_ns,0.013084
+naknek_spm_fast,max_delays_ns,3.5
+naknek_spm_fast,period_ns,1
+naknek_spm_fast,power_mw,87.5846
+naknek_spm_fast,setup_slack_ns,0.061939
+naknek_spm_fast,synth_cells,53586
+naknek_spm_fast,timed_endpoints,41028
+naknek_spm_fast,wire_length_um,745743
