@@ -144,6 +144,12 @@ Ports                              Edge      Span                              L
 The core ports reach the spine over the south SRAM row on M5 and M7, which
 the SRAMs leave free.
 
+The pin placer chooses each pin's place within its region from the netlist,
+so another netlist of the same ports gets other places. The 1.0 GHz grade
+must fit release 1.0's site, so its floorplan creates every pin with
+release 1.0's exact shape from a table written from release 1.0's
+floorplan (``make pin-table``) instead of running the placer.
+
 5. Routing Layers
 =================
 

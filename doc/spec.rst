@@ -472,6 +472,14 @@ global routing before the next is taken.
    revision 3, a patch on revision 2 that is reviewed as an architecture
    change and stated in the Naknek-SPM Interface Datasheet.
 
+The fast grade uses the first two levers and also synthesizes for speed
+rather than for area at the clock. Synthesis infers no gate for registers
+behind a clock gate of the RTL, which keep their enable multiplexers, so the
+grade has 348 gates and none below another, against 768 and 420. With
+these, every path class kept slack after the tree and after routing, so
+placement of particular cones and an RTL change were not needed (run record
+Fast Grade: 1.0 GHz Closure, section 3).
+
 The arbitration cycle stays one cycle in every revision. The load latency
 uses 4 of its 5 cycles, and the spare cycle may carry a return-path stage
 only if every load that the datasheet counts as conflict-free stays within
@@ -491,38 +499,40 @@ path included, and costs about twice its FF delay at SS.
 9.7 Stage margins
 -----------------
 
-The stages repair to margins as in section 4.5. The margins of this grade
-are held in the fast grade's settings file, each with its reason on its
-line, and the table below gives the reasons.
+The stages repair to margins as in section 4.5. The fast grade's values are
+held in its settings file, each with its reason on its line, and are given
+below with the largest loss of the stage's 1,000 worst endpoints to
+sign-off on the trial run ``fast-trial``, which was built with the base
+grade's margins.
 
-=======  ========  ==============  ====================================
-Check    Stage     Margin          Reason for the value
-=======  ========  ==============  ====================================
-setup    place     settings file   room for the tree's skew, the hold
-                                   buffers and the area trade after
-                                   global routing
-setup    tree      settings file   room for the hold buffers, routing
-                                   detours and that area trade
-setup    groute    settings file   repair there trades slack for area
-                                   down to it
-setup    route     settings file   floor for the routed repair, set
-                                   from the correlation of routed
-                                   extraction with sign-off
-hold     tree      settings file   tree-to-sign-off loss
-hold     groute    settings file   global-route loss
-hold     route     settings file   routed loss, set from the same
-                                   correlation
-=======  ========  ==============  ====================================
+=======  ========  ========  ===========  ====================================
+Check    Stage     Margin    Trial loss   Reason for the value
+                   (ps)      (ps)
+=======  ========  ========  ===========  ====================================
+setup    place     130       112.5        room for the tree, the hold cells
+                                          and the repairs after it
+setup    tree      115       68.7         room for the hold cells and routing
+                                          detours
+setup    groute    45        37.7         repair there trades slack for area
+                                          down to it
+setup    route     30        28.0         target of the routed repair
+hold     tree      10        none         tree-to-sign-off loss
+hold     groute    15        2.4          global-route loss
+hold     route     10        2.7          routed loss
+=======  ========  ========  ===========  ====================================
 
 The routed margins are set from a correlation of the flow's routed
 extraction with sign-off. At the end of ECO 2 the routed extraction read
 setup about 20 ps under sign-off (+7.7 ps against +28.1 ps) and hold 1.3 ps
-over it. The two flow results of the requirements are measured on this
-grade's own final run. At least 90% of the 1,000 worst endpoints must have
-a global-route slack within 30 ps of sign-off, with the two WNS figures
-within 20 ps. No endpoint that met its clock-tree margin may fail at
-sign-off. The margins and their measured losses are given in the run record
-of the fast grade.
+over it. On the trial it read the 1,000 worst endpoints 17 ps pessimistic
+on average, but one endpoint lost 28 ps, so the routed setup margin is
+30 ps rather than the base grade's 5 ps, and the global-route margin 45 ps
+rather than 30 ps. The two flow results of the requirements are measured on
+this grade's own final run: at least 90% of the 1,000 worst endpoints must
+have a global-route slack within 30 ps of sign-off, with the two WNS
+figures within 20 ps, and no endpoint that met its clock-tree margin may
+fail at sign-off. The measured losses are given in the run record Fast
+Grade: 1.0 GHz Closure.
 
 9.8 Settings and build
 ----------------------
