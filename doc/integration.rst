@@ -644,7 +644,84 @@ keeps 8.7 ps of hold inside it rather than 13.2 ps. The timing models, the
 portable SDC and the pin table of release 1.2 are built and checked as in
 section 10, from its own layout and sign-off extraction.
 
-14. Open Items
+14. Fast Grade
+==============
+
+The fast grade, configuration ``naknek_spm_fast``, is the revision 2 block
+(the function of releases 1.1 and 1.2) implemented again for a ``clk`` of
+1.0 ns, 1.0 GHz at SS (Naknek-SPM Specification, section 9). A tile can
+place either grade in the same site: the outline, the pins with their
+shapes, layers and order, the M7 reservation stripes and the supply pins
+are release 1.0's, and the fast grade's abstract pins are checked equal to
+release 1.0's (``make fast-check-abstract-pins``). Everything in sections 2
+to 5 and 7 to 11 holds for it, with the changes below. Its views are built
+and checked as in section 10, into build/fast/views.
+
+The figures that change for the tile are listed below, from the release
+run ``release-1.3`` against release 1.2.
+
+================================  ==================  ==================
+Figure                            Release 1.2         Fast grade
+================================  ==================  ==================
+``clk`` period                    1.176 ns            1.0 ns
+block's side of a core port       671 ps              495 ps
+block's side of a fill or         551 ps              375 ps
+write-back port
+``clk`` insertion at SS, mean     245.5 ps            235.5 ps
+worst hold slack at FF            +8.7 ps             +11.1 ps
+scan chains                       1,155 to 1,163      8 of 1,158
+power, workload at TT             74.51 mW            87.62 mW
+supply current on each rail       106 mA              125 mA
+static drop, VDD and VSS          0.79%, 1.02%        0.92%, 1.20%
+================================  ==================  ==================
+
+The port delays stay in picoseconds (section 8.1). The budgets in the
+delivered SDC and in the budgets files of the models follow from the 1.0 ns
+period, and ``scan_in[1]`` in ``func`` is bounded to 1,000 ps. The
+``hclk`` figures and the shift mode are unchanged.
+
+14.1 Supply
+-----------
+
+The SRAM load of one block at full activity rises from 28.8 to 33.9 mW
+(2.12 mW an SRAM), and the cells' power rises with the clock and the LVT
+share. The supply current of each rail is the block's power on the workload
+at TT, with each SRAM's full-activity figure added, over the 0.7 V nominal
+supply: 125 mA for the fast grade against 106 mA for release 1.2.
+The static drop that sign-off measured inside the block, from the tile's
+bump pattern of section 5 to its cells, was 0.92% on VDD and 1.20% on VSS (6.5 and 8.4 mV), at the workload's power
+with 4.95 mW for each SRAM (2.83 mW from the SRAM's Liberty and the
+specification's 2.12 mW added). A tile whose
+grid was checked with the base grade's current must check it again with
+this current, and its own drop adds to the block's, so that the two must
+stay within the tile's share of the supply budget together.
+
+14.2 Clocks and timing models
+-----------------------------
+
+The tile balances the clock of its registers that exchange data with the
+block to the block's clock pin plus the mean insertion, as in section 6.
+The fast grade's insertion is listed below, in ps, measured in the same
+way.
+
+==========  ======  ======  ======  ======  ======
+Corner      Clock   Min     Mean    Max     Skew
+==========  ======  ======  ======  ======  ======
+SS          clk     225.0   235.5   244.7   19.6
+SS          hclk    109.9   113.7   116.2   6.3
+TT          clk     165.4   175.7   185.5   20.1
+TT          hclk    80.7    84.8    88.1    7.4
+FF          clk     132.2   142.3   152.9   20.7
+FF          hclk    64.7    68.8    72.5    7.8
+==========  ======  ======  ======  ======  ======
+
+The timing models of both modes at SS, TT and FF, their budgets files and
+the portable SDC of each corner are written from the fast grade's own
+layout, extraction and constraints, and the checks of section 10 pass on
+them. A tile times either grade with the same pins and the views of that
+grade, and must not mix the two grades' models.
+
+15. Open Items
 ==============
 
 The following points are known and left open. Each is stated where it

@@ -26,7 +26,12 @@ sign-off command's logic, timing, layout and project groups. The release
 runs give a row for each configuration, the ECOs' as ``ECO final`` (ECO 1's
 first, then ECO 2's). The ECO 2
 rows start from ECO 1's final database, and ``eco2-so1`` and ``eco2-record``
-ran every group of the sign-off command on the working build.
+ran every group of the sign-off command on the working build. The
+``fast-`` rows are the 1.0 GHz grade's, timed at 1.0 ns: ``fast-trial``
+ran the timing groups of the sign-off command, ``fast-b`` stopped after the
+tree, the routed rows give the flow's own routed extraction, and
+``fast-1`` ran every group on the working build. The release 1.3 run gives
+a row for each of the four configurations, the fast grade's last.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -68,6 +73,16 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``release-1.2``        28        sign-off     +63.4    0       +13.4     0         0    8,841
 ``release-1.2``        28        ECO final    +63.5    0       +13.2     0         0    8,863
 ``release-1.2``        28        ECO final    +28.1    0       +8.7      0         0    8,683
+``fast-trial``         28        partial      +18.4    0       +13.5     0         0    8,969
+``fast-b``             28        clock tree   +9.8     0       +17.3     n/a       n/a  n/a
+``fast-c``             28        routed       +31.1    0       +13.3     0         0    9,006
+``fast-e``             28        routed       +37.4    0       +13.3     0         0    9,004
+``fast-1``             28        sign-off     +61.9    0       +13.1     0         0    8,886
+``fast-2``             28        routed       +38.4    0       +11.4     0         0    9,035
+``release-1.3``        28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.3``        28        ECO final    +63.5    0       +13.2     0         0    8,863
+``release-1.3``        28        ECO final    +28.1    0       +8.7      0         0    8,683
+``release-1.3``        28        sign-off     +53.3    0       +11.1     0         0    8,912
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -88,5 +103,7 @@ The records below explain the runs that decided something.
   ``release-1.1-pre``, ``release-1.1``)
 - ECO 2: Power and Area Recovery (``eco2-dev1`` to ``eco2-so1``,
   ``eco2-record``, ``release-1.2``)
+- Fast Grade: 1.0 GHz Closure (``fast-trial``, ``fast-b``, ``fast-c``,
+  ``fast-e``, ``fast-1``, ``fast-2``, ``release-1.3``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

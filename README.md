@@ -5,32 +5,43 @@ Naknek-SPM is the 32 KB near-memory scratchpad of one processing tile: four
 with tagged out-of-order DMA tracking (`NUM_TAGS` = 28), a FLUSH and VALIDATE
 region engine with a 128-bit write-back port, and an AHB-Lite register slave
 on an asynchronous fabric clock. It is implemented flat as `naknek_spm` on
-the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C.
+the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C, and in a
+second grade, `naknek_spm_fast`, for 1.0 GHz in the same site.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.2, signed off.** Release 1.2 is commit b91f7d3 (run
-`release-1.2`): release 1.1 after ECO 2, a power and area recovery on the
-routed block with no change of function. Hold buffers that the extracted
-layout does not need are removed, cells off the critical paths go one size
-down, and LVT cells whose paths have slack go to RVT. The ECO is a script on
-release 1.1's routed database, which the flow rebuilds unchanged. The
-Interface Datasheet now states an erratum of revisions 1 and 2 (an OPEN that
-races the close of its own tag can return code 4, section 8.3), and a bench
-patch in eco/eco2 checks it. `make signoff SIGNOFF_FLAGS=--release` ran on a
-clean checkout of b91f7d3 with an empty build folder: it rebuilt release
-1.0, applied ECO 1 and ECO 2 in turn, and gave SIGNOFF PASS with the release
-bars on all three configurations (`naknek_spm`, `naknek_spm-eco1`,
-`naknek_spm-eco2`), with every project check passing on each layout
-(run record ECO 2, section 7). `signoff/pending` is empty.
+**Status: Release 1.3, signed off.** Release 1.3 is commit f54b9b4 (run
+`release-1.3`): releases 1.0 to 1.2 unchanged, and a second speed grade,
+`naknek_spm_fast`, the revision 2 block implemented again for a 1.0 GHz
+core clock in the same site (section Fast grade below). `make signoff
+SIGNOFF_FLAGS=--release` ran on a clean checkout of f54b9b4 with an empty
+build folder: it rebuilt release 1.0, applied ECO 1 and ECO 2 in turn,
+compared the three final DEFs with their recorded SHA-256 sums, then built
+the fast grade, and gave SIGNOFF PASS with the release bars on all four
+configurations (`naknek_spm`, `naknek_spm-eco1`, `naknek_spm-eco2`,
+`naknek_spm_fast`), with every project check passing on each layout (run
+record Fast Grade: 1.0 GHz Closure, section 7). `signoff/pending` is empty.
+
+Release 1.2 is commit b91f7d3 (run `release-1.2`): release 1.1 after ECO 2,
+a power and area recovery on the routed block with no change of function.
+Hold buffers that the extracted layout does not need are removed, cells off
+the critical paths go one size down, and LVT cells whose paths have slack
+go to RVT. The Interface Datasheet states an erratum of revisions 1 and 2
+(an OPEN that races the close of its own tag can return code 4, section
+8.3), and a bench patch in eco/eco2 checks it. Its figures below hold for
+the ECO 2 configuration: the release 1.3 run rebuilt its final DEF with the
+same SHA-256 (850c1bc4...) and signed it off with the same figures, but
+for the control mutants, of which this run's draw caught 20 of 20.
 
 Release 1.1 is commit 0bb8db0 (run `release-1.1`), and its figures below
 hold for the ECO 1 configuration: the release 1.2 run rebuilt its final DEF
-with the same SHA-256 (73dfde31...) and signed it off with the same figures.
+with the same SHA-256 (73dfde31...) and signed it off with the same
+figures, and so did the release 1.3 run.
 
 Release 1.0 is commit 1c1493f (run `release-1.0`). Its figures below still
-hold for the base configuration: the release 1.1 and 1.2 runs rebuilt the
-same final DEF (SHA-256 fdeffb61...) and signed it off with the same figures. The DRC
+hold for the base configuration: the release 1.1, 1.2 and 1.3 runs rebuilt
+the same final DEF (SHA-256 fdeffb61...) and signed it off with the same
+figures. The DRC
 deck judges a sample of 85 of the die's 425 windows a run, and eight more
 draws on the release 1.0 layout are listed in the run record of `full6`.
 
@@ -153,6 +164,58 @@ those of `eco2-so1` and `eco2-record` on the working build.
 | Equivalence | ECO 1's routed netlist | | proved by the equivalence tool; sign-off equiv and rtl against revision 2 |
 | Testbench, 12 runs | pass | 12 of 12 | 12 of 12 with the erratum check; two bad variants caught |
 
+## Fast grade (1.0 GHz)
+
+![Fast grade routed layout](doc/img/fast_routed.png)
+
+The fast grade, configuration `naknek_spm_fast`, implements the revision 2
+RTL again for a 1.0 GHz `clk` in the same site: release 1.0's outline,
+pins, layers, M7 reservation, supply pins and floorplan, with its own
+settings (`fast/settings.tcl`, `fast/layer_rc.tcl`,
+`constraints/naknek_spm_fast.func.sdc`) and build folder (build/fast).
+`make fast-TARGET` runs any target for it. Its logic is mapped to LVT,
+synthesis infers no nested clock gates and builds for speed, and hold
+delay for SRAM inputs goes on the branches ahead of each select (run
+record Fast Grade, and the Naknek-SPM Specification, section 9). Its
+figures below come from the release run `release-1.3` (commit f54b9b4),
+which gave SIGNOFF PASS with the release bars on `naknek_spm_fast` (29
+checks passed), and the project's checks on the same layout. Release 1.2's
+figures are given beside them for the base grade.
+
+| Target | Limit | Release 1.2 (850 MHz) | Fast grade (`fast-1`) |
+|---|---|---|---|
+| Setup, `clk` at SS, `func` | >= 0 | +28.1 ps at 1.176 ns | +53.3 ps at 1.0 ns |
+| Hold, both modes, every corner | >= 0 | +8.7 ps (FF) | +11.1 ps (FF) |
+| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | +4.86 ns |
+| Port register skew to the mean | <= 5% of the period | 18.4 ps (58.8 allowed) | 10.5 ps (50 allowed) |
+| Clock arrival at SS (mean, sign-off clocks check), skew, clock-pin slew | none | 273 ps, 30 ps, 32.2 ps | 262 ps, 21 ps, 26.8 ps |
+| Clock gates, nested | none | 768, 420 | 348, 0 |
+| Core accepts per cycle, fill beats per cycle | >= 4.0, >= 1.0 | 4.0, 1.0 | 4.0, 1.0 (bench at 1.0 ns) |
+| Load latency | <= 5 cycles | 4 cycles | 4 cycles, also next to a bank's idle write-back |
+| Die area | 38,580 to 38,585 um2 | 38,582.6 um2 | 38,582.6 um2, the same outline |
+| Starting utilization | 52% (base), measured (fast) | 51.98% | 52.42%, measured |
+| Final utilization | none | 54.4% | 55.0% |
+| Standard cells | at most 100,000 (fast) | 51,247 synthesized, 61,412 placed | 53,586 synthesized, 64,687 placed |
+| LVT, RVT, SLVT cells | SLVT <= 35% | 3,461, 57,951, 0 | 16,451, 48,236, 0 (SLVT 0%) |
+| Static IR drop, VDD and VSS | <= 2% per rail | 0.79%, 1.02% at 1.8 mW a SRAM | 0.92%, 1.20% at 2.12 mW a SRAM |
+| Power, workload at TT | none | 74.51 mW | 87.62 mW, an estimate (see below) |
+| Standard-cell area | none | 8,682.6 um2 | 8,911.5 um2 |
+| Hold buffers (SRAM, port, scan, clk flops) | none | 2,481 (876, 1,220, 186, 199) | 4,233 (1,544, 1,511, 816, 362), none at an SRAM pin |
+| Wire length, overflow, router violations, DRC | none | 741,304 um, 0, 0, none | 730,875 um, 0, 0, none in the draw |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | 99.5%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the survivor is the one proved equivalent) |
+| Scan | 8 chains, nearly equal | 1,155 to 1,163 | 1,158 each, shift passes |
+| LEF abstract pins | release 1.0's | the same file | all 1,015 equal to release 1.0's (`fast-check-abstract-pins`) |
+| Flow results: global-route slack within 30 ps of sign-off, WNS | >= 90% of the 1,000 worst endpoints, within 20 ps | 99.8%, +16.6 ps (`release-1.0`) | 98.4%, 59.9 against 53.3 ps (+6.6); no endpoint that met a stage's margin fails at sign-off |
+
+The power on the workload at TT splits, in mW, into 79.20 in the SRAMs
+(the specification's 2.12 mW at full activity for each of the 16, with
+45.28 mW from the SRAM view's own power on the workload), 3.27 in the clock
+network, 2.41 in sequential and 2.73 in combinational cells. Leakage is
+2.11 mW of the total. Release 1.2 gave 67.65, 2.67, 1.99 and 2.20 mW on its
+workload at 1.176 ns, with 2.08 mW of leakage. As for the base grade, the
+SRAM figures rest on the SRAM's typical view and are estimates.
+
 ## Hold and clock-tree buffers
 
 The routed block holds 3,890 hold buffers (267 um2) and 2,079 clock-tree
@@ -179,17 +242,19 @@ Both flow results of the specification are measured on the run above by
 `make correlate` and `make rc-fit` (run records of `full2` to `full6` and
 Release 1.0).
 
-| Result | Limit | Measured on `release-1.0` (as on `full6`) |
-|---|---|---|
-| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) |
-| Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) |
-| Endpoints that met a stage's margin and fail at sign-off | none | none, at every stage |
-| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss after global route | covered after global route (28.6 of 30 ps) and routing; the placement and tree margins did not cover the 180 and 156 ps that the area trade after global routing spent on purpose |
+| Result | Limit | Measured on `release-1.0` (as on `full6`) | Fast grade, `release-1.3` |
+|---|---|---|---|
+| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) | 98.4% (mean +12.8 ps) |
+| Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) | 59.9 against 53.3 ps (+6.6) |
+| Endpoints that met a stage's margin and fail at sign-off | none | none, at every stage | none, at every stage |
+| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss after global route | covered after global route (28.6 of 30 ps) and routing; the placement and tree margins did not cover the 180 and 156 ps that the area trade after global routing spent on purpose | covered after global route (32.3 of 45 ps) and routing (no endpoint lost slack), and at the tree (92.4 of 115 ps); the placement margin did not cover 137.9 ps |
 
 The per-layer R and C used before routing are in `flow/layer_rc.tcl`,
 fitted by `flow/fit_layer_rc.py` to the sign-off extraction against
 global-route lengths; the margins are in `flow/pnr_setup.tcl` and derived
-in the specification, section 4.5.
+in the specification, section 4.5. The fast grade's are in
+`fast/layer_rc.tcl` (the base grade's values) and `fast/settings.tcl`,
+derived in the specification, section 9.7.
 
 ## Hand-off views
 
@@ -254,6 +319,19 @@ it judges:
 | `eco2-vt-twins` | every LVT master swapped in place has the RVT twin's size, pins and obstructions in the LEFs; a copy with moved pins must fail |
 | `eco2-bench-bad` | two bad variants of the revision 2 RTL, each of which the erratum check must catch |
 
+Then `check-released` compares the final DEFs of releases 1.0, 1.1 and 1.2
+with their recorded SHA-256 sums (a copy of release 1.0's DEF with one added
+byte must fail), and the fast grade is built and signed off with these,
+each also seen to fail on a bad input where it judges:
+
+| Check | Target |
+|---|---|
+| `check-floorplan`, `check-routed`, `views`, `xcheck`, `scan-sim-bad`, `scan-sim`, `correlate`, `rc-fit` | as for the base grade, on the fast grade's layout and with its constraints; the starting utilization is held to the figure measured on the fixed outline (52.42%) |
+| `buffer-census-bad` | the census, which in this grade also fails on a hold cell at an SRAM address, `ce_in` or `we_in` pin; a copy with one such cell must fail |
+| `eq-routed` | the RTL against the fast grade's synthesis, and that netlist against its routed netlist, with the equivalence tool; a copy with an output buffer made an inverter must be found different |
+| `fast-check-abstract-pins` | every pin of the fast grade's abstract equal to release 1.0's; a copy with moved pins must fail |
+| `fast-bench-bad` | two bad variants of the revision 2 RTL whose idle write-back delays a load, each of which the new bench case must catch; run by hand, not by `make signoff` (Naknek-SPM Verification, section 8.2) |
+
 ## Open items and known weaknesses
 
 Nothing is pending in `signoff/pending`. The items below are known and
@@ -317,6 +395,20 @@ left open.
 - The per-layer RC values are effective values for global-route estimates,
   refitted on this block; they are not wire properties and need a refit
   when the floorplan changes.
+- The fast grade met 1.0 ns at sign-off with LVT logic alone on its trial
+  (+18.4 ps), so the plan's expected gap of 40 to 115 ps did not appear.
+  The clock-gate and synthesis levers were kept for the margin they add.
+- The fast grade's RC table is the base grade's. The release run's fit
+  (`make rc-fit`) is a measurement, and the table was not refitted.
+- A sign-off run of the fast grade beside the release run was stopped by
+  the machine's memory limit. Two full sign-off runs at once exceed it.
+- The fast grade's record rows in runs/signoff.csv are from run `fast-1`,
+  before its pins were fixed. The release run's wire length was 1.99%
+  under them, close to the record check's 2%.
+- `make fast-bench-bad` is run by hand, not by `make signoff`.
+- The census places SRAM hold cells that lie further up a branch than the
+  select's input from their recorded hold paths, which keep the 20 worst
+  endpoints of each cell.
 
 ## Using it
 
@@ -342,6 +434,10 @@ step.
 | `make eco1` | ECO 1: patched sources, synthesis of the patched RTL and of the delta, and the ECO's layout in build/eco1 |
 | `make eco1-bench`, `make eco1-bench-sim` | the patched testbench on the patched RTL, in Verilator and the simulator |
 | `make route-repair` | the routed repair stage alone |
+| `make fast-TARGET` | any target for the 1.0 GHz grade, in build/fast (`make fast-gds`, `make fast-signoff-grade`, ...) |
+| `make fast-bench`, `make fast-bench-bad` | the fast grade's testbench at clk 1.0 ns; its bad RTL variants of the idle write-back case |
+| `make check-released`, `make fast-check-abstract-pins` | releases 1.0 to 1.2 final DEFs against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
+| `make pin-table` | release 1.0's pin shapes for the fast grade's floorplan (fast/pins.tcl) |
 
 ## Documents
 
