@@ -10,10 +10,24 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,placement,goals
 CI_PLACED          := $(BUILD)/pnr/2_place
 CI_EARLY_INPUT     := $(BUILD)/pnr/2_1_global.def
 
-.PHONY: ci
+.PHONY: ci ci-base-chain ci-fast-chain
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
+
+# The fast grade's steps share nothing with the base grade's but the
+# results file, so they run beside them to keep CI near 20 minutes.
+	@$(MAKE) --no-print-directory ci-fast-chain > $(CI_OUT)/fast_chain.out 2>&1 & fast=$$!; \
+	 $(MAKE) --no-print-directory ci-base-chain; \
+	 wait $$fast; \
+	 cat $(CI_OUT)/fast_chain.out
+	@cat $(CI_OUT)/results.txt
+	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt || true); \
+	 failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt || true); \
+	 echo "$$passed passed, $$failed failed"; \
+	 test "$$failed" -eq 0
+
+ci-base-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=place      CMD="$(MAKE) --no-print-directory place-ci"
 	@$(MAKE) --no-print-directory ci-step STEP=equivalence CMD="$(MAKE) --no-print-directory eq"
 	@$(MAKE) --no-print-directory ci-step STEP=early      CMD="signoff run signoff/$(TOP).toml --early $(CI_EARLY_INPUT) --out $(BUILD)/signoff/ci-early -j $(THREADS)"
@@ -21,17 +35,14 @@ ci:
 	@$(MAKE) --no-print-directory ci-step STEP=function   CMD="signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -D placed=$(CI_PLACED) --out $(BUILD)/signoff/ci-function -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=eco1       CMD="$(MAKE) --no-print-directory ci-eco1"
 	@$(MAKE) --no-print-directory ci-step STEP=eco2       CMD="$(MAKE) --no-print-directory ci-eco2"
+	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
+	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
+
+ci-fast-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-place CMD="$(MAKE) --no-print-directory fast-place-ci"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-early CMD="signoff run signoff/$(TOP)_fast.toml --early build/fast/pnr/2_1_global.def --out build/fast/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-floorplan CMD="$(MAKE) --no-print-directory fast-check-floorplan"
-	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
-	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
-	@cat $(CI_OUT)/results.txt
-	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt || true); \
-	 failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt || true); \
-	 echo "$$passed passed, $$failed failed"; \
-	 test "$$failed" -eq 0
 
 # one landing check, recorded whatever its result
 .PHONY: ci-step
