@@ -13,6 +13,9 @@ set rtl_files [lmap path [lrange $argv 7 end] {file normalize $path}]
 set netlist   [file normalize $netlist]
 set hints_dir [file normalize $hints_dir]
 set top naknek_spm
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne ""} {
+    set top $::env(DESIGN_TOP)
+}
 
 # Ports that scan insertion adds or rewires, taken off both sides
 set scan_outputs {scan_out}

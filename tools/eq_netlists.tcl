@@ -10,6 +10,9 @@
 
 lassign $argv platform_tcl eq_dir golden candidate threads wall_s
 set top naknek_spm
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne ""} {
+    set top $::env(DESIGN_TOP)
+}
 
 set scan_outputs {scan_out}
 set constants    {scan_en 0 test_mode 0}

@@ -1,6 +1,6 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of naknek_spm with gatesyn
+# Synthesis of the block with gatesyn
 # ============================================================================
 #
 # gatesyn tools/synth.tcl PLATFORM_TCL SDC OUT_DIR THREADS NUM_TAGS|- RTL_FILES..
@@ -8,6 +8,9 @@
 lassign $argv platform_tcl sdc_file out_dir threads num_tags
 set rtl_files [lrange $argv 5 end]
 set top naknek_spm
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne ""} {
+    set top $::env(DESIGN_TOP)
+}
 
 source $platform_tcl
 file mkdir $out_dir
