@@ -6,8 +6,8 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set view_dir     [setting VIEW_DIR $root_dir/build/views]
-set abstract_lef $view_dir/naknek_spm.lef
-set final_odb    $out_dir/naknek_spm.final.odb
+set abstract_lef $view_dir/$top.lef
+set final_odb    $out_dir/$top.final.odb
 
 set clock_ports   {clk hclk}
 set full_layers   {M1 M2 M3 M4 M5 M6}
@@ -251,13 +251,13 @@ set lines [list \
     "BUSBITCHARS \"\[\]\" ;" \
     "DIVIDERCHAR \"/\" ;" \
     "" \
-    "MACRO naknek_spm" \
+    "MACRO $top" \
     "  CLASS BLOCK ;" \
-    "  FOREIGN naknek_spm 0 0 ;" \
+    "  FOREIGN $top 0 0 ;" \
     "  ORIGIN 0 0 ;" \
     "  SIZE [um [$die dx]] BY [um [$die dy]] ;" \
     "  SYMMETRY Y ;"]
-lappend lines {*}$pin_text "  OBS" {*}$obs_text "  END" "END naknek_spm" "" "END LIBRARY"
+lappend lines {*}$pin_text "  OBS" {*}$obs_text "  END" "END $top" "" "END LIBRARY"
 
 file mkdir $view_dir
 set handle [open $abstract_lef w]

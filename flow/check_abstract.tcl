@@ -6,10 +6,10 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set view_dir     [setting VIEW_DIR        $root_dir/build/views]
-set abstract_lef [setting CHECK_LEF       $view_dir/naknek_spm.lef]
+set abstract_lef [setting CHECK_LEF       $view_dir/$top.lef]
 set max_bytes    [setting CHECK_MAX_BYTES 1000000]
 set min_cover    [setting CHECK_MIN_COVER 0.99]
-set final_odb    $out_dir/naknek_spm.final.odb
+set final_odb    $out_dir/$top.final.odb
 
 set full_layers  {M1 M2 M3 M4 M5 M6}
 set supply_layer M9
@@ -37,9 +37,9 @@ set stripes [mesh_m7_stripes [to_um [$core xMin]] [to_um [$core xMax]] \
 if {[catch {read_lef $abstract_lef} message]} {
     stop "$abstract_lef does not read: $message"
 }
-set master [[ord::get_db] findMaster naknek_spm]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL" || $master eq ""} {
-    stop "no macro naknek_spm in $abstract_lef"
+    stop "no macro $top in $abstract_lef"
 }
 
 set faults [dict create]

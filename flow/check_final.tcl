@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
-set final_odb [setting CHECK_ODB  $out_dir/naknek_spm.final.odb]
+set final_odb [setting CHECK_ODB  $out_dir/$top.final.odb]
 set spef_file [setting CHECK_SPEF $out_dir/5_route.spef]
 
 foreach path [list $final_odb $spef_file] {

@@ -189,8 +189,9 @@ proc pin_place {bterm} {
     return [list none 0 none]
 }
 
-set spine_ly [expr {$core_ly + 42.0}]
-set spine_uy [expr {$core_uy - 42.0}]
+set sram_height [to_um [[[ord::get_db] findMaster $MACRO_NAME] getHeight]]
+set spine_ly [expr {$core_ly + $sram_height}]
+set spine_uy [expr {$core_uy - $sram_height}]
 set quarter  [expr {$die_w / 4.0}]
 set pin_faults {}
 set pin_count 0

@@ -12,7 +12,7 @@ set check_mode   [setting CHECK_MODE func]
 set check_corner [setting CHECK_KIND SS]
 set view_dir     [setting VIEW_DIR   $root_dir/build/views]
 set check_dir    $view_dir/check
-set view_name    naknek_spm_${check_mode}_$check_corner
+set view_name    ${top}_${check_mode}_$check_corner
 set model_lib    [setting CHECK_LIB  $view_dir/$view_name.lib]
 set budget_sdc   [setting CHECK_SDC  $view_dir/$view_name.budgets.sdc]
 set port_driver  [setting CHECK_DRIVER 0]
@@ -41,7 +41,7 @@ proc fail {message} {
 
 if {$check_step eq "block"} {
     set mode_sdc [expr {$check_mode eq "func" ? $sdc_file : $shift_sdc_file}]
-    foreach path [list $out_dir/naknek_spm.final.odb $spef_file $mode_sdc] {
+    foreach path [list $out_dir/$top.final.odb $spef_file $mode_sdc] {
         if {![file exists $path]} {
             fail "missing $path"
         }
@@ -64,14 +64,14 @@ if {$check_step eq "block"} {
         lappend lines $line
     }
     close $handle
-    set block_sdc $check_dir/naknek_spm.$check_mode.$check_corner$suffix.block.sdc
+    set block_sdc $check_dir/$top.$check_mode.$check_corner$suffix.block.sdc
     set handle [open $block_sdc w]
     puts -nonewline $handle [join $lines \n]
     close $handle
     foreach lib $libs {
         read_liberty $lib
     }
-    read_db $out_dir/naknek_spm.final.odb
+    read_db $out_dir/$top.final.odb
     read_spef $spef_file
     set ::clock_tree_built 1
     read_sdc $block_sdc
@@ -121,13 +121,13 @@ foreach {-> kind name type direction} [regexp -all -inline \
     lappend connections "        .$name\($name\)"
 }
 if {[llength $declarations] == 0} {
-    fail "no ports of naknek_spm in $model_lib"
+    fail "no ports of $top in $model_lib"
 }
 
-set wrapper_v $check_dir/naknek_spm_wrapper.$check_mode.$check_corner.v
+set wrapper_v $check_dir/${top}_wrapper.$check_mode.$check_corner.v
 set handle [open $wrapper_v w]
-puts $handle "module naknek_spm_wrapper (\n[join $declarations ,\n]\n);\n"
-puts $handle "    naknek_spm block (\n[join $connections ,\n]\n    );\n\nendmodule"
+puts $handle "module ${top}_wrapper (\n[join $declarations ,\n]\n);\n"
+puts $handle "    $top block (\n[join $connections ,\n]\n    );\n\nendmodule"
 close $handle
 
 foreach lib $libs {
@@ -135,7 +135,7 @@ foreach lib $libs {
 }
 read_liberty $model_lib
 read_verilog $wrapper_v
-link_design naknek_spm_wrapper
+link_design ${top}_wrapper
 read_sdc $budget_sdc
 if {$port_driver} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

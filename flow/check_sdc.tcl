@@ -13,10 +13,11 @@ proc setting {name default} {
     return $default
 }
 
+set top          [setting DESIGN_TOP      naknek_spm]
 set platform_tcl [setting PNR_PLATFORM    $root_dir/build/tech/platform.tcl]
 set view_dir     [setting VIEW_DIR        $root_dir/build/views]
 set check_dir    [setting CHECK_SDC_DIR   $view_dir/check_sdc]
-set netlist      [setting CHECK_NETLIST   $root_dir/build/pnr/naknek_spm.final.v]
+set netlist      [setting CHECK_NETLIST   $root_dir/build/pnr/$top.final.v]
 set spef_file    [setting CHECK_SPEF      $root_dir/build/pnr/5_route.spef]
 set source_dir   [setting CHECK_SOURCE    $root_dir/constraints]
 set modes        [setting CHECK_MODES     "func shift"]
@@ -57,7 +58,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
         read_liberty $lib
     }
     read_verilog $netlist
-    link_design naknek_spm
+    link_design $top
     read_spef $spef_file
 
     # ------------------------------------------------------------------------
@@ -68,9 +69,9 @@ if {[info exists ::env(CHECK_SESSION)]} {
     # the sign-off helper that it sources.
     if {$kind eq "reference"} {
         set ::clock_tree_built 1
-        set sdc [setting CHECK_[string toupper $mode]_SDC $source_dir/naknek_spm.$mode.sdc]
+        set sdc [setting CHECK_[string toupper $mode]_SDC $source_dir/$top.$mode.sdc]
     } else {
-        set sdc $view_dir/naknek_spm.$mode.$corner.sdc
+        set sdc $view_dir/$top.$mode.$corner.sdc
     }
     puts $begin_mark
     flush stdout
@@ -249,7 +250,7 @@ set queries {
 
 foreach mode $modes {
     foreach corner $corners {
-        set sdc $view_dir/naknek_spm.$mode.$corner.sdc
+        set sdc $view_dir/$top.$mode.$corner.sdc
         set label [file tail $sdc]
         if {![file exists $sdc]} {
             fail "no file $sdc"

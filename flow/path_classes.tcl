@@ -19,7 +19,7 @@ proc path_class_filters {} {
         lappend clocks  [get_pins $name/clk]
     }
     set gates [get_pins -hierarchical -filter "lib_pin_name == ENA" *]
-    set state [get_cells -hierarchical u_line_state.*]
+    set state [get_cells -hierarchical *u_line_state.*]
     return [list \
         sram_address   {}                       [concat {*}$address] \
         sram_control   {}                       [concat {*}$control] \

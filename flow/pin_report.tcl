@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set report_file [setting PIN_REPORT $root_dir/build/views/reports/pins.txt]
-set final_odb   $out_dir/naknek_spm.final.odb
+set final_odb   $out_dir/$top.final.odb
 
 read_physical_views
 read_db $final_odb

@@ -18,11 +18,11 @@ proc setting {name default} {
 # ----------------------------------------------------------------------------
 
 set platform_tcl [setting PNR_PLATFORM $root_dir/build/tech/platform.tcl]
-set netlist      [setting PNR_NETLIST  $root_dir/build/synth/naknek_spm.v]
-set sdc_file     [setting PNR_SDC      $root_dir/constraints/naknek_spm.func.sdc]
+set top          [setting DESIGN_TOP   naknek_spm]
+set netlist      [setting PNR_NETLIST  $root_dir/build/synth/$top.v]
+set sdc_file     [setting PNR_SDC      $root_dir/constraints/$top.func.sdc]
 set out_dir      [setting PNR_OUT      $root_dir/build/pnr]
 set report_dir   $out_dir/reports
-set top          naknek_spm
 set threads      [setting THREADS 4]
 
 foreach path [list $platform_tcl] {
@@ -188,7 +188,7 @@ proc source_hooks {} {
 # Modes, corners and timing reports from the tree on
 # ----------------------------------------------------------------------------
 
-set shift_sdc_file [setting PNR_SHIFT_SDC [file join [file dirname $sdc_file] naknek_spm.shift.sdc]]
+set shift_sdc_file [setting PNR_SHIFT_SDC [file join [file dirname $sdc_file] $top.shift.sdc]]
 set timing_scenes  {func_slow func_fast shift_slow shift_fast}
 
 proc load_corners {odb} {

@@ -6,8 +6,8 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set view_dir     [setting VIEW_DIR  $root_dir/build/views]
-set abstract_lef [setting CHECK_LEF $view_dir/naknek_spm.lef]
-set final_def    $out_dir/naknek_spm.final.def
+set abstract_lef [setting CHECK_LEF $view_dir/$top.lef]
+set final_def    $out_dir/$top.final.def
 
 proc stop {message} {
     puts "read_abstract: $message"
@@ -63,7 +63,7 @@ if {$read_failed} {
     lappend complaints $read_message
 }
 
-set master [[ord::get_db] findMaster naknek_spm]
+set master [[ord::get_db] findMaster $top]
 set pins {}
 if {$master ne "NULL" && $master ne ""} {
     foreach mterm [$master getMTerms] {
@@ -82,9 +82,9 @@ foreach line [lrange $complaints 0 4] {
     puts "  $line"
 }
 if {$master eq "NULL" || $master eq ""} {
-    stop "no macro naknek_spm after reading $abstract_lef"
+    stop "no macro $top after reading $abstract_lef"
 }
-puts "read_abstract: macro naknek_spm [$master getType], [llength $pins] PINs, [llength $ports] ports in the routed DEF"
+puts "read_abstract: macro $top [$master getType], [llength $pins] PINs, [llength $ports] ports in the routed DEF"
 foreach name [lrange $missing 0 4] {
     puts "  no PIN $name"
 }

@@ -53,6 +53,12 @@ proc limit_violations {} {
     return $count
 }
 
+# Reports of an earlier run of this stage go first, so that a block kept
+# unchanged leaves none of them behind
+foreach stale [glob -nocomplain -directory $report_dir route_repair_* antenna_route_repair.txt] {
+    file delete $stale
+}
+
 lassign [routed_shortfall] setup_before hold_before
 set limits_before [limit_violations]
 set report [open $report_dir/route_repair.txt w]

@@ -39,6 +39,7 @@ set synth_flavours {R L}
 set synth_barred_flavours {}
 array set vt_tag  {R RVT L LVT SL SLVT}
 set layer_rc_file  flow/layer_rc.tcl
+set macro_name     fakeram_256x64
 
 # A grade other than the base reads its own settings file (FLOW_SETTINGS),
 # which may replace the values above
@@ -59,7 +60,6 @@ foreach flavour $flavours {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 
-set macro_name fakeram_256x64
 set macro_lef  $lef_dir/$macro_name.lef
 set macro_lib  $lib_dir/$macro_name.lib
 

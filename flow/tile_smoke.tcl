@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] pnr_setup.tcl]
 
 set tile_dir     [setting TILE_DIR $root_dir/build/views_tile]
-set abstract_lef [setting TILE_LEF [setting VIEW_DIR $root_dir/build/views]/naknek_spm.lef]
+set abstract_lef [setting TILE_LEF [setting VIEW_DIR $root_dir/build/views]/$top.lef]
 set drc_report   $tile_dir/tile_smoke_drc.rpt
 set route_log    $tile_dir/tile_smoke_route.log
 
@@ -31,9 +31,9 @@ if {[catch {read_lef $abstract_lef} message]} {
 }
 set db     [ord::get_db]
 set tech   [$db getTech]
-set master [$db findMaster naknek_spm]
+set master [$db findMaster $top]
 if {$master eq "NULL" || $master eq ""} {
-    stop "no macro naknek_spm in $abstract_lef"
+    stop "no macro $top in $abstract_lef"
 }
 
 # ----------------------------------------------------------------------------

@@ -10,8 +10,8 @@ source [file join [file dirname [info script]] pnr_setup.tcl]
 set view_corner [setting VIEW_KIND SS]
 set view_mode   [setting VIEW_MODE func]
 set view_dir    [setting VIEW_DIR  $root_dir/build/views]
-set view_name   naknek_spm_${view_mode}_$view_corner
-set final_odb   $out_dir/naknek_spm.final.odb
+set view_name   ${top}_${view_mode}_$view_corner
+set final_odb   $out_dir/$top.final.odb
 set spef_file   [setting VIEW_SPEF $out_dir/5_route.spef]
 
 switch -- $view_corner {
@@ -33,7 +33,7 @@ file mkdir $view_dir $view_dir/work $view_dir/reports
 # to every arc and hide hold at the top. Sessions of one mode run side by
 # side, so the copy is written under its own name and then renamed.
 set mode_sdc  [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}]
-set model_sdc $view_dir/work/naknek_spm.$view_mode.model.sdc
+set model_sdc $view_dir/work/$top.$view_mode.model.sdc
 set handle [open $mode_sdc r]
 set mode_lines [split [read $handle] \n]
 close $handle
@@ -251,5 +251,5 @@ puts "views: budgets $budget_sdc"
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name $view_name -cell_name naknek_spm $view_dir/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $top $view_dir/$view_name.lib
 puts "views: model $view_dir/$view_name.lib"

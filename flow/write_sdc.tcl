@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] pnr_setup.tcl]
 set mode      [setting MODE     func]
 set corner    [setting CORNER   SS]
 set view_dir  [setting VIEW_DIR $root_dir/build/views]
-set final_odb $out_dir/naknek_spm.final.odb
+set final_odb $out_dir/$top.final.odb
 set spef_file [setting VIEW_SPEF $out_dir/5_route.spef]
 
 switch -- $mode {
@@ -48,4 +48,4 @@ read_sdc $mode_sdc
 
 # Port delays keep the chosen pin as -reference_pin, a register clock pin of
 # the netlist, so the reader adds that pin's own latency from its own tree.
-write_sdc -digits 4 $view_dir/naknek_spm.$mode.$corner.sdc
+write_sdc -digits 4 $view_dir/$top.$mode.$corner.sdc
