@@ -23,8 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # M5 straps sit in the middle of the free M7 zones, so that the M5 to M8 via
-# stacks never land on a reserved M7 track. VSS runs two reservation groups
-# after VDD.
+# stacks never land on a reserved M7 track. VSS runs half a pitch after VDD.
 set core    [$block getCoreArea]
 set core_lx [to_um [$core xMin]]
 set core_ly [to_um [$core yMin]]
@@ -33,10 +32,15 @@ set group   $MESH_M7_STRIPE_PITCH
 set first_stripe [lindex [mesh_m7_stripes $core_lx $core_ux 0 1] 0]
 set free_center  [expr {[lindex $first_stripe 2] + ($group - $MESH_M7_STRIPE_WIDTH) / 2.0}]
 
+# A settings file may set m5_groups, the reservation groups from one VDD
+# strap to the next, to an even number other than 4.
+if {![info exists m5_groups]} {
+    set m5_groups 4
+}
 set m5_width   0.120
-set m5_pitch   [expr {4 * $group}]
+set m5_pitch   [expr {$m5_groups * $group}]
 set m5_offset  [expr {$free_center - $core_lx - $m5_width / 2.0}]
-set m5_spacing [expr {2 * $group - $m5_width}]
+set m5_spacing [expr {$m5_groups / 2 * $group - $m5_width}]
 
 set m6_width   0.288
 set m6_pitch   5.400

@@ -77,6 +77,21 @@ place-ci: $(PNR_OUT)/1_grid.odb
 	@grep -q "^0 findings" $(PNR_OUT)/reports/place_checks.txt
 
 # ----------------------------------------------------------------------------
+# Outline and grid estimates
+# ----------------------------------------------------------------------------
+
+# The next outline of the 3:2 derivation from the last floorplan's areas,
+# and the grid's static drop on the placed design before routing
+.PHONY: outline-step ir-trial
+outline-step:
+	python3 flow/derive_outline.py $(PNR_OUT)/reports/floorplan.txt
+
+ir-trial: $(PNR_OUT)/2_place.odb
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_RUN) flow/ir_trial.tcl 2>&1 | tee $(PNR_LOGS)/ir_trial.log
+	@grep -q "^VSS  feed points" $(PNR_OUT)/reports/ir_trial.txt
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
