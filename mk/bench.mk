@@ -14,11 +14,19 @@ BENCH_OUT    ?= $(BUILD)/bench
 BENCH_TOP    := tb_naknek_spm
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
 BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
-BENCH_SRAM   := tb/fakeram_256x64.v tb/asap7_cells.v
+BENCH_SRAM   ?= tb/fakeram_256x64.v tb/asap7_cells.v
 BENCH_RUNS   ?= tb/runs.txt
 BENCH_PERIOD ?= +period_ns=1.176
 BENCH_JOBS   ?= 3
 BENCH_LIMIT  ?= 300
+
+# Defines of the design and of its bench, each a table of values or a
+# list of NAME=VALUE, in the +define+ form that both simulators take
+BENCH_DEFINES := $(shell python3 -c "import json; design = json.load(open('$(BENCH_DESIGN)')); \
+    tables = [design.get('defines') or [], design['bench'].get('defines') or []]; \
+    pairs = [f'{k}={v}' for t in tables for k, v in (t.items() if isinstance(t, dict) else [])]; \
+    pairs += [p for t in tables if isinstance(t, list) for p in t]; \
+    print(' '.join('+define+' + p for p in pairs))")
 
 VERILATOR_BIN := $(BENCH_OUT)/verilator/V$(BENCH_TOP)
 
@@ -29,7 +37,7 @@ VERILATOR_BIN := $(BENCH_OUT)/verilator/V$(BENCH_TOP)
 $(VERILATOR_BIN): $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_OUT)/verilator
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(BENCH_TOP) -Mdir $(BENCH_OUT)/verilator \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_OUT)/verilator $(BENCH_DEFINES) \
 	    $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) > $(BENCH_OUT)/verilator.log 2>&1 \
 	    || { tail -n 30 $(BENCH_OUT)/verilator.log; exit 1; }
 
@@ -70,7 +78,7 @@ bench-sim:
 	     name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g'); \
 	     start=$$(date +%s.%N); \
 	     code=0; \
-	     timeout $(BENCH_LIMIT) $(SIM_BENCH_RUN) $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) \
+	     timeout $(BENCH_LIMIT) $(SIM_BENCH_RUN) $(BENCH_DEFINES) $(BENCH_FILES) $(BENCH_SRAM) $(BENCH_RTL) \
 	         $$args $(BENCH_PERIOD) > $(BENCH_OUT)/sim/$$name.log 2>&1 < /dev/null || code=$$?; \
 	     secs=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	     last=$$(grep -v -e '^\s*$$' -e '^$(SIM_TOOL): ' $(BENCH_OUT)/sim/$$name.log | tail -n 1 || true); \
@@ -94,7 +102,7 @@ XCHECK_RTL  := $(if $(XCHECK_SWAP),$(filter-out %/$(notdir $(XCHECK_SWAP)),$(BEN
 xcheck:
 	@mkdir -p $(BENCH_OUT)
 	@code=0; \
-	 timeout $(BENCH_LIMIT) $(SIM_XCHECK_RUN) $(BENCH_FILES) $(BENCH_SRAM) $(XCHECK_RTL) \
+	 timeout $(BENCH_LIMIT) $(SIM_XCHECK_RUN) $(BENCH_DEFINES) $(BENCH_FILES) $(BENCH_SRAM) $(XCHECK_RTL) \
 	     +test=xcheck $(XCHECK_ARGS) $(BENCH_PERIOD) > $(BENCH_OUT)/xcheck.log 2>&1 < /dev/null || code=$$?; \
 	 last=$$(grep -v -e '^\s*$$' -e '^$(SIM_TOOL): ' $(BENCH_OUT)/xcheck.log | tail -n 1 || true); \
 	 grep -h '^ERROR: .* is [xz]' $(BENCH_OUT)/xcheck.log || true; \
