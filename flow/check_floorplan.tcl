@@ -377,10 +377,12 @@ proc pin_net {inst pin} {
 }
 
 # Net behind any buffers and inverter pairs that repair put on a net. An odd
-# number of inverters counts as a different net.
+# number of inverters counts as a different net. The depth bound only stops
+# a loop: shift-mode hold repair strings up to 19 delay cells on the scan
+# enable of the 16 KB derivative.
 proc source_net {net} {
     set inverters 0
-    for {set depth 0} {$depth < 16 && $net ne "" && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "" && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {

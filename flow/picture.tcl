@@ -3,7 +3,11 @@
 # Placed layout picture from the DEF
 # ============================================================================
 
-source [file join [file dirname [info script]] .. build tech platform.tcl]
+if {[info exists ::env(PNR_PLATFORM)] && $::env(PNR_PLATFORM) ne ""} {
+    source $::env(PNR_PLATFORM)
+} else {
+    source [file join [file dirname [info script]] .. build tech platform.tcl]
+}
 
 read_lef $TECH_LEF
 foreach lef $SC_LEFS {

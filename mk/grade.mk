@@ -4,9 +4,12 @@
 # ============================================================================
 
 # GRADE=base builds releases 1.0 to 1.2 (850 MHz) in build/, GRADE=fast the
-# 1.0 GHz grade in build/fast. Every setting of the fast grade is in its own
-# files, which each stage reads, so the base grade's stages see none of it.
+# 1.0 GHz grade in build/fast and GRADE=16k the 16 KB derivative
+# naknek_spm_16k in build/16k. Every setting of the fast grade and of the
+# derivative is in its own files, which each stage reads, so the base grade's
+# stages see none of it.
 ifeq ($(GRADE),base)
+MACRO_NAME     := fakeram_256x64
 BUILD          := build
 DESIGN_JSON    := design.json
 SDC_STEM       := $(TOP)
@@ -16,6 +19,7 @@ MARGINS_FILE   := flow/pnr_setup.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PIN_TABLE      :=
 else ifeq ($(GRADE),fast)
+MACRO_NAME     := fakeram_256x64
 BUILD          := build/fast
 DESIGN_JSON    := fast/design.json
 SDC_STEM       := $(TOP)_fast
@@ -29,11 +33,29 @@ BENCH_DESIGN   ?= $(DESIGN_JSON)
 BENCH_RUNS     ?= build/fast/src/tb/runs.txt
 BENCH_PERIOD   ?= +period_ns=1.0
 ROUTED_PICTURE ?= doc/img/fast_routed.png
+else ifeq ($(GRADE),16k)
+MACRO_NAME     := fakeram7_128x64
+TOP            := naknek_spm_16k
+BUILD          := build/16k
+DESIGN_JSON    := 16k/design.json
+SDC_STEM       := $(TOP)
+FLOW_SETTINGS  := 16k/settings.tcl
+LAYER_RC_FILE  := 16k/layer_rc.tcl
+MARGINS_FILE   := 16k/settings.tcl
+PIN_TABLE      :=
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    ?= build/16k/signoff/$(TOP)
+BENCH_DESIGN   ?= $(DESIGN_JSON)
+BENCH_RUNS     ?= build/16k/src/tb/runs.txt
+BENCH_SRAM     ?= tb/fakeram7_128x64.v tb/asap7_cells.v
+SCAN_SRAM      ?= tb/fakeram7_128x64.v
+ROUTED_PICTURE ?= doc/img/16k_routed.png
 else
-$(error GRADE must be base or fast, not $(GRADE))
+$(error GRADE must be base, fast or 16k, not $(GRADE))
 endif
 
 export FLOW_SETTINGS
+export DESIGN_TOP := $(TOP)
 
 # ----------------------------------------------------------------------------
 # Fast grade sources
@@ -63,3 +85,31 @@ fast-src:
 # grade's defaults apply.
 fast-%: fast-src
 	@env -u PNR_OUT -u PNR_NETLIST -u PNR_SDC -u PNR_PLATFORM $(MAKE) --no-print-directory GRADE=fast $*
+
+# ----------------------------------------------------------------------------
+# 16 KB derivative sources
+# ----------------------------------------------------------------------------
+
+# Revision 3 is a patch on revision 2, and its bench is the fast grade's
+# bench with the line-count patch on top. Each call patches its own scratch
+# copy, so that CI's parallel chains can make the sources at once.
+SRC_16K     := build/16k/src
+PATCHES_16K := $(FAST_PATCHES) 16k/rtl.patch 16k/tb.patch
+
+.PHONY: 16k-src
+16k-src:
+	@tmp=$(SRC_16K).new.$$$$; \
+	 rm -rf $$tmp; \
+	 mkdir -p $$tmp $(SRC_16K); \
+	 cp -r rtl tb model $$tmp/; \
+	 for patch in $(PATCHES_16K); do \
+	     test -f $$patch || { echo "16k-src: missing $$patch"; rm -rf $$tmp; exit 1; }; \
+	     patch -p1 -s -d $$tmp < $$patch || { echo "16k-src: $$patch does not apply"; rm -rf $$tmp; exit 1; }; \
+	 done; \
+	 find $$tmp -name '*.orig' -delete; \
+	 rsync -rc --delete $$tmp/ $(SRC_16K)/; \
+	 rm -rf $$tmp
+	@echo "16k-src: $(SRC_16K) patched"
+
+16k-%: 16k-src
+	@env -u PNR_OUT -u PNR_NETLIST -u PNR_SDC -u PNR_PLATFORM $(MAKE) --no-print-directory GRADE=16k $*

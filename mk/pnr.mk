@@ -108,7 +108,7 @@ check-floorplan: $(PNR_OUT)/2_place.odb
 	CHECK_DEF=$(PNR_OUT)/2_place.def CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt \
 	    $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log
 	@grep -q "^check_floorplan: PASS" $(PNR_LOGS)/check_floorplan.log
-	python3 tests/cases/turned_macro.py $(PNR_OUT)/2_place.def $(CHECK_BAD_DEF)
+	python3 tests/cases/turned_macro.py $(PNR_OUT)/2_place.def $(CHECK_BAD_DEF) $(MACRO_NAME)
 	@if CHECK_DEF=$(CHECK_BAD_DEF) CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
 	     echo "check_floorplan passed a turned macro"; exit 1; \
 	 fi

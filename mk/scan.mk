@@ -8,16 +8,28 @@ include tools/sim.mk
 endif
 
 SCAN_OUT       := $(BUILD)/scan
-SCAN_NETLIST   ?= $(BUILD)/pnr/naknek_spm.final.v
+SCAN_NETLIST   ?= $(BUILD)/pnr/$(TOP).final.v
 SCAN_CHAINS    ?= $(BUILD)/pnr/scan_chains.txt
 SCAN_TOP       := scan_shift_tb
-SCAN_BENCH     := tb/scan/scan_shift_tb.sv
-SCAN_SRAM      := tb/fakeram_256x64.v
+SCAN_SRAM      ?= tb/fakeram_256x64.v
 SCAN_THREADS   ?= 4
 SCAN_LIMIT     ?= 300
 SCAN_SEED      ?= 1
 SCAN_HCLK_LEAD ?= 2.0
 SCAN_BAD_LINK  ?= 6 578
+
+# Another top (the 16 KB derivative) takes a copy of the bench with its
+# module name, since the ports are connected by name alone
+ifeq ($(TOP),naknek_spm)
+SCAN_BENCH     := tb/scan/scan_shift_tb.sv
+else
+SCAN_BENCH     := $(SCAN_OUT)/scan_shift_tb.sv
+
+$(SCAN_BENCH): tb/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_OUT)
+	sed 's/^  naknek_spm dut (/  $(TOP) dut (/' $< > $@
+	@grep -q '^  $(TOP) dut (' $@ || { echo "scan: no dut instance in $<"; exit 1; }
+endif
 
 SCAN_VECTORS   := $(SCAN_OUT)/vectors.hex $(SCAN_OUT)/chains.txt
 SCAN_FLAVOURS  := $(SCAN_OUT)/cell_flavours.v

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] .. .. flow pnr_setup.tcl]
 
-set source_odb [setting SWAP_SOURCE $out_dir/naknek_spm.final.odb]
+set source_odb [setting SWAP_SOURCE $out_dir/$top.final.odb]
 set target_odb [setting SWAP_TARGET $out_dir/check/slvt_swap.odb]
 
 load_checkpoint $source_odb

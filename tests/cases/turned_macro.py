@@ -10,12 +10,13 @@ import sys
 TURN = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
 
 source, target = sys.argv[1], sys.argv[2]
+macro = sys.argv[3] if len(sys.argv) > 3 else "fakeram_256x64"
 text = open(source).read()
 
-pattern = re.compile(r"(- \S+ fakeram_256x64 \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )(\w+)( ;)")
+pattern = re.compile(r"(- \S+ " + re.escape(macro) + r" \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )(\w+)( ;)")
 match = pattern.search(text)
 if match is None:
-    sys.exit(f"{source}: no placed fakeram_256x64")
+    sys.exit(f"{source}: no placed {macro}")
 
 turned = TURN[match.group(2)]
 text = text[:match.start(2)] + turned + text[match.end(2):]
