@@ -333,6 +333,7 @@ set m7 [$tech findLayer M7]
 lassign [track_grid M7] track_origin track_count track_step
 set reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
 set stripe_faults {}
+set expected_stripes [llength [mesh_m7_stripes $core_margin [expr {[to_um $block_width] - $core_margin}] 0 1]]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set first_track [expr {int(ceil(double([$box xMin] - $track_origin) / $track_step))}]
@@ -368,8 +369,8 @@ foreach inst [$block getInsts] {
     }
     set widths [lsort -unique -integer $runs]
     puts "tile_smoke: copy [$inst getName] [$inst getOrient], [llength $runs] M7 stripes of {$widths} free tracks"
-    if {[llength $runs] != 154 || $widths ne $MESH_M7_STRIPE_TRACKS} {
-        lappend stripe_faults "copy [$inst getName] has [llength $runs] stripes of {$widths} free M7 tracks, not 154 of $MESH_M7_STRIPE_TRACKS"
+    if {[llength $runs] != $expected_stripes || $widths ne $MESH_M7_STRIPE_TRACKS} {
+        lappend stripe_faults "copy [$inst getName] has [llength $runs] stripes of {$widths} free M7 tracks, not $expected_stripes of $MESH_M7_STRIPE_TRACKS"
     }
 }
 
