@@ -13,7 +13,9 @@ Naknek-SPM Design Review
 The plan was read against the requirements by reviewers who took no part in
 it, working concrete cases through the pipeline, the fill protocol, the
 resets, the budgets and the floorplan. A second reading added cases 11 to 15,
-and a review of the speed grade plan added cases 22 to 28.
+and a review of the speed grade plan added cases 22 to 28. Cases 16 to 21
+belong to revision 2 (section 2) and cases 29 to 34 to the 16 KB derivative
+(section 3).
 Each row below gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Run names
 are the testbench's plusargs (Naknek-SPM Verification, section 2) or the flow
@@ -299,3 +301,89 @@ The table below gives the findings.
        failed the routed scan check, which holds the chains within 11
        elements.
      - ECO scan shift simulation
+
+3. 16 KB Derivative
+===================
+
+The plan of the derivative (Naknek-SPM Specification, section 10, and
+Naknek-SPM Interface Datasheet, section 12) was read against the
+requirements with concrete cases: line ranges at the new line count, the
+proof of revision 3 against revision 2, the release configurations, the
+escapes of each channel and the current of the SRAM supply stripes. The
+table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 29
+     - The new ``LINE_COUNT`` register and the version 3 in ``ID`` make
+       revision 3 at 512 lines read differently from revision 2 at offsets
+       0x03C and 0x000, so the planned proof that the two are equal would
+       fail.
+     - medium
+     - The proof runs with reads of 0x03C and 0x000 excluded by a written
+       constraint on the AHB address (Naknek-SPM Specification,
+       section 10.3).
+     - ``make rev3-eq`` and its altered copy ``make rev3-eq-bad``, and the
+       bench's register case at 256 lines and at 512 lines
+       (``make 16k-bench-512``)
+   * - 30
+     - With the top bit of the written line fields reserved, line 256
+       aliased line 0. A VALIDATE of first line 256 and count 1, with bit 8
+       dropped, validated line 0 after a FLUSH had cleared it, so loads
+       returned stale data with no error. An OPEN of line 300 made lines 44
+       to 47 pending.
+     - medium
+     - Written line fields keep every bit, and any range beyond line 255
+       gives code 3 (Naknek-SPM Interface Datasheet, section 12.5).
+     - the bench's error run at first lines 255, 256 and beyond, and
+       ``make 16k-bench-bad`` with the variant that drops bit 8
+   * - 31
+     - "Revision 3" named two patches, the fast grade's reserved RTL change
+       and the derivative's, and release 1.3 was undefined.
+     - medium
+     - Release 1.3 is the fast grade on revision 2, and revision 3 is the
+       derivative's patch. The configuration table of the Naknek-SPM
+       Specification, section 10.2, gives each release its RTL and bench.
+     - the configuration table, and ``make signoff``, which rebuilds
+       releases 1.0 to 1.3 against their SHA-256 values
+   * - 32
+     - The derivative's refitted settings had no place of their own. A
+       refit made in shared files would change the timing-driven placement
+       of release 1.0 and with it its DEF.
+     - medium
+     - Every setting of the derivative is held in its own files and built
+       in its own folder (Naknek-SPM Specification, section 10.9).
+     - the released-layout check of ``make signoff`` over releases 1.0 to
+       1.3
+   * - 33
+     - The pin count of the 32 KB macro was wrong. ``fakeram_256x64`` has
+       139 signal pins (8 address bits), so each of its channels takes 278
+       escapes, not 276.
+     - low
+     - 139 pins and 278 escapes for the 32 KB block, 138 and 276 for the
+       derivative.
+     - the channel derivation of the Naknek-SPM Specification,
+       section 10.5
+   * - 34
+     - The IR budget understated the current of each macro stripe.
+       ``fakeram7_128x64`` takes its supply through 29 M4 stripes a rail
+       instead of 56, so the current of each stripe and strap via rises
+       about 1.96 times, not 1.5.
+     - low
+     - The grid is checked for IR at the trial floorplan, and the density
+       of the M5 straps over the SRAM rows is derived from the stripe
+       current (Naknek-SPM Specification, section 10.6).
+     - the trial's IR estimate (``make 16k-ir-trial``) and the sign-off IR
+       check
+
+The review found three parts of the plan to hold. At 256 lines the 2,048
+words map to row ``W[10:4]`` as stated. The two macros have identical
+timing arcs and power tables, so the budgets and the 1.8 mW per SRAM stay.
+The pin pitches on the south and west edges are as given.

@@ -19,8 +19,11 @@ of 64 bytes can be used by the cores only while its valid bit is set, which
 happens when a DMA fill has delivered all four of its beats or when the host
 validates it.
 
-The level is ``naknek_spm``. Its one parameter, ``NUM_TAGS``, sets the number
-of fill tags (16 to 48, default 32).
+The level is ``naknek_spm``. Its parameter ``NUM_TAGS`` sets the number of
+fill tags (16 to 48, default 32). Revision 3 adds ``NUM_LINES``, which keeps
+its default of 512 in this block and is 256 in the 16 KB derivative
+(section 12). Except where section 12 says otherwise, this datasheet gives
+the 32 KB block.
 
 2. Ports
 ========
@@ -325,8 +328,8 @@ The registers are listed below.
 ======  ==============  ====  ================================================
 Offset  Name            Type  Description
 ======  ==============  ====  ================================================
-0x000   ID              RO    [31:16] 0x5350, [15:8] version (2 from
-                              revision 2, 1 before), [7:0] ``NUM_TAGS``
+0x000   ID              RO    [31:16] 0x5350, [15:8] version (the revision
+                              number, 1 to 3), [7:0] ``NUM_TAGS``
 0x004   TAG_CMD         WO    tag command, section 8.3
 0x008   REGION_CMD      WO    region command, section 8.4
 0x00C   CMD_STATUS      RO    [3:0] result of the last TAG_CMD or REGION_CMD
@@ -347,6 +350,8 @@ Offset  Name            Type  Description
 0x038   PARK_COUNT      RW    [15:0] the written value plus the accesses
                               that first parked since, saturating at 0xFFFF
                               (section 8.5). Revision 2 and later
+0x03C   LINE_COUNT      RO    [10:0] number of lines, 0x200 (section 12.4).
+                              Revision 3 and later
 0x040   PARK_LINE0      RO    [8:0] line of port 0's parked access
 0x044   PARK_LINE1      RO    port 1, as PARK_LINE0
 0x048   PARK_LINE2      RO    port 2
@@ -384,7 +389,8 @@ Code  Meaning
 0     accepted
 1     tag at or above ``NUM_TAGS``
 2     OPEN: tag not free (open, cancelling or fenced)
-3     OPEN: count zero, or first + count beyond 512
+3     OPEN: count zero, or first + count beyond the line count (512, or
+      256 on the derivative)
 4     OPEN: range overlaps the range of an open or cancelling tag (in
       revisions 1 and 2 also of a tag that closed one cycle earlier, see
       the erratum below)
@@ -661,3 +667,84 @@ Figure                      Definition
                             taken, over loads to valid lines with no bank
                             conflict and ``rsp_ready`` high
 ==========================  ==================================================
+
+12. 16 KB Derivative
+====================
+
+12.1 Level
+----------
+
+The 16 KB derivative is the level ``naknek_spm_16k``. It holds 256 lines of
+64 bytes in sixteen word-interleaved banks of 128 words of 64 bits, and it
+instantiates ``naknek_spm`` of revision 3 with ``NUM_LINES`` at 256 and
+``NUM_TAGS`` at 28. Its LEF macro, Liberty cell and GDS cell carry the
+level's name. Every rule of sections 1 to 11 applies to it, with the
+latency, throughput, arbitration, result codes and ordering rules of
+revision 2, except for the line count and what follows from it below.
+
+12.2 Port widths
+----------------
+
+The ports whose widths differ from the 32 KB block are listed below. Every
+other port, its direction and its width are as in section 2.
+
+==================  =====  ===============  ===============  =================
+Port                Dir    Width, 32 KB     Width, 16 KB     Bits
+==================  =====  ===============  ===============  =================
+coreN_req_addr      in     12               11               [10:0]
+fill_line           in     9                8                [7:0]
+wb_line             out    9                8                [7:0]
+==================  =====  ===============  ===============  =================
+
+12.3 Address map
+----------------
+
+A core address is a word address ``W`` of 11 bits, over 2,048 words. Word
+``W`` lies in bank ``W[3:0]`` at row ``W[10:4]``, and its line is
+``L = W[10:3]``. Lines, beats and bank pairs are arranged as in section 3,
+with 128 rows in each bank. Even lines use banks 0 to 7 and odd lines
+banks 8 to 15, at row ``L >> 1``.
+
+12.4 Line count and version
+---------------------------
+
+``LINE_COUNT`` (offset 0x03C, read-only) gives the number of lines in
+bits [10:0] and reads 0x100 on the derivative. Its other bits read as zero,
+and writes are ignored. The ``ID`` register's version field reads 3. Both
+hold for revision 3 at either line count, so the 32 KB block of revision 3
+reads 0x200 and version 3. In revisions 1 and 2 offset 0x03C is unmapped and
+reads as zero.
+
+12.5 Line ranges
+----------------
+
+``TAG_CMD`` and ``REGION_CMD`` keep their fields at both line counts:
+[20:12] the first line and [9:0] the line count. Every bit of both fields
+is stored and checked. An OPEN, FLUSH or VALIDATE returns code 3 when the
+count is zero or first + count is above 256, so line 256 never aliases
+line 0. The table below gives examples.
+
+===========  =====  ======  =================================================
+First line   Count  Code    Note
+===========  =====  ======  =================================================
+0            256    0       the whole memory
+255          1      0       the last line
+255          2      3       one line past the end
+256          1      3       bit 8 of the first line is kept and checked
+300          1      3       every first line from 256 on is refused
+any          0      3       count zero
+===========  =====  ======  =================================================
+
+12.6 Read-only line fields
+--------------------------
+
+The read-only line fields keep the positions and widths of section 8.2. At
+256 lines their top bit reads 0: bit 8 of ``PARK_LINEn``, bit 18 of
+``ERR_LOG`` and bit 18 of ``TAG_INFO[t]``. The line count field of
+``TAG_INFO[t]`` is at most 256.
+
+12.7 Erratum
+------------
+
+The erratum of revisions 1 and 2 in the overlap checks of codes 4 and 8
+(section 8.3) applies unchanged to revision 3 and to the derivative.

@@ -468,9 +468,9 @@ global routing before the next is taken.
 3. Placement of the worst cones. These run from the request register
    through the bank select into the write buffer, and from the write buffer
    back to the port's credit flag.
-4. RTL, only for a path that the first three cannot close. A change makes
-   revision 3, a patch on revision 2 that is reviewed as an architecture
-   change and stated in the Naknek-SPM Interface Datasheet.
+4. RTL, only for a path that the first three cannot close. A change would
+   make a new revision, a patch on revision 2 that is reviewed as an
+   architecture change and stated in the Naknek-SPM Interface Datasheet.
 
 The fast grade uses the first two levers and also synthesizes for speed
 rather than for area at the clock. Synthesis infers no gate for registers
@@ -478,7 +478,8 @@ behind a clock gate of the RTL, which keep their enable multiplexers, so the
 grade has 348 gates and none below another, against 768 and 420. With
 these, every path class kept slack after the tree and after routing, so
 placement of particular cones and an RTL change were not needed (run record
-Fast Grade: 1.0 GHz Closure, section 3).
+Fast Grade: 1.0 GHz Closure, section 3). The fast grade is therefore
+revision 2, and revision 3 is the 16 KB derivative's patch (section 10.3).
 
 The arbitration cycle stays one cycle in every revision. The load latency
 uses 4 of its 5 cycles, and the spare cycle may carry a return-path stage
@@ -543,7 +544,7 @@ RC table and its own functional constraints, and they hold the period, the
 Vt lists, the clock-gate structure, the synthesis options and the margins.
 The grade builds in its own folder (build/fast). The base grade's stages
 read none of these files, and the sign-off run compares the final layouts
-of releases 1.0, 1.1 and 1.2 with their recorded SHA-256 values.
+of the earlier releases with their recorded SHA-256 values (section 10.9).
 
 9.9 Power and supply
 --------------------
@@ -553,3 +554,336 @@ recorded against the base grade on the same workload. The SRAM load of one
 block rises from 28.8 mW to 33.9 mW at full activity, which the tile's drop
 budget must take. The Naknek-SPM Integration Notes therefore give the fast
 grade's supply current per rail and its drop within the block.
+
+10. 16 KB Derivative
+====================
+
+10.1 Derivative
+---------------
+
+Configuration ``naknek_spm_16k`` is the block with half the memory. It holds
+16 KB as 256 lines in sixteen banks of 128 words, each one
+``fakeram7_128x64`` macro of the kit, and has its own outline, pins and
+views. Its LEF macro, Liberty cell and GDS cell are named
+``naknek_spm_16k``, so that both blocks can sit in one chip library. It is
+to be release 1.4.
+
+The four core ports, the fill and write-back ports, the AHB-Lite slave and
+``NUM_TAGS`` (28) are those of the 32 KB block. So are the clocks, modes and
+uncertainties of section 3.1, the port budgets of section 4.4, every timing,
+test, layer and power rule, the eight scan chains, the SLVT cap of 35% and
+the drop limit of 2% on each rail at 1.8 mW per SRAM. The limits of a load
+latency of at most five cycles, 4.0 core accesses and 1.0 fill beat a cycle
+also stay. The kit gives both macros the same timing arcs, power tables and
+pin names, so the budgets of section 4 and the SRAM power hold unchanged.
+
+The figures that differ between the two blocks are listed below.
+
+=============================  ========================  ========================
+Figure                         32 KB block               Derivative
+=============================  ========================  ========================
+SRAM macro                     ``fakeram_256x64``        ``fakeram7_128x64``
+SRAM size                      16.72 x 42.0 um           16.72 x 21.6 um
+SRAM address bits              8                         7
+SRAM signal pins               139                       138
+lines                          512                       256
+words                          4,096                     2,048
+``coreN_req_addr``             [11:0]                    [10:0]
+``fill_line``, ``wb_line``     [8:0]                     [7:0]
+line state in flops            3,072 bits                1,536 bits
+standard cells after           about 51,000 in           41,136, of which 7,574
+synthesis                      revision 2 (51,236 in     registers (run
+                               release 1.1's netlist)    ``16k-trial``)
+cell ceiling of the limits     100,000                   92,000
+die                            240.570 x 160.380 um      192.780 x 128.520 um
+=============================  ========================  ========================
+
+Before its first synthesis the derivative was estimated at 46,000 cells,
+and its cell ceiling is twice that estimate. The trial count replaces the
+estimate. ``NUM_TAGS`` stays 28, and no logic was added or removed to move
+the count.
+
+10.2 Configurations
+-------------------
+
+Each release builds from the released sources and the patches of its row
+below.
+
+=======  =====================  ============================  ==============================
+Release  Configuration          RTL                           Testbench
+=======  =====================  ============================  ==============================
+1.0      ``naknek_spm``         revision 1 (rtl/)             released bench (tb/)
+1.1      ``naknek_spm-eco1``    revision 2 (ECO 1 patch)      released bench with the ECO 1
+                                                              patch
+1.2      ``naknek_spm-eco2``    revision 2, with ECO 2 made   as 1.1, with the ECO 2 erratum
+                                on the routed database        patch
+1.3      ``naknek_spm_fast``    revision 2, no RTL change     as 1.2, with the fast grade's
+                                                              patch
+1.4      ``naknek_spm_16k``     revision 3 at 256 lines, a    the fast grade's bench with a
+                                patch on revision 2           line-count patch
+=======  =====================  ============================  ==============================
+
+Revision 3 names the derivative's patch alone. The fast grade made no RTL
+change (section 9.5).
+
+10.3 Revision 3
+---------------
+
+Revision 3 adds a line count to the RTL. At its default of 512 lines it is
+revision 2 with one new register and a new version number. The changes are
+listed below, and the Naknek-SPM Interface Datasheet, section 12, gives the
+rules that they make visible.
+
+=============================  ================================================
+Item                           Change
+=============================  ================================================
+``naknek_spm``                 parameter ``NUM_LINES`` (default 512), from which
+                               the line, word address and SRAM row widths follow
+``spm_sram``                   takes the kit macro that fits the depth,
+                               ``fakeram_256x64`` for 256 rows and
+                               ``fakeram7_128x64`` for 128
+``LINE_COUNT``                 new read-only register at 0x03C, [10:0] the
+                               number of lines (0x200 or 0x100)
+``ID``                         version 3
+written line fields            every bit of ``TAG_CMD`` and ``REGION_CMD``
+                               [20:12] and [9:0] stored and checked, code 3
+                               when the count is zero or first + count exceeds
+                               the line count
+read-only line fields          top bit reads 0 at 256 lines
+``naknek_spm_16k``             new top level (``NUM_TAGS`` = 28), which
+                               instantiates ``naknek_spm`` at 256 lines
+=============================  ================================================
+
+At 256 lines word ``W`` lies in bank ``W[3:0]`` at row ``W[10:4]``, and its
+line is ``W[10:3]``. The range check takes the whole written fields, so a
+first line of 256 is refused and never reaches line 0. The erratum of
+revisions 1 and 2 (Naknek-SPM Interface Datasheet, section 8.3) carries over
+unchanged to revision 3 and the derivative.
+
+Revision 3 at 512 lines is proved equal to revision 2 by the equivalence
+checker (``make rev3-eq``). The two differ by design on reads of offsets
+0x000 (``ID``) and 0x03C (``LINE_COUNT``), so the proof takes a written
+constraint on the AHB address that excludes those reads. An altered copy of
+revision 3 must be found different under the same constraint
+(``make rev3-eq-bad``).
+
+The testbench runs every test of the fast grade's bench on the derivative,
+at 256 lines with ``clk`` at 1.176 ns and ``hclk`` at 2.5 ns. Its error run
+adds OPEN, FLUSH and VALIDATE at first lines 255, 256 and beyond, each
+expecting its code, and reads ``LINE_COUNT``. ``make 16k-bench-512`` runs
+the same bench on revision 3 at 512 lines, and ``make 16k-bench-bad``
+requires a variant that drops the top line bit to be caught.
+
+10.4 Outline
+------------
+
+The outline is derived as for the 32 KB block (Naknek-SPM Floorplan,
+section 2.1), for a starting utilization of 52% in a 3:2 die. The areas
+were measured on the trial netlist of run ``16k-trial`` after the scan swap
+and the tap placement, and the step was repeated by
+``make 16k-outline-step``. The first step, on a provisional die of
+196.830 x 131.220 um, gave 49.92%. The second step gave the figures below,
+within 0.2 points of the target, so the derivation converged.
+
+=============================  ==============  =================================
+Quantity                       Value           Note
+=============================  ==============  =================================
+standard cells                 6,328.7 um2     after the scan swap, taps apart
+taps and end caps              86.8 um2
+SRAMs                          5,778.4 um2     16 x 16.72 x 21.6 um
+core                           188.460 x       23,406.7 um2, 3,490 sites by
+                               124.200 um      460 rows
+die                            192.780 x       24,776.1 um2, ratio 1.5000,
+                               128.520 um      2.16 um core margin
+starting utilization           52.10%          target 52%
+=============================  ==============  =================================
+
+An outline of about 197 x 131 um was expected at 46,000 cells, and the
+smaller netlist gives the smaller outline. The outline is fixed at the RTL
+freeze and held as given figures in the derivative's settings. The
+floorplan check fails on any other die and on a starting utilization more
+than 0.5 points from 52%.
+
+10.5 SRAM arrangement
+---------------------
+
+The derivative keeps the arrangement of the 32 KB block (Naknek-SPM
+Floorplan, section 3). Two rows of eight SRAMs stand against the south and
+north core edges, each row of four facing pairs whose pin edges share a
+channel, with the logic spine between the rows.
+
+The 138 signal pins of ``fakeram7_128x64`` lie on its west edge in half
+the height of the 32 KB macro, 144 nm apart (three M4 tracks of 48 nm)
+against 288 nm. Each channel serves one pair and so takes 276 escapes,
+against 278 on the 32 KB block. The escapes turn from M4 onto the vertical
+layers in the channel. A 12 um channel has 250 M5 tracks (48 nm pitch) and
+333 M3 tracks (36 nm pitch), enough for 276 escapes, which sets the minimum
+channel at 12 um as on the 32 KB block.
+
+The dimensions on the frozen core are listed below.
+
+=============================  ================  ===============================
+Dimension                      Value             Rule
+=============================  ================  ===============================
+SRAM                           16.72 x 21.6 um   kit macro
+channel                        13.662 um         (188.460 - 8 x 16.72) / 4, in
+                                                 whole sites
+row end                        0 um              what the whole sites leave
+spine height                   81.0 um           124.200 - 2 x 21.6
+minimum core                   182 x 88 um       8 x 16.72 + 4 x 12 = 181.76
+                                                 across, 2 x 21.6 + 44 = 87.2
+                                                 high, for a 44 um spine
+=============================  ================  ===============================
+
+Channels of about 15 um and a spine of about 85 um were expected on a
+197 um die. The floorplan script stops when the core is below the minimum
+core above. The minimum of 192 x 128 um for the 42 um macro does not apply
+to the derivative.
+
+Two other arrangements were considered and rejected without a run, for the
+reasons below.
+
+=============================  ================================================
+Arrangement                    Reason
+=============================  ================================================
+four rows of four, two         the spine would be 124.2 - 4 x 21.6 = 37.8 um,
+stacked rows on each edge      below the 44 um minimum, and each channel would
+                               take 552 escapes
+SRAMs turned R90 to face       the M4 supply stripes would run across the rows,
+the spine                      and the SRAM grid would need a different design
+=============================  ================================================
+
+The arrangement was judged at global routing on run ``16k-trial``, with the
+results below. Detailed routing of the same run finished with no
+violations.
+
+===============================================  ==============================
+Result                                           Run ``16k-trial``
+===============================================  ==============================
+global route overflow                            0, after the router's extra
+                                                 iterations
+usage M2, M3, M4                                 17.7%, 29.1%, 32.2%
+usage M5, M6, M7                                 19.3%, 25.9%, 16.3%
+tightest 2.3 um routing cell                     115% of what detailed routing
+                                                 can fill, over 0.8% of the die
+detailed routing violations                      0
+arbitration path setup slack at placement        282.8 ps, arrival 808 ps
+(port request register to SRAM address pin)
+control path setup slack at placement            252.6 ps
+===============================================  ==============================
+
+10.6 Power grid
+---------------
+
+The base grid (Naknek-SPM Floorplan, section 6) has cell rails on M1 and
+M2, M5 straps at 6.144 um for each net in the middle of the free M7 zones,
+M6 at 5.4 um, M8 at 10.8 um and M9 at 7.2 um. The SRAMs' M4 supply stripes
+are joined to the M5 straps that cross them. Each ``fakeram7_128x64`` takes
+its supply through 29 M4 stripes a rail, against 56 on ``fakeram_256x64``.
+On the base grid the current of each stripe and of each M4 to M5 via would
+rise to about 1.96 times the 32 KB block's figure.
+
+The derivative therefore doubles the density of the M5 straps (two
+reservation groups from one VDD strap to the next, in its settings). A strap
+of each net then lies every 3.072 um, one in every free M7 zone, which brings
+the current of each strap and via over an SRAM row back to the base grid's
+figure. The other layers, the M7 reservation and the bumps are as on the base
+grid. The die takes 8 x 5 bump sites of 16 um pads on the 25.2 um
+checkerboard.
+
+The static drop was estimated on placed designs by ``make 16k-ir-trial`` at
+the typical corner, with 1.8 mW for each SRAM, the logic at a toggle rate of
+0.2 and the bump points of the grid stage. The results are listed below.
+
+==============================================  ========  ========
+Placed design                                   VDD       VSS
+==============================================  ========  ========
+release 1.0's placed design                     0.50%     0.69%
+a first placement of the derivative, base grid  0.83%     1.20%
+the same placement, M5 straps doubled           0.49%     0.69%
+run ``16k-trial``                               0.46%     0.88%
+==============================================  ========  ========
+
+These figures rest on the SRAM's typical-only view and are estimates. They
+serve to choose the grid. The sign-off IR check on the routed block decides
+against the limit of 2% a rail, and it has not yet been run on the
+derivative.
+
+10.7 Pins
+---------
+
+The pins are placed by region from the derivative's own netlist, on the
+layers of the 32 KB block (Naknek-SPM Floorplan, section 4). The groups are
+listed below.
+
+=================================  ========  ==========================  ==================
+Ports                              Edge      Span                        Density
+=================================  ========  ==========================  ==================
+``core0_*`` to ``core3_*``         south     one quarter each            about 610 pins on
+                                                                         192.78 um, 0.32 um
+                                                                         a pin
+``fill_*``, ``wb_*``               west      within the spine            about 285 pins
+                                                                         over 81 um
+AHB-Lite, scan                     north     as on the 32 KB block
+=================================  ========  ==========================  ==================
+
+10.8 Stage margins
+------------------
+
+The trial (run ``16k-trial``) was routed with the base grade's margins and
+RC table, and its sign-off extraction then gave each stage's slack loss
+over its 1,000 worst endpoints. The derivative's margins cover the largest
+loss of each stage, as listed below in ps (setup at SS in ``func``, hold at
+FF in both modes).
+
+==============  ==========  ==============  ===========
+Stage           Base grade  Largest loss,   Derivative
+                margin      ``16k-trial``   margin
+==============  ==========  ==============  ===========
+setup, place    130         130.4           135
+setup, tree     115         36.9            115
+setup, global   30          37.5            40
+route
+setup, routed   5           24.4            30
+hold, tree      10          1.4             10
+hold, global    15          2.1             15
+route
+hold, routed    10          2.4             10
+==============  ==========  ==============  ===========
+
+The setup margins at placement and after the tree leave room for slack
+that the later stages spend on purpose, so they are judged by the
+endpoints that met them and then failed, of which there were none. The
+per-layer R and C of M2 to M7 were fitted again to the trial's extraction,
+on the global router's lengths, which brought the error of the summed
+capacitance of nets of 10 um and more from 16.2% to 12.8%. Both results of
+the flow are measured again on the derivative's final run.
+
+10.9 Settings and build
+-----------------------
+
+Every setting of the derivative is held in files of its own configuration,
+listed below, and it builds in its own folder (build/16k).
+``make 16k-TARGET`` runs a flow target on the derivative.
+
+============================================  ==================================
+File                                          Contents
+============================================  ==================================
+16k/settings.tcl                              settings of every stage, with the
+                                              outline, the M5 strap density and
+                                              the margins
+16k/layer_rc.tcl                              RC table refitted on this
+                                              floorplan
+16k/design.json, 16k/design_512.json          design at 256 lines, and revision
+                                              3 at 512 lines for the bench
+16k/rtl.patch, 16k/tb.patch                   revision 3, and the bench's
+                                              line-count patch
+constraints/naknek_spm_16k.func.sdc,          functional and shift constraints
+constraints/naknek_spm_16k.shift.sdc
+signoff/naknek_spm_16k.toml                   sign-off configuration, with the
+                                              limits of ``naknek_spm_16k``
+============================================  ==================================
+
+The released configurations read none of these files and keep their own.
+``make signoff`` compares the final DEFs of releases 1.0 to 1.3 with their
+recorded SHA-256 values and fails on any difference.
