@@ -158,7 +158,22 @@ if {$check_mode eq "func"} {
     set reason "bounded by set_max_delay -ignore_clock_latency, which the model's arcs cannot express because they count from the clock pin"
     set excluded(rst_n)   $reason
     set excluded(hresetn) $reason
-    set excluded(scan_in\[1\],setup) "its chain crosses into hclk, a path $reason"
+    # The chain that holds the hclk flops, from the stitched chains
+    set chains_file [setting CHECK_CHAINS $out_dir/scan_chains.txt]
+    set handle [open $chains_file r]
+    set hclk_chains {}
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] == 5 && [lindex $line 4] eq "hclk"} {
+            lappend hclk_chains [lindex $line 0]
+        }
+    }
+    close $handle
+    if {[llength $hclk_chains] == 0} {
+        fail "no hclk flop in $chains_file"
+    }
+    foreach chain [lsort -unique -integer $hclk_chains] {
+        set excluded(scan_in\[$chain\],setup) "its chain crosses into hclk, a path $reason"
+    }
 }
 
 proc slack_value {value} {
