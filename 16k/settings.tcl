@@ -17,11 +17,16 @@ set layer_rc_file 16k/layer_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Frozen with revision 3: a 3:2 die at 52.10% starting utilization, found
-# from the trial netlist's areas by two outline steps (run 16k-trial). A
-# resynthesis keeps it, and the floorplan check fails when the starting
-# utilization leaves its tolerance.
-set die_width             192.780
+# Frozen with revision 3. Two outline steps on the trial netlist's areas
+# (run 16k-trial) gave a 3:2 die of 192.780 x 128.520 um at 52.10%. The width
+# was then taken 11 sites narrower, to the nearest width that matches
+# release 1.0's die modulo 0.192 um, the common period of the M5 and M7
+# tracks. A mirrored copy then has its reserved M7 stripes and its M5 pins
+# on the tile's tracks with the same second M5 pattern as the 32 KB block;
+# at 192.780 um its pins missed both patterns by 6 nm. A resynthesis keeps
+# this outline, and the floorplan check fails when the starting utilization
+# leaves its tolerance.
+set die_width             192.186
 set die_height            128.520
 set target_utilization    0.52
 set utilization_tolerance 0.005
