@@ -101,6 +101,10 @@ BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-si
 ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
 ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census eco2-vt-twins eco2-bench-bad
 
+# The derivative's own checks after its grade run: the bench's bad variants
+# and the revision 3 proofs
+DERIVATIVE_CHECKS := bench-bad bench-512 rev3-eq rev3-eq-bad
+
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory tech synth place cts route finish gds
@@ -120,9 +124,14 @@ signoff:
 	 for check in $(ECO2_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
-	 $(MAKE) --no-print-directory check-released || { echo "signoff: check-released failed"; status=1; }; \
 	 $(MAKE) --no-print-directory fast-signoff-grade || { echo "signoff: the fast grade failed"; status=1; }; \
+	 $(MAKE) --no-print-directory check-released || { echo "signoff: check-released failed"; status=1; }; \
 	 $(MAKE) --no-print-directory fast-check-abstract-pins || { echo "signoff: fast-check-abstract-pins failed"; status=1; }; \
+	 $(MAKE) --no-print-directory fast-bench-bad || { echo "signoff: fast-bench-bad failed"; status=1; }; \
+	 $(MAKE) --no-print-directory 16k-signoff-grade || { echo "signoff: the 16 KB derivative failed"; status=1; }; \
+	 for check in $(DERIVATIVE_CHECKS); do \
+	     $(MAKE) --no-print-directory 16k-$$check || { echo "signoff: 16k-$$check failed"; status=1; }; \
+	 done; \
 	 exit $$status
 
 # One grade alone: every stage, the sign-off command and the grade's own

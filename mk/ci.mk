@@ -10,17 +10,21 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,placement,goals
 CI_PLACED          := $(BUILD)/pnr/2_place
 CI_EARLY_INPUT     := $(BUILD)/pnr/2_1_global.def
 
-.PHONY: ci ci-base-chain ci-fast-chain
+.PHONY: ci ci-base-chain ci-fast-chain ci-16k-chain ci-16k-function
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
 
-# The fast grade's steps share nothing with the base grade's but the
-# results file, so they run beside them to keep CI near 20 minutes.
+# The fast grade's and the derivative's steps share nothing with the base
+# grade's but the results file, so they run beside them to keep CI near 20
+# minutes.
+	@$(MAKE) --no-print-directory 16k-src
 	@$(MAKE) --no-print-directory ci-fast-chain > $(CI_OUT)/fast_chain.out 2>&1 & fast=$$!; \
+	 $(MAKE) --no-print-directory ci-16k-chain > $(CI_OUT)/16k_chain.out 2>&1 & derivative=$$!; \
+	 $(MAKE) --no-print-directory ci-16k-function > $(CI_OUT)/16k_function.out 2>&1 & function=$$!; \
 	 $(MAKE) --no-print-directory ci-base-chain; \
-	 wait $$fast; \
-	 cat $(CI_OUT)/fast_chain.out
+	 wait $$fast $$derivative $$function; \
+	 cat $(CI_OUT)/fast_chain.out $(CI_OUT)/16k_chain.out $(CI_OUT)/16k_function.out
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' PASS$$' $(CI_OUT)/results.txt || true); \
 	 failed=$$(grep -c ' FAIL$$' $(CI_OUT)/results.txt || true); \
@@ -38,11 +42,23 @@ ci-base-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=scripts    CMD="$(MAKE) --no-print-directory correlate-cases"
 	@$(MAKE) --no-print-directory ci-step STEP=mutant     CMD="$(MAKE) --no-print-directory mutant-proof"
 
+# The function step follows the floorplan step, whose placed design gives
+# the die for the outline goal, as in the base grade's chain
 ci-fast-chain:
-	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-place CMD="$(MAKE) --no-print-directory fast-place-ci"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-early CMD="signoff run signoff/$(TOP)_fast.toml --early build/fast/pnr/2_1_global.def --out build/fast/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-floorplan CMD="$(MAKE) --no-print-directory fast-check-floorplan"
+	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
+
+# The derivative's layout steps, and beside them its function step with the
+# mutants, which is the longest
+ci-16k-chain:
+	@$(MAKE) --no-print-directory ci-step STEP=16k-place CMD="$(MAKE) --no-print-directory 16k-place-ci"
+	@$(MAKE) --no-print-directory ci-step STEP=16k-early CMD="signoff run signoff/naknek_spm_16k.toml --early build/16k/pnr/2_1_global.def --out build/16k/signoff/ci-early -j $(THREADS)"
+	@$(MAKE) --no-print-directory ci-step STEP=16k-floorplan CMD="$(MAKE) --no-print-directory 16k-check-floorplan"
+
+ci-16k-function:
+	@$(MAKE) --no-print-directory ci-step STEP=16k-function CMD="$(MAKE) --no-print-directory ci-16k-function-checks"
 
 # one landing check, recorded whatever its result
 .PHONY: ci-step
@@ -66,7 +82,16 @@ ci-eco1: eco1-src
 ci-eco2: eco2-src
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco2 -j $(THREADS)
 
-# The 1.0 GHz grade's lock, design file and bench at its own clock periods
+# The 1.0 GHz grade's lock, design file and bench at its own clock periods,
+# and its die on the placed design for the outline goal
 .PHONY: ci-fast-function
 ci-fast-function: fast-src
-	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/fast/signoff/ci-function -j $(THREADS)
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,placement,goals -D placed=build/fast/pnr/2_place \
+	    --out build/fast/signoff/ci-function -j $(THREADS)
+
+# The derivative's lock, design file, bench, coverage, mutants and bench
+# goals. It runs beside the derivative's placement, so it reads no layout.
+.PHONY: ci-16k-function-checks
+ci-16k-function-checks: 16k-src
+	signoff run signoff/naknek_spm_16k.toml --only lock,design,bench,coverage,mutants,goals \
+	    --out build/16k/signoff/ci-function -j $(THREADS)

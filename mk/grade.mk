@@ -111,5 +111,7 @@ PATCHES_16K := $(FAST_PATCHES) 16k/rtl.patch 16k/tb.patch
 	 rm -rf $$tmp
 	@echo "16k-src: $(SRC_16K) patched"
 
+# The base grade's exported layout paths and constraints are dropped, so
+# that the derivative's defaults apply.
 16k-%: 16k-src
-	@env -u PNR_OUT -u PNR_NETLIST -u PNR_SDC -u PNR_PLATFORM $(MAKE) --no-print-directory GRADE=16k $*
+	@env -u PNR_OUT -u PNR_NETLIST -u PNR_SDC -u PNR_SHIFT_SDC -u PNR_PLATFORM -u VIEW_SPEF $(MAKE) --no-print-directory GRADE=16k $*
