@@ -3,14 +3,15 @@
 # Derivative wire resistance and capacitance before routing
 # ============================================================================
 #
-# Units are the ASAP7 Liberty's: kohm and fF per micron. M2 to M7 are fitted
-# to the sign-off extraction of the derivative's trial layout (run
-# 16k-trial), against each net's global-route length on each layer, by least
-# squares on the relative error of nets of 10 um and more
+# Units are the ASAP7 Liberty's: kohm and fF per micron. M2 to M7 and the
+# vias are fitted to the sign-off extraction of the derivative's run 16k-5,
+# against each net's global-route length on each layer and its global-route
+# via count, by least squares on the relative error of nets of 10 um and more
 # (flow/fit_layer_rc.py). They are effective values for global-route
 # estimates, not wire properties: the global router puts more wire on M3
-# than the detailed router, and counts short nets in whole routing cells.
-# Vias keep the kit's resistance.
+# than the detailed router, counts short nets in whole routing cells, and
+# counts fewer vias than the routed nets have. The fit gives all vias one
+# factor, 1.48 times the kit's resistance, which each via layer takes here.
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -18,13 +19,13 @@
 
 # The kit's fit gives M1 no capacitance. M1 carries only pin stubs here, so
 # M2's value is used to avoid counting those stubs as free.
-set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.173e-01
-set_layer_rc -layer M2 -resistance 1.974e-02 -capacitance 1.173e-01
-set_layer_rc -layer M3 -resistance 2.297e-02 -capacitance 1.066e-01
-set_layer_rc -layer M4 -resistance 1.711e-02 -capacitance 1.545e-01
-set_layer_rc -layer M5 -resistance 1.787e-02 -capacitance 1.580e-01
-set_layer_rc -layer M6 -resistance 1.110e-02 -capacitance 1.685e-01
-set_layer_rc -layer M7 -resistance 1.484e-02 -capacitance 1.619e-01
+set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.199e-01
+set_layer_rc -layer M2 -resistance 1.991e-02 -capacitance 1.199e-01
+set_layer_rc -layer M3 -resistance 2.304e-02 -capacitance 1.045e-01
+set_layer_rc -layer M4 -resistance 1.690e-02 -capacitance 1.565e-01
+set_layer_rc -layer M5 -resistance 1.727e-02 -capacitance 1.599e-01
+set_layer_rc -layer M6 -resistance 1.140e-02 -capacitance 1.678e-01
+set_layer_rc -layer M7 -resistance 1.503e-02 -capacitance 1.638e-01
 
 # Power-only layers. The grid's drop analysis stops on a layer without
 # resistance (PSM-0021), and the kit gives M8 and M9 none.
@@ -35,14 +36,14 @@ set_layer_rc -layer M9 -resistance 8.90e-03
 # Vias
 # ----------------------------------------------------------------------------
 
-set_layer_rc -via V1 -resistance 1.72e-02
-set_layer_rc -via V2 -resistance 1.72e-02
-set_layer_rc -via V3 -resistance 1.72e-02
-set_layer_rc -via V4 -resistance 1.18e-02
-set_layer_rc -via V5 -resistance 1.18e-02
-set_layer_rc -via V6 -resistance 8.20e-03
-set_layer_rc -via V7 -resistance 8.20e-03
-set_layer_rc -via V8 -resistance 6.30e-03
+set_layer_rc -via V1 -resistance 2.547e-02
+set_layer_rc -via V2 -resistance 2.547e-02
+set_layer_rc -via V3 -resistance 2.547e-02
+set_layer_rc -via V4 -resistance 1.747e-02
+set_layer_rc -via V5 -resistance 1.747e-02
+set_layer_rc -via V6 -resistance 1.214e-02
+set_layer_rc -via V7 -resistance 1.214e-02
+set_layer_rc -via V8 -resistance 9.329e-03
 
 # ----------------------------------------------------------------------------
 # Estimates before global routing
