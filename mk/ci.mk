@@ -50,12 +50,13 @@ ci-fast-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=fast-floorplan CMD="$(MAKE) --no-print-directory fast-check-floorplan"
 	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
 
-# The derivative's layout steps, and beside them its function step with the
-# mutants, which is the longest
+# The derivative's layout steps and the proof of revision 3 against revision
+# 2, and beside them its function step with the mutants
 ci-16k-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=16k-place CMD="$(MAKE) --no-print-directory 16k-place-ci"
 	@$(MAKE) --no-print-directory ci-step STEP=16k-early CMD="signoff run signoff/naknek_spm_16k.toml --early build/16k/pnr/2_1_global.def --out build/16k/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=16k-floorplan CMD="$(MAKE) --no-print-directory 16k-check-floorplan"
+	@$(MAKE) --no-print-directory ci-step STEP=16k-rev3 CMD="$(MAKE) --no-print-directory rev3-eq"
 
 ci-16k-function:
 	@$(MAKE) --no-print-directory ci-step STEP=16k-function CMD="$(MAKE) --no-print-directory ci-16k-function-checks"
