@@ -31,7 +31,12 @@ ran every group of the sign-off command on the working build. The
 ran the timing groups of the sign-off command, ``fast-b`` stopped after the
 tree, the routed rows give the flow's own routed extraction, and
 ``fast-1`` ran every group on the working build. The release 1.3 run gives
-a row for each of the four configurations, the fast grade's last.
+a row for each of the four configurations, the fast grade's last. The
+``16k-`` rows are the 16 KB derivative's, at 1.176 ns on its own outline:
+``16k-trial`` ran the timing and layout groups of the sign-off command on
+the trial, the routed rows give the flow's own routed extraction,
+``16k-3`` and ``16k-5`` ran every group on layouts that were later
+rebuilt, and ``16k-final`` ran every group on the layout of ``16k-6``.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -83,6 +88,14 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``release-1.3``        28        ECO final    +63.5    0       +13.2     0         0    8,863
 ``release-1.3``        28        ECO final    +28.1    0       +8.7      0         0    8,683
 ``release-1.3``        28        sign-off     +53.3    0       +11.1     0         0    8,912
+``16k-trial``          28        partial      +149.4   0       +15.8     0         0    7,318
+``16k-1``              28        routed       +55.4    0       +14.4     0         0    7,381
+``16k-2``              28        routed       +139.6   0       +11.8     0         0    7,290
+``16k-3``              28        sign-off     +149.7   0       +11.0     0         0    7,203
+``16k-4``              28        routed       +139.0   0       +13.0     0         0    7,325
+``16k-5``              28        sign-off     +75.5    0       +11.5     0         0    7,268
+``16k-6``              28        routed       +127.3   0       +12.1     0         0    7,268
+``16k-final``          28        sign-off     +151.0   0       +11.9     0         0    7,268
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -105,5 +118,7 @@ The records below explain the runs that decided something.
   ``eco2-record``, ``release-1.2``)
 - Fast Grade: 1.0 GHz Closure (``fast-trial``, ``fast-b``, ``fast-c``,
   ``fast-e``, ``fast-1``, ``fast-2``, ``release-1.3``)
+- 16 KB Derivative: Trial, Freeze and Closure (``16k-trial`` to
+  ``16k-6``, ``16k-final``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

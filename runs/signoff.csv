@@ -47,6 +47,22 @@ naknek_spm-eco2,setup_slack_ns,0.028135
 naknek_spm-eco2,synth_cells,51247
 naknek_spm-eco2,timed_endpoints,41868
 naknek_spm-eco2,wire_length_um,741304
+naknek_spm_16k,bench_core_accepts_per_cycle,4
+naknek_spm_16k,bench_fill_beats_per_cycle,1
+naknek_spm_16k,bench_load_latency_cycles,4
+naknek_spm_16k,cell_area_um2,7268.25
+naknek_spm_16k,core_area_um2,23333
+naknek_spm_16k,die_area_um2,24699.7
+naknek_spm_16k,excepted_endpoints,573
+naknek_spm_16k,exceptions,14
+naknek_spm_16k,hold_slack_ns,0.011896
+naknek_spm_16k,max_delays_ns,3.676
+naknek_spm_16k,period_ns,1.176
+naknek_spm_16k,power_mw,74.6804
+naknek_spm_16k,setup_slack_ns,0.150956
+naknek_spm_16k,synth_cells,41116
+naknek_spm_16k,timed_endpoints,35030
+naknek_spm_16k,wire_length_um,563267
 naknek_spm_fast,bench_core_accepts_per_cycle,4
 naknek_spm_fast,bench_fill_beats_per_cycle,1
 naknek_spm_fast,bench_load_latency_cycles,4
