@@ -721,7 +721,128 @@ layout, extraction and constraints, and the checks of section 10 pass on
 them. A tile times either grade with the same pins and the views of that
 grade, and must not mix the two grades' models.
 
-15. Open Items
+15. 16 KB Derivative
+====================
+
+The derivative ``naknek_spm_16k`` is the scratchpad with 16 KB, 256 lines
+in sixteen ``fakeram7_128x64`` macros (Naknek-SPM Specification, section
+10). Its function is the 32 KB block's at 256 lines (Naknek-SPM Interface
+Datasheet, section 12), and its clocks, port delays, scan chains, layers
+and supply rules are those of sections 4 to 9. It has its own outline, pins
+and views, all named ``naknek_spm_16k``, so both blocks can stand in one
+chip library, but it is not a drop-in for the 32 KB site. Its views are
+built and checked as in section 10, into build/16k/views, by ``make
+16k-views``.
+
+15.1 Footprint and placement
+----------------------------
+
+The derivative's footprint and the figures that a tile places it by are
+listed below, against the 32 KB block.
+
+================================  ===================  ===================
+Figure                            32 KB block          Derivative
+================================  ===================  ===================
+die                               240.570 x 160.380    192.186 x 128.520
+                                  um                   um
+reserved M7 stripes over the      154                  122
+block
+first stripe from the left edge   2.688 um             2.688 um
+(R0)
+R0 copies side by side: pitch,    242.688 um, 2.118    195.072 um, 2.886
+gap                               um                   um
+MY beside R0: gap                 2.412 um             3.180 um
+bump sites (VDD, VSS)             27, 27               18, 17
+================================  ===================  ===================
+
+The orientations of section 2.1 hold. The die width matches the 32 KB
+block's modulo 0.192 um, so an MY copy needs the same second M5 track
+pattern (offset 0.036 um, pitch 0.048 um) over its pin edges as the 32 KB
+block (section 2.3), and its stripes then lie on the tile's M7 tracks. The
+side-by-side figures are those of the tile check, which keeps at least
+2.0 um between copies.
+
+15.2 Pins
+---------
+
+The pins keep the sides, layers and shapes of section 3, and are placed
+from the derivative's own netlist. The windows below give the span of pin
+centres along the edge from the routed block of run ``16k-6`` (``make
+16k-pin-report``), with x from the west edge and y from the south edge in
+R0.
+
+======================  ======  =======  ======  ======  ===================
+Ports                   In      Out      Edge    Layers  Window (um)
+======================  ======  =======  ======  ======  ===================
+``core0_*``             86      67       south   M5      x 31.404 to 45.996
+``core1_*``             86      67       south   M5      x 70.188 to 93.036
+``core2_*``             86      67       south   M5      x 105.516 to 139.596
+``core3_*``             86      67       south   M5      x 146.220 to 160.812
+``clk``, ``rst_n``      2       0        south   M5      x 94.188 to 98.028
+``fill_*``              145     1        west    M4, M6  y 42.924 to 100.624
+``wb_*``                1       140      west    M4, M6  y 35.728 to 57.360
+AHB-Lite (``h*`` bus)   52      34       north   M5      x 2.124 to 94.092
+``hclk``                1       0        north   M5      x 89.868
+``hresetn``             1       0        north   M5      x 89.580
+``scan_in[i]``,         8       8        north   M5      x 2.028 to 189.996
+``scan_out[i]``
+``scan_en``,            2       0        north   M5      x 94.188 to 95.724
+``test_mode``
+======================  ======  =======  ======  ======  ===================
+
+The core ports each have one address bit fewer (``coreN_req_addr[10:0]``),
+and ``fill_line`` and ``wb_line`` are 8 bits wide. The AHB-Lite window
+includes the four inputs that the block does not read, which the pin placer
+put apart from their group at its west end. The full table is
+``build/16k/views/reports/pins.txt``.
+
+15.3 Supply
+-----------
+
+The supply pins, straps and bump pattern are those of section 5, on the
+smaller die, and the M5 straps stand at twice the density (Naknek-SPM
+Specification, section 10.6). The figures below are from the sign-off run
+``16k-final`` at TT, with the specification's 1.8 mW at full activity added to
+each SRAM, over the 0.7 V nominal supply.
+
+================================  ===================  ===================
+Figure                            Release 1.2          Derivative
+================================  ===================  ===================
+power, workload at TT             74.51 mW             74.68 mW
+supply current on each rail       106 mA               107 mA
+static drop, VDD and VSS          0.79%, 1.02%         1.02%, 1.37%
+================================  ===================  ===================
+
+The SRAMs keep the 32 KB block's power tables, so the block draws about
+the same current from a third less area, and the drop inside the block
+rises a little. The tile's own drop comes on top, and the two together
+must stay within the tile's share of the supply budget.
+
+15.4 Clocks and timing models
+-----------------------------
+
+The tile balances its registers that exchange data with the block to the
+block's clock pin plus the mean insertion, as in section 6. The
+derivative's insertion is listed below, in ps, in mode ``func``.
+
+==========  ======  ======  ======  ======  ======
+Corner      Clock   Min     Mean    Max     Skew
+==========  ======  ======  ======  ======  ======
+SS          clk     214.1   227.6   248.6   34.5
+SS          hclk    110.6   112.7   115.7   5.0
+TT          clk     157.7   167.7   184.0   26.3
+TT          hclk    81.0    83.5    88.1    7.1
+FF          clk     124.3   134.1   148.3   24.0
+FF          hclk    63.9    67.0    72.5    8.6
+==========  ======  ======  ======  ======  ======
+
+The timing models of both modes at SS, TT and FF, their budgets files and
+the portable SDC of each corner are written from the derivative's own
+layout, extraction and constraints. The model, SDC and abstract checks of
+section 10 pass on them, but the tile check of section 10.2 does not
+(section 16).
+
+16. Open Items
 ==============
 
 The following points are known and left open. Each is stated where it
@@ -744,3 +865,9 @@ matters above.
   view and are estimates (section 10.5).
 - The views are rebuilt by ``make views`` and are not kept in the
   repository.
+- The derivative's tile check fails: in its fixed tile, two of the four
+  nets over the copies' reserved M7 stripes are routed around a copy. The
+  same tracks route straight when the tile's margin above and below the
+  copies changes by about 1 um (section 15.4).
+- The derivative's pins, supply and timing models were checked as for the
+  32 KB block, and its abstract was routed only in that tile check.

@@ -595,7 +595,7 @@ standard cells after           about 51,000 in           41,136, of which 7,574
 synthesis                      revision 2 (51,236 in     registers (run
                                release 1.1's netlist)    ``16k-trial``)
 cell ceiling of the limits     100,000                   92,000
-die                            240.570 x 160.380 um      192.780 x 128.520 um
+die                            240.570 x 160.380 um      192.186 x 128.520 um
 =============================  ========================  ========================
 
 Before its first synthesis the derivative was estimated at 46,000 cells,
@@ -660,12 +660,23 @@ first line of 256 is refused and never reaches line 0. The erratum of
 revisions 1 and 2 (Naknek-SPM Interface Datasheet, section 8.3) carries over
 unchanged to revision 3 and the derivative.
 
-Revision 3 at 512 lines is proved equal to revision 2 by the equivalence
-checker (``make rev3-eq``). The two differ by design on reads of offsets
-0x000 (``ID``) and 0x03C (``LINE_COUNT``), so the proof takes a written
-constraint on the AHB address that excludes those reads. An altered copy of
-revision 3 must be found different under the same constraint
-(``make rev3-eq-bad``).
+Revision 3 at 512 lines is proved equal to revision 2 (``make rev3-eq``).
+The two differ by design on reads of offsets 0x000 (``ID``) and 0x03C
+(``LINE_COUNT``), so both are wrapped in a written constraint on the AHB
+address that moves those reads to an unmapped offset. The equivalence
+checker left one register undecided in every set-up tried (the read data
+register while a read of word 0 waits, a state that the constraint keeps
+out of every run from reset), so a sequential miter of the two wrapped
+revisions stands in for it. Both clocks tick freely, the resets are held
+for eight ticks of their clocks and are free after, the reset
+synchronizers power up asserted, registers without a reset power up alike
+in both copies, the SRAMs are cut with their read data
+shared, and every output and every SRAM input pin is compared in every
+step. The copies' equal registers are merged and the rest is proved
+unbounded by property-directed reachability. Zero-delay RTL is compared,
+so the synchronizers' metastability, glitches and scan mode are not. An
+altered copy of revision 3 whose core ports are ready in reset is found
+different with a trace (``make rev3-eq-bad``).
 
 The testbench runs every test of the fast grade's bench on the derivative,
 at 256 lines with ``clk`` at 1.176 ns and ``hclk`` at 2.5 ns. Its error run
@@ -682,27 +693,40 @@ section 2.1), for a starting utilization of 52% in a 3:2 die. The areas
 were measured on the trial netlist of run ``16k-trial`` after the scan swap
 and the tap placement, and the step was repeated by
 ``make 16k-outline-step``. The first step, on a provisional die of
-196.830 x 131.220 um, gave 49.92%. The second step gave the figures below,
-within 0.2 points of the target, so the derivation converged.
+196.830 x 131.220 um, gave 49.92%. The second step gave a die of
+192.780 x 128.520 um (3,490 sites by 460 rows) at 52.10%, within 0.2
+points of the target, so the derivation converged.
+
+The width was then taken to the nearest whole number of sites at which the
+die matches release 1.0's width modulo 0.192 um, the common period of the
+M5 tracks (48 nm) and the M7 tracks (64 nm). A copy mirrored about the y
+axis then has its reserved M7 stripes on the tile's M7 tracks and its M5
+pins on the same second M5 track pattern as the 32 KB block (Naknek-SPM
+Integration Notes, section 2.3). At 192.780 um, such a copy's stripes held
+only seven free tracks each and its M5 pins missed both patterns by 6 nm
+(tile check of the first views). The nearest such width is 11 sites
+narrower. The frozen figures are listed below.
 
 =============================  ==============  =================================
 Quantity                       Value           Note
 =============================  ==============  =================================
-standard cells                 6,328.7 um2     after the scan swap, taps apart
+standard cells                 6,328.8 um2     after the scan swap, taps apart
 taps and end caps              86.8 um2
 SRAMs                          5,778.4 um2     16 x 16.72 x 21.6 um
-core                           188.460 x       23,406.7 um2, 3,490 sites by
+core                           187.866 x       23,333.0 um2, 3,479 sites by
                                124.200 um      460 rows
-die                            192.780 x       24,776.1 um2, ratio 1.5000,
-                               128.520 um      2.16 um core margin
-starting utilization           52.10%          target 52%
+die                            192.186 x       24,699.7 um2, ratio 1.4954
+                               128.520 um      (0.31% under 1.5), 2.16 um core
+                                               margin, 192.186 = 240.570
+                                               (mod 0.192)
+starting utilization           52.26%          target 52%, within 0.5 points
 =============================  ==============  =================================
 
 An outline of about 197 x 131 um was expected at 46,000 cells, and the
 smaller netlist gives the smaller outline. The outline is fixed at the RTL
 freeze and held as given figures in the derivative's settings. The
-floorplan check fails on any other die and on a starting utilization more
-than 0.5 points from 52%.
+floorplan check fails on any other die, on a starting utilization more
+than 0.5 points from 52%, and on a ratio more than 0.5% from 1.5.
 
 10.5 SRAM arrangement
 ---------------------
@@ -726,7 +750,7 @@ The dimensions on the frozen core are listed below.
 Dimension                      Value             Rule
 =============================  ================  ===============================
 SRAM                           16.72 x 21.6 um   kit macro
-channel                        13.662 um         (188.460 - 8 x 16.72) / 4, in
+channel                        13.500 um         (187.866 - 8 x 16.72) / 4, in
                                                  whole sites
 row end                        0 um              what the whole sites leave
 spine height                   81.0 um           124.200 - 2 x 21.6
@@ -788,8 +812,8 @@ reservation groups from one VDD strap to the next, in its settings). A strap
 of each net then lies every 3.072 um, one in every free M7 zone, which brings
 the current of each strap and via over an SRAM row back to the base grid's
 figure. The other layers, the M7 reservation and the bumps are as on the base
-grid. The die takes 8 x 5 bump sites of 16 um pads on the 25.2 um
-checkerboard.
+grid. The frozen die takes 7 x 5 bump sites of 16 um pads on the 25.2 um
+checkerboard (18 VDD, 17 VSS).
 
 The static drop was estimated on placed designs by ``make 16k-ir-trial`` at
 the typical corner, with 1.8 mW for each SRAM, the logic at a toggle rate of
@@ -802,12 +826,14 @@ release 1.0's placed design                     0.50%     0.69%
 a first placement of the derivative, base grid  0.83%     1.20%
 the same placement, M5 straps doubled           0.49%     0.69%
 run ``16k-trial``                               0.46%     0.88%
+run ``16k-5``, frozen outline                   0.42%     0.93%
 ==============================================  ========  ========
 
-These figures rest on the SRAM's typical-only view and are estimates. They
-serve to choose the grid. The sign-off IR check on the routed block decides
-against the limit of 2% a rail, and it has not yet been run on the
-derivative.
+The sign-off IR check on the routed block, at the workload's power with
+1.8 mW added to each SRAM, decides against the limit of 2% a rail. It read
+1.10% and 1.25% on the trial's layout, and 1.02% and 1.37% on the final run
+``16k-final``. All these figures rest on the SRAM's typical-only view and
+are estimates.
 
 10.7 Pins
 ---------
@@ -819,11 +845,13 @@ listed below.
 =================================  ========  ==========================  ==================
 Ports                              Edge      Span                        Density
 =================================  ========  ==========================  ==================
-``core0_*`` to ``core3_*``         south     one quarter each            about 610 pins on
-                                                                         192.78 um, 0.32 um
+``core0_*`` to ``core3_*``         south     one quarter each            614 pins with
+                                                                         ``clk`` and
+                                                                         ``rst_n`` on
+                                                                         192.19 um, 0.31 um
                                                                          a pin
-``fill_*``, ``wb_*``               west      within the spine            about 285 pins
-                                                                         over 81 um
+``fill_*``, ``wb_*``               west      within the spine            287 pins over
+                                                                         81 um
 AHB-Lite, scan                     north     as on the 32 KB block
 =================================  ========  ==========================  ==================
 

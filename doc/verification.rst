@@ -549,3 +549,133 @@ from 3 us to 4 us of simulated time, and in two ``make fast-bench`` runs
 without and with it the run took 0.08 s and 0.10 s and all twelve took
 6.4 s and 7.4 s, while other jobs shared the machine. Gate-level runs and
 the other sign-off checks were not run for this grade's bench.
+
+9. 16 KB Derivative
+===================
+
+The derivative runs revision 3 at 256 lines with ``clk`` at 1.176 ns and
+``hclk`` at 2.5 ns. Its bench is the 1.0 GHz grade's bench with the
+derivative's patch, and it takes the line count from the bench define
+``SPM_LINES``: 256 instantiates ``naknek_spm_16k`` as ``dut``, and 512
+instantiates ``naknek_spm`` (revision 3 at its default). The reference
+model takes its line count from the same define. ``make 16k-bench`` runs
+the twelve runs at 256 lines, ``make 16k-bench-512`` at 512 lines, and
+``make 16k-bench-bad`` the bad variants.
+
+9.1 Ranges at the line count
+----------------------------
+
+Every run takes its addresses and ranges from the line count: random
+traffic covers the 2,048 words, the top-of-array cases use the last four
+lines, and the cases that used lines 256 and up use half the line count
+plus the same offset. A request beyond the array is reported by the bench,
+because the narrower address pins would otherwise wrap it. Every run reads
+``LINE_COUNT`` at start-up and expects exactly the line count.
+
+``+test=errors`` adds, after its own cases (and ``+test=line_limits``
+selects them alone), the cases below. Each expects its result code at both
+line counts, with the limit at the configuration's line count.
+
+=====================================  ============================================
+Case                                   Expected at 256 lines
+=====================================  ============================================
+``ID``, ``LINE_COUNT``                 version 3, 0x100, also after a write of
+                                       all ones
+OPEN, FLUSH, VALIDATE at 255 + 1       accepted, with ``TAG_INFO`` exact, loads
+and 252 + 4                            on all four ports parked with
+                                       ``PARK_LINEn`` = 255 (bit 8 clear)
+at 255 + 2, 252 + 5, 256 + 1,          code 3, and no tag opened, lines 0 to 3
+300 + 1, 511 + 1, 511 + 2, 0 + 257,    and 252 to 255 still valid
+1 + 256, 255 + 0
+a beat dropped on line 255             ``ERR_LOG`` exact, bit 18 clear
+=====================================  ============================================
+
+9.2 Bad variants
+----------------
+
+``make 16k-bench-bad`` applies each variant to a copy of the derivative's
+sources and fails unless ``+test=errors`` fails with the line-range
+checks' own message. Both were caught.
+
+================  =========================================  ================================================
+Variant           Fault                                      Message
+================  =========================================  ================================================
+drop_top_bit      bit 8 of the first line dropped in the     ``line range: OPEN of tag 3 at line 256 count
+                  range check and the stored field           1 of 256 lines gave code 0, expected 3``
+line_count_512    ``LINE_COUNT`` reads 0x200 at 256 lines    ``line range: LINE_COUNT reads 0x00000200, the
+                                                             256-line configuration expects 0x00000100``
+================  =========================================  ================================================
+
+On a copy of revision 2, the dropped top bit passed the other eleven runs,
+so only the new cases catch it.
+
+9.3 Mutants
+-----------
+
+The first draw over the derivative caught 26 of 30 mutants and 17 of 20
+control mutants, with 2 more proved equivalent. Three survivors were
+answered with new checks: ``+test=partial`` sends four partial stores from
+every port to one word of each bank on back-to-back edges and reads them
+back, ``+test=fill`` times one load of each port into a bank pair that
+takes a fill beat every cycle (10 to 12 cycles, six lost cycles before the
+port is aged), and ``+test=sweep`` sends an OPEN's beats while loads keep
+the bank busy, so that an OPEN that does not wait for a buffered store to
+its range is seen. The draw then caught 27 of 30 and 19 of 20. The four
+survivors below change no output, by the reading of the RTL given for
+each. None was proved with a tool.
+
+======  ==========================================  ==============================================
+Mutant  Change                                      Why no output changes
+======  ==========================================  ==============================================
+16      a region command clears a pending bit of    a line is pending only inside an open or
+        line group 7                                cancelling tag or an OPEN in progress, and a
+                                                    region command over such a range is refused
+                                                    (codes 5 and 8), one command at a time
+19      bit 1 of the command op register            the mutated value also feeds the register's
+        inverted                                    hold path, so the bit flips back each cycle,
+                                                    and the op is read only two edges after the
+                                                    load
+24      tag 27 shows free instead of cancelling     the register block stays in its tag command
+        during a CANCEL                             until the tag is fenced, so no read or command
+                                                    sees the cancelling state
+106     bank 2's merge phase not cleared by reset   it can stay high one cycle after reset, while
+                                                    the buffer is empty, and only touches bytes
+                                                    that the next store overwrites
+======  ==========================================  ==============================================
+
+9.4 Four-state check
+--------------------
+
+The four-state check failed on the derivative's bench at 256 and 512
+lines, and on revision 2 with the same stimulus: a load returned its low
+32 bits unknown. A bank's first store since power-up was captured in the
+cycle before an OPEN drain, and the registered OPEN range compare read the
+write-buffer row before any row was written. The idle term of the bank's
+write-back held ``~forced``, so the write-back became unknown and the
+merge took an unknown mask. Started from random two-state values, the same
+run passes, so the fault is one of four-state simulation. Revision 3
+writes the idle term without ``~forced``, which the OR beside it covers,
+so that the write-back's logic function is revision 2's and the check
+passes. Revisions 1 and 2 keep the pessimism, and their own benches never
+line a first store up with an OPEN drain.
+
+9.5 Results
+-----------
+
+All twelve runs passed in Verilator at 256 lines (5.7 s together) and at
+512 lines (8.1 s), and the sign-off run ``16k-final`` gave the figures
+below.
+
+==============================  ===================
+Figure                          ``16k-final``
+==============================  ===================
+``core_accepts_per_cycle``      4.0
+``fill_beats_per_cycle``        1.0
+``load_latency_cycles``         4
+line coverage                   99.5%
+branch coverage                 98.8%
+mutants caught                  27 of 30
+control mutants caught          19 of 20
+==============================  ===================
+
+The simulator runs of the bench (``make 16k-bench-sim``) were not made.

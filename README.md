@@ -5,12 +5,21 @@ Naknek-SPM is the 32 KB near-memory scratchpad of one processing tile: four
 with tagged out-of-order DMA tracking (`NUM_TAGS` = 28), a FLUSH and VALIDATE
 region engine with a 128-bit write-back port, and an AHB-Lite register slave
 on an asynchronous fabric clock. It is implemented flat as `naknek_spm` on
-the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C, and in a
-second grade, `naknek_spm_fast`, for 1.0 GHz in the same site.
+the ASAP7 kit, for an 850 MHz core clock at SS, 0.63 V, 100 C, in a
+second grade, `naknek_spm_fast`, for 1.0 GHz in the same site, and as a
+16 KB derivative, `naknek_spm_16k`, with half the memory on its own
+outline.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.3, signed off.** Release 1.3 is commit f54b9b4 (run
+**Status: Release 1.3, signed off; the 16 KB derivative signed off on the
+working build, not yet released.** The derivative `naknek_spm_16k` (section
+16 KB derivative below) gave SIGNOFF PASS on its final run `16k-final`,
+with both flow results and every project check on its layout but the views' tile check. Its open items are listed under
+Open items below. Release 1.4 waits for its die area to join its locked
+limits.
+
+**Release 1.3, signed off.** Release 1.3 is commit f54b9b4 (run
 `release-1.3`): releases 1.0 to 1.2 unchanged, and a second speed grade,
 `naknek_spm_fast`, the revision 2 block implemented again for a 1.0 GHz
 core clock in the same site (section Fast grade below). `make signoff
@@ -216,6 +225,62 @@ network, 2.41 in sequential and 2.73 in combinational cells. Leakage is
 workload at 1.176 ns, with 2.08 mW of leakage. As for the base grade, the
 SRAM figures rest on the SRAM's typical view and are estimates.
 
+## 16 KB derivative (`naknek_spm_16k`)
+
+![16 KB derivative routed layout](doc/img/16k_routed.png)
+
+The derivative `naknek_spm_16k` is the same block with half the near
+memory: 16 KB as 256 lines in sixteen `fakeram7_128x64` macros, with the
+four core ports, the fill and write-back ports, the AHB-Lite slave,
+`NUM_TAGS` = 28, and every clock, mode, timing, test, layer and power rule
+of the 32 KB block. It is a block of its own, with its own outline, pins
+and views named `naknek_spm_16k`, and is not a drop-in for the 32 KB site.
+Its RTL is revision 3, a patch on revision 2 (`16k/rtl.patch`): the line
+count is a parameter (512 by default), the SRAM wrapper takes the macro
+that fits the depth, a read-only `LINE_COUNT` register sits at 0x03C, and
+written line fields keep every bit, so that line 256 is refused with code 3
+(Naknek-SPM Specification, section 10, and Interface Datasheet, section
+12). Its settings are in 16k/ (`settings.tcl`, `layer_rc.tcl`,
+`design.json`, `tb.patch`), its constraints in
+`constraints/naknek_spm_16k.*.sdc`, and `make 16k-TARGET` builds it in
+build/16k. The released configurations read none of these files.
+
+**Status: signed off on the working build, with one open items.**
+Run `16k-final` (commit e76abee, the layout of run `16k-6`) gave SIGNOFF
+PASS on `naknek_spm_16k` (28 checks passed; antenna, frozen, rebuilt,
+levels, faults not applicable), and wrote the derivative's rows of
+runs/signoff.csv. The project's checks on the same layout passed but for
+the items listed under Open items below. Release 1.4 is not made: the die
+area joins the derivative's locked limits first, and a release run of `make
+signoff` then rebuilds releases 1.0 to 1.3 and the derivative from a clean
+checkout.
+
+| Target | Limit | 32 KB block, release 1.2 | Derivative, `16k-final` |
+|---|---|---|---|
+| Setup, `clk` at SS, `func` | >= 0 at 1.176 ns | +28.1 ps | +151.0 ps |
+| Hold, both modes, every corner | >= 0 | +8.7 ps (FF) | +11.9 ps (FF) |
+| Shift mode setup, 100 MHz | >= 0 | +4.83 ns | +4.83 ns |
+| Port register skew to the mean, clock-pin slew | <= 58.8 ps, <= 60 ps | 18.4 ps, 32.2 ps | 16.5 ps, 31.1 ps |
+| Clock arrival at SS (mean), skew | none | 273 ps, 30 ps | 248 ps, 35 ps |
+| Core accepts per cycle, fill beats per cycle | >= 4.0, >= 1.0 | 4.0, 1.0 | 4.0, 1.0 |
+| Load latency | <= 5 cycles | 4 cycles | 4 cycles |
+| Die, outline | 3:2 at 52%, fixed at RTL freeze | 240.570 x 160.380 um, 38,582.6 um2 | 192.186 x 128.520 um, 24,699.7 um2 (ratio 1.4954), in phase with the 32 KB die for mirrored copies |
+| Starting and final utilization | 52% within 0.5 points | 51.98%, 54.4% | 52.26%, 56.29% |
+| Standard cells | at most 92,000 (derivative) | 51,247 synthesized, 61,412 placed | 41,116 synthesized (7,574 registers), 51,852 placed |
+| LVT, RVT, SLVT cells | SLVT <= 35% | 3,461, 57,951, 0 | 9,333, 42,519, 0 |
+| Clock gates | none | 768 | 714 |
+| Hold buffers (SRAM, port, scan, clk flops) | none | 2,481 (876, 1,220, 186, 199) | 4,365 (2,876, 1,021, 344, 124), none at an SRAM pin |
+| Static IR drop, VDD and VSS | <= 2% per rail at 1.8 mW a SRAM | 0.79%, 1.02% | 1.02%, 1.37% at 1.8 mW a SRAM |
+| Power, workload at TT | none | 74.51 mW | 74.68 mW, an estimate |
+| Standard-cell area | none | 8,682.6 um2 | 7,268.2 um2 |
+| Wire length, overflow, router violations, DRC | none | 741,304 um, 0, 0, none | 563,267 um, 0, 0, none in the draw of 52 windows |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.0% | 99.5%, 98.8% |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 27 of 30, 19 of 20 (survivors argued in Naknek-SPM Verification, section 9.3) |
+| Scan | 8 chains, nearly equal | 1,155 to 1,163 | 946 to 947 flops, shift passes on the routed netlist |
+| Flow results: global-route slack within 30 ps of sign-off, WNS | >= 90% of the 1,000 worst, within 20 ps | 99.8%, +16.6 ps (`release-1.0`) | 100.0% (mean -1.2 ps), 148.9 against 151.0 ps (-2.1); no endpoint that met a stage's margin fails at sign-off |
+
+The power on the workload at TT splits, in mW, into 67.61 in the SRAMs (the specification's 1.8 mW at full activity for each of the 16 added to the SRAM view's own power on the workload), 2.61 in the clock network, 2.12 in sequential and 2.34 in combinational cells, with 2.08 mW of leakage. Release 1.2 gave 67.65, 2.67, 1.99 and 2.20 mW. The SRAM figures rest on the SRAM's typical view and are estimates.
+
 ## Hold and clock-tree buffers
 
 The routed block holds 3,890 hold buffers (267 um2) and 2,079 clock-tree
@@ -242,19 +307,23 @@ Both flow results of the specification are measured on the run above by
 `make correlate` and `make rc-fit` (run records of `full2` to `full6` and
 Release 1.0).
 
-| Result | Limit | Measured on `release-1.0` (as on `full6`) | Fast grade, `release-1.3` |
-|---|---|---|---|
-| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) | 98.4% (mean +12.8 ps) |
-| Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) | 59.9 against 53.3 ps (+6.6) |
-| Endpoints that met a stage's margin and fail at sign-off | none | none, at every stage | none, at every stage |
-| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss after global route | covered after global route (28.6 of 30 ps) and routing; the placement and tree margins did not cover the 180 and 156 ps that the area trade after global routing spent on purpose | covered after global route (32.3 of 45 ps) and routing (no endpoint lost slack), and at the tree (92.4 of 115 ps); the placement margin did not cover 137.9 ps |
+| Result | Limit | Measured on `release-1.0` (as on `full6`) | Fast grade, `release-1.3` | 16 KB derivative, `16k-final` |
+|---|---|---|---|---|
+| Global-route slack within 30 ps of sign-off slack, 1,000 worst endpoints | >= 90% | 99.8% (mean +9.8 ps) | 98.4% (mean +12.8 ps) | 100.0% (mean -1.2 ps) |
+| Global-route WNS against sign-off WNS | within 20 ps | 80.0 against 63.4 ps (+16.6) | 59.9 against 53.3 ps (+6.6) | 148.9 against 151.0 ps (-2.1) |
+| Endpoints that met a stage's margin and fail at sign-off | none | none, at every stage | none, at every stage | none, at every stage |
+| Stage margins against the largest loss of each stage's 1,000 worst endpoints | margin covers loss after global route | covered after global route (28.6 of 30 ps) and routing; the placement and tree margins did not cover the 180 and 156 ps that the area trade after global routing spent on purpose | covered after global route (32.3 of 45 ps) and routing (no endpoint lost slack), and at the tree (92.4 of 115 ps); the placement margin did not cover 137.9 ps | covered at every stage (place 132.4 of 135, tree 27.7 of 115, global route 12.2 of 40 ps; no routed endpoint lost slack) |
 
 The per-layer R and C used before routing are in `flow/layer_rc.tcl`,
 fitted by `flow/fit_layer_rc.py` to the sign-off extraction against
 global-route lengths; the margins are in `flow/pnr_setup.tcl` and derived
 in the specification, section 4.5. The fast grade's are in
 `fast/layer_rc.tcl` (the base grade's values) and `fast/settings.tcl`,
-derived in the specification, section 9.7.
+derived in the specification, section 9.7. The derivative's are in
+`16k/layer_rc.tcl` and `16k/settings.tcl`, derived in the specification,
+section 10.8, and refitted with the vias on run `16k-5`, on which the first
+result missed (87.1% within 30 ps; run record 16 KB Derivative, section
+4.4).
 
 ## Hand-off views
 
@@ -319,10 +388,10 @@ it judges:
 | `eco2-vt-twins` | every LVT master swapped in place has the RVT twin's size, pins and obstructions in the LEFs; a copy with moved pins must fail |
 | `eco2-bench-bad` | two bad variants of the revision 2 RTL, each of which the erratum check must catch |
 
-Then `check-released` compares the final DEFs of releases 1.0, 1.1 and 1.2
-with their recorded SHA-256 sums (a copy of release 1.0's DEF with one added
-byte must fail), and the fast grade is built and signed off with these,
-each also seen to fail on a bad input where it judges:
+Then the fast grade is built and signed off with the checks below, each
+also seen to fail on a bad input where it judges, and `check-released`
+compares the final DEFs of releases 1.0 to 1.3 with their recorded SHA-256
+sums (a copy of release 1.0's DEF with one added byte must fail):
 
 | Check | Target |
 |---|---|
@@ -330,12 +399,50 @@ each also seen to fail on a bad input where it judges:
 | `buffer-census-bad` | the census, which in this grade also fails on a hold cell at an SRAM address, `ce_in` or `we_in` pin; a copy with one such cell must fail |
 | `eq-routed` | the RTL against the fast grade's synthesis, and that netlist against its routed netlist, with the equivalence tool; a copy with an output buffer made an inverter must be found different |
 | `fast-check-abstract-pins` | every pin of the fast grade's abstract equal to release 1.0's; a copy with moved pins must fail |
-| `fast-bench-bad` | two bad variants of the revision 2 RTL whose idle write-back delays a load, each of which the new bench case must catch; run by hand, not by `make signoff` (Naknek-SPM Verification, section 8.2) |
+| `fast-bench-bad` | two bad variants of the revision 2 RTL whose idle write-back delays a load, each of which the new bench case must catch; run by `make signoff` (Naknek-SPM Verification, section 8.2) |
+
+Last, the 16 KB derivative is built and signed off in build/16k
+(`16k-signoff-grade`, with the fast grade's list of checks on its layout),
+then:
+
+| Check | Target |
+|---|---|
+| `16k-bench-bad` | two bad variants of revision 3, one dropping bit 8 of the first line, one giving 0x200 from `LINE_COUNT` at 256 lines, each caught by the line-range checks' own message |
+| `16k-bench-512` | the derivative's bench on revision 3 at 512 lines, all twelve runs |
+| `16k-rev3-eq`, `16k-rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2 under the AHB read constraint; a revision 3 with its core ports ready in reset found different |
 
 ## Open items and known weaknesses
 
-Nothing is pending in `signoff/pending`. The items below are known and
-left open.
+`signoff/pending` holds one row, the derivative's tile check (below). The
+items below are known and left open.
+
+- The 16 KB derivative's tile check (`make 16k-views`) fails: in the
+  check's fixed tile, two of the four nets over the copies' reserved M7
+  stripes are routed around a copy (221 and 177 um for 149 um). The same
+  tracks route straight when the tile's margin above and below the copies
+  is 9.216 or 12.288 um instead of 10.368 um, so the tile's global router
+  grid sends them around. The check stays as it is and fails.
+- The derivative's `make signoff` path (its grade run, checks, proofs and
+  the comparison of releases 1.0 to 1.3) was not run from a clean
+  checkout; each of its parts ran on the working build. Release 1.0's
+  floorplan DEF was rebuilt byte for byte with the changed shared scripts,
+  but the released final DEFs were not rebuilt this time.
+- The proof of revision 3 against revision 2 is a sequential miter with
+  open tools, since the equivalence checker left one point undecided
+  (tools/README.rst). It compares zero-delay RTL with the reset
+  synchronizers powered up asserted; glitches, metastability and scan
+  mode are outside it.
+- Four of the derivative's mutants survive, each argued in the Naknek-SPM
+  Verification, section 9.3, to change no output; none was proved.
+- The four-state pessimism of the write buffer's idle term is fixed only in
+  revision 3. Revisions 1 and 2 keep it; their own benches do not reach it.
+- The derivative's first flow result held on `16k-trial`, `16k-3` and
+  `16k-final` but missed on `16k-5` (87.1%), when the global-route repair
+  had traded its slack down to +82.7 ps. Run `16k-final`'s repair traded
+  little, so it does not show how much of its 100% the via refit gave.
+- The derivative's power and IR drop rest on the SRAM's typical view and
+  are estimates, as for the 32 KB block. The simulator runs of its bench
+  (`make 16k-bench-sim`) were not made.
 
 - Revisions 1 and 2 return code 4 (or 8 for a REGION_CMD) from a command
   served in the cycle after an overlapping tag closes, because the fill
@@ -405,7 +512,6 @@ left open.
 - The fast grade's record rows in runs/signoff.csv are from run `fast-1`,
   before its pins were fixed. The release run's wire length was 1.99%
   under them, close to the record check's 2%.
-- `make fast-bench-bad` is run by hand, not by `make signoff`.
 - The census places SRAM hold cells that lie further up a branch than the
   select's input from their recorded hold paths, which keep the 20 worst
   endpoints of each cell.
@@ -436,8 +542,12 @@ step.
 | `make route-repair` | the routed repair stage alone |
 | `make fast-TARGET` | any target for the 1.0 GHz grade, in build/fast (`make fast-gds`, `make fast-signoff-grade`, ...) |
 | `make fast-bench`, `make fast-bench-bad` | the fast grade's testbench at clk 1.0 ns; its bad RTL variants of the idle write-back case |
-| `make check-released`, `make fast-check-abstract-pins` | releases 1.0 to 1.2 final DEFs against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
+| `make check-released`, `make fast-check-abstract-pins` | releases 1.0 to 1.3 final DEFs against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
 | `make pin-table` | release 1.0's pin shapes for the fast grade's floorplan (fast/pins.tcl) |
+| `make 16k-TARGET` | any target for the 16 KB derivative, in build/16k (`make 16k-gds`, `make 16k-signoff-grade`, `make 16k-views`, ...) |
+| `make 16k-bench`, `make 16k-bench-512`, `make 16k-bench-bad` | the derivative's bench at 256 lines, the same bench on revision 3 at 512 lines, its bad RTL variants |
+| `make rev3-eq`, `make rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2 under the AHB read constraint; an altered copy found different |
+| `make 16k-outline-step`, `make 16k-ir-trial` | the next 3:2 outline step from the last floorplan; the static drop estimate on the placed design |
 
 ## Documents
 
