@@ -245,12 +245,12 @@ written line fields keep every bit, so that line 256 is refused with code 3
 `constraints/naknek_spm_16k.*.sdc`, and `make 16k-TARGET` builds it in
 build/16k. The released configurations read none of these files.
 
-**Status: signed off on the working build, with one open items.**
-Run `16k-final` (commit e76abee, the layout of run `16k-6`) gave SIGNOFF
+**Status: signed off on the working build, with one open item.** Run
+`16k-final` (commit e76abee, the layout of run `16k-6`) gave SIGNOFF
 PASS on `naknek_spm_16k` (28 checks passed; antenna, frozen, rebuilt,
 levels, faults not applicable), and wrote the derivative's rows of
 runs/signoff.csv. The project's checks on the same layout passed but for
-the items listed under Open items below. Release 1.4 is not made: the die
+the tile check listed under Open items below. Release 1.4 is not made: the die
 area joins the derivative's locked limits first, and a release run of `make
 signoff` then rebuilds releases 1.0 to 1.3 and the derivative from a clean
 checkout.
