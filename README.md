@@ -250,7 +250,10 @@ build/16k. The released configurations read none of these files.
 PASS on `naknek_spm_16k` (28 checks passed; antenna, frozen, rebuilt,
 levels, faults not applicable), and wrote the derivative's rows of
 runs/signoff.csv. The project's checks on the same layout passed but for
-the tile check listed under Open items below. Release 1.4 is not made: the die
+the tile check listed under Open items below. The landing checks (`make
+ci`, run by `.ci/run` on a clean clone with an empty home folder) passed 18
+of 18 in 17.9 minutes on commit 5ce2fea, the derivative's included. Release
+1.4 is not made: the die
 area joins the derivative's locked limits first, and a release run of `make
 signoff` then rebuilds releases 1.0 to 1.3 and the derivative from a clean
 checkout.
