@@ -15,9 +15,9 @@ with sixteen ``fakeram7_128x64`` macros (Naknek-SPM Specification, section
 10). Every setting of it is in ``16k/settings.tcl``, ``16k/layer_rc.tcl``,
 its own constraints and its own sign-off configuration, and
 ``make 16k-TARGET`` builds it in build/16k. The shared stages read the top's
-name, the SRAM master and the grid's M5 density from the grade, and release
-1.0's floorplan DEF rebuilt byte for byte from the changed scripts on the
-working build.
+name, the SRAM master and the grid's M5 density from the grade. On the
+working build, releases 1.0 to 1.3 rebuilt from synthesis with the changed
+scripts to their recorded final DEFs (``make check-released``).
 
 The runs below went through the same stages as the 32 KB block, with the
 per-class path reports at each stage (the arbitration cycle into the SRAM
@@ -322,9 +322,11 @@ the SRAM-input branches (2,876).
 - The layout of ``16k-3`` passed sign-off but was built with the base
   grade's shift SDC and the withdrawn row reset; ``16k-5`` passed sign-off
   but missed the first flow result. Neither is the final layout.
-- ``make signoff`` was not run from a clean checkout with the derivative,
-  and the released final DEFs were not rebuilt with the changed shared
-  scripts; release 1.0's floorplan DEF was, byte for byte.
+- ``make signoff`` was not run from a clean checkout with the derivative.
+  On the working build, releases 1.0 to 1.3 were rebuilt from synthesis
+  (ECOs included) with the changed shared scripts, and ``make
+  check-released`` found all four final DEFs equal to their recorded
+  SHA-256 sums (fdeffb61..., 73dfde31..., 850c1bc4..., 5314ffac...).
 - The four surviving mutants are argued, not proved (Naknek-SPM
   Verification, section 9.3).
 - DRC judged 52 of the die's 260 windows in ``16k-final``'s draw; no

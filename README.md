@@ -427,9 +427,10 @@ items below are known and left open.
   grid sends them around. The check stays as it is and fails.
 - The derivative's `make signoff` path (its grade run, checks, proofs and
   the comparison of releases 1.0 to 1.3) was not run from a clean
-  checkout; each of its parts ran on the working build. Release 1.0's
-  floorplan DEF was rebuilt byte for byte with the changed shared scripts,
-  but the released final DEFs were not rebuilt this time.
+  checkout; each of its parts ran on the working build. There, releases
+  1.0 to 1.3 were rebuilt from synthesis (ECOs included) with the changed
+  shared scripts, and `make check-released` found all four final DEFs
+  equal to their recorded SHA-256 sums.
 - The proof of revision 3 against revision 2 is a sequential miter with
   open tools, since the equivalence checker left one point undecided
   (tools/README.rst). It compares zero-delay RTL with the reset
