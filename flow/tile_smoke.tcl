@@ -23,7 +23,7 @@ if {![file exists $abstract_lef]} {
     stop "missing $abstract_lef"
 }
 file mkdir $tile_dir
-file delete $drc_report $route_log
+file delete $drc_report $route_log $tile_dir/tile_smoke.guide
 
 read_lef $TECH_LEF
 if {[catch {read_lef $abstract_lef} message]} {
@@ -48,9 +48,12 @@ set block_width  [$master getWidth]
 set block_height [$master getHeight]
 
 # Both margins are whole multiples of 0.192 um, the common pitch of M4 to M7,
-# so the pins of the R0 copy sit on the tile's tracks.
-set margin_x    [to_dbu 9.216]
-set margin_y    [to_dbu 10.368]
+# so the pins of the R0 copy sit on the tile's tracks. The check runs at these
+# margins; TILE_MARGIN_X and TILE_MARGIN_Y move the copies only for the tile
+# scan (make tile-scan), which measures where the global router's cell grid
+# falls on the copies.
+set margin_x    [to_dbu [setting TILE_MARGIN_X 9.216]]
+set margin_y    [to_dbu [setting TILE_MARGIN_Y 10.368]]
 set keep_out    [to_dbu 2.0]
 set pitch       [to_dbu $MESH_M7_STRIPE_PITCH]
 set first_r0    [to_dbu 2.688]
@@ -95,8 +98,8 @@ if {$second_m5} {
     make_tracks M5 -x_offset 0.036 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 }
 
-puts [format "tile_smoke: die %.3f x %.3f um, copy a R0 at x %.3f, copy b %s at x %.3f, gap %.3f um" \
-    [to_um $die_width] [to_um $die_height] [to_um $x_a] $orient_b [to_um $x_b] [to_um [expr {$x_b - $x_a - $block_width}]]]
+puts [format "tile_smoke: die %.3f x %.3f um, copy a R0 at x %.3f, copy b %s at x %.3f, gap %.3f um, margin y %.3f um" \
+    [to_um $die_width] [to_um $die_height] [to_um $x_a] $orient_b [to_um $x_b] [to_um [expr {$x_b - $x_a - $block_width}]] [to_um $margin_y]]
 
 # ----------------------------------------------------------------------------
 # Track grids
@@ -381,9 +384,17 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 set start [clock milliseconds]
+# TILE_FIRST_ROUTES set to 1 keeps the global router's first routes, overflow
+# and all, in place of the rounds that remove overflow; only the tile scan sets
+# it. The guides are written for the scan's reading.
+set first_routes [setting TILE_FIRST_ROUTES 0]
+set route_options [expr {$first_routes ? {-allow_congestion -congestion_iterations 0} : {}}]
+if {$first_routes} {
+    puts "tile_smoke: the global router's first routes are kept (tile scan setting)"
+}
 with_output_to_variable route_text {
     set route_failed [catch {
-        global_route -verbose
+        global_route -verbose {*}$route_options -guide_file $tile_dir/tile_smoke.guide
         detailed_route -output_drc $drc_report \
             -bottom_routing_layer $MIN_ROUTING_LAYER \
             -top_routing_layer    $MAX_ROUTING_LAYER \

@@ -19,7 +19,7 @@ export VIEW_DIR VIEW_SPEF
 # Every view is built from the final database, then each check runs on the
 # views and on damaged copies, which it must fail.
 .PHONY: views view-files check-abstract tile-smoke check-sdc check-model pin-report
-views: view-files check-abstract tile-smoke check-sdc check-model
+views: view-files check-abstract check-sdc check-model tile-smoke
 	cd $(VIEW_DIR) && sha256sum $$(ls -p | grep -v "/$$" | grep -v "^MANIFEST$$") reports/* > MANIFEST
 	@cat $(VIEW_DIR)/MANIFEST
 
@@ -98,8 +98,8 @@ TILE_RUN  = PNR_OUT=$(TILE_DIR) $(PNR_RUN) flow/tile_smoke.tcl
 tile-smoke:
 	@mkdir -p $(TILE_DIR)/logs
 	@for orient in R0 MY; do \
-	     TILE_ORIENT_B=$$orient TILE_DIR=$(TILE_DIR)/$$orient $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_$$orient.log 2>&1; \
-	     grep "^tile_smoke: [a-z]\|^tile_smoke: PASS\|^tile_smoke: FAIL" $(TILE_DIR)/logs/tile_smoke_$$orient.log | grep -v "^tile_smoke: net "; \
+	     TILE_ORIENT_B=$$orient TILE_DIR=$(TILE_DIR)/$$orient $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_$$orient.log 2>&1 || true; \
+	     awk '/^tile_smoke: wire length/ { faults = 1 } /^tile_smoke: / && !/^tile_smoke: net / || faults && /^  / { print }' $(TILE_DIR)/logs/tile_smoke_$$orient.log; \
 	     grep -q "^tile_smoke: PASS" $(TILE_DIR)/logs/tile_smoke_$$orient.log || exit 1; \
 	 done
 	@if TILE_ORIENT_B=MY TILE_SECOND_M5=0 TILE_DIR=$(TILE_DIR)/one_m5 $(TILE_RUN) > $(TILE_DIR)/logs/tile_smoke_one_m5.log 2>&1; then \
@@ -111,6 +111,32 @@ tile-smoke:
 	     echo "tile_smoke passed the blocked abstract"; exit 1; \
 	 fi
 	@grep "^tile_smoke: FAIL\|^  detour\|^  stripes" $(TILE_DIR)/logs/tile_smoke_blocked.log
+
+# A measurement, not a check: the tile check at other tile margins, and with
+# the global router's first routes kept, so that a detour can be traced to
+# where the router's cell grid falls on the copies. Each run must end in a
+# verdict; the table lists the nets that go around a copy.
+TILE_SCAN_Y := 9.216 9.408 9.600 9.792 9.984 10.176 10.368 10.560 10.752 10.944 11.136 11.328 11.520
+TILE_SCAN_X := 9.024 9.216 9.408 9.600 9.792 9.984 10.176
+
+.PHONY: tile-scan
+tile-scan:
+	@mkdir -p $(TILE_DIR)/scan
+	@rm -f $(TILE_DIR)/scan/scan.txt
+	@run() { \
+	     name=$$1; shift; \
+	     env "$$@" TILE_DIR=$(TILE_DIR)/scan/$$name PNR_OUT=$(TILE_DIR) $(PNR_RUN) flow/tile_smoke.tcl > $(TILE_DIR)/scan/$$name.log 2>&1 || true; \
+	     verdict=$$(grep -o "^tile_smoke: PASS\|^tile_smoke: FAIL" $(TILE_DIR)/scan/$$name.log | cut -d" " -f2); \
+	     test -n "$$verdict" || { echo "tile-scan: $$name ended without a verdict ($(TILE_DIR)/scan/$$name.log)"; return 1; }; \
+	     detours=$$(sed -n "s/^  detour: \([a-z_]*\) is \([0-9.]*\) um long.*/\1 \2/p" $(TILE_DIR)/scan/$$name.log | tr "\n" " "); \
+	     printf "%-22s %-4s %s\n" "$$name" "$$verdict" "$${detours:--}" | tee -a $(TILE_DIR)/scan/scan.txt; \
+	 }; \
+	 for orient in R0 MY; do \
+	     for y in $(TILE_SCAN_Y); do run $${orient}_y$$y TILE_ORIENT_B=$$orient TILE_MARGIN_Y=$$y || exit 1; done; \
+	 done; \
+	 for x in $(TILE_SCAN_X); do run R0_x$$x TILE_ORIENT_B=R0 TILE_MARGIN_X=$$x || exit 1; done; \
+	 for orient in R0 MY; do run $${orient}_first_routes TILE_ORIENT_B=$$orient TILE_FIRST_ROUTES=1 || exit 1; done
+	@echo "tile-scan: $(TILE_DIR)/scan/scan.txt"
 
 # ----------------------------------------------------------------------------
 # Portable constraints
