@@ -840,7 +840,29 @@ The timing models of both modes at SS, TT and FF, their budgets files and
 the portable SDC of each corner are written from the derivative's own
 layout, extraction and constraints. The model, SDC and abstract checks of
 section 10 pass on them, but the tile check of section 10.2 does not
-(section 16).
+(section 15.5).
+
+15.5 Routing over the derivative
+--------------------------------
+
+The derivative's reserved M7 stripes are those of the 32 KB block: eight
+free tracks every 1.536 um, at the same offsets from the block's west
+edge. In the tile check's tile the global router, with its default cells
+of 0.57 um, takes a lone net on a stripe's outer track round the copy when
+the cell column that holds the net holds only that stripe's two outer
+tracks and the copies stand 9.984 to 10.560 um from the tile's north and
+south edges. With the router's first routes kept (OpenROAD's
+``global_route -allow_congestion -congestion_iterations 0``), the same
+nets stay on their tracks with no violations, in R0 and beside a mirrored
+copy. The tracks are therefore usable, and the fault lies in how the
+global router spends its rounds over the narrow free columns.
+
+A tile that routes nets over the derivative should check the length of
+each such net after global routing. Where one goes round the block, its
+cell column holds only the stripe's outer tracks: move the net to an inner
+track of the same stripe, whose column holds more of the stripe. The 32 KB
+block passed the same tile at every margin tried; its copy is wider, so the
+way round it is longer.
 
 16. Open Items
 ==============
@@ -867,7 +889,10 @@ matters above.
   repository.
 - The derivative's tile check fails: in its fixed tile, two of the four
   nets over the copies' reserved M7 stripes are routed around a copy. The
-  same tracks route straight when the tile's margin above and below the
-  copies changes by about 1 um (section 15.4).
+  same tracks route straight at 9 of 13 tile margins above and below the
+  copies, and with the global router's first routes kept (section 15.5).
+  The advice of section 15.5 to move such a net to an inner track was
+  seen to work in one exploratory run only (a lone net one cell column
+  over routed straight), which is not part of the committed scan.
 - The derivative's pins, supply and timing models were checked as for the
   32 KB block, and its abstract was routed only in that tile check.

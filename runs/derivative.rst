@@ -216,12 +216,65 @@ One fault of the tile check remains. In the check's tile, with 10.368 um
 between the copies and the tile's north and south edges, the router takes
 two of the four nets that cross the copies on M7 (track 7 of stripe 100 of
 the left copy, and of stripe 120 of the mirrored copy) around the copy,
-221 and 177 um long for 149 um. With margins of 9.216, 11.52 or
-12.288 um, or beside eight more nets over stripes 99 to 101, the same
-tracks route straight, and the M7 obstructions around them are the same
-as in release 1.0's abstract. The global router's cell grid over this
-tile height, not the abstract, sends those nets around, but the check
-stays as it is and fails, and the item is listed as open.
+220.904 and 176.640 um long for 148.856 um. The check stays as it is and
+fails, and the item is the one row of signoff/pending.
+
+Three causes were weighed, one after the other:
+
+1. *The mirrored copy's tracks* (attempt 1, the outline change of section
+   3). On the first frozen width the mirrored copy's pins and stripes
+   missed the tile's tracks. Moving the die into the 32 KB block's phase
+   put them on track; the two detours stayed.
+2. *The abstract* (attempt 2). The global route of ``a_over_last`` was
+   read from the guides the check now writes: the net leaves its M7 track
+   below the copy, and the router's rounds that remove overflow take it
+   round the copy's east edge, which lies 35 um from the track. Its cell
+   column (0.57 um wide, 165.87 to 166.44 um) holds only the stripe's two
+   outer tracks; the rest of the column is reserved M7. The abstract's M7
+   obstructions are the 32 KB block's, rectangle for rectangle at the same
+   x, so the 32 KB fast grade's views (release 1.3's layout) were put
+   through the same tile at the same settings. With the router's first
+   routes kept (``TILE_FIRST_ROUTES=1``: overflow accepted and no rounds
+   to remove it), all four nets of the derivative's tile stay on their
+   tracks with no violations, in R0 and beside MY (149.208 to 150.120 um
+   for 148.856 um, within the check's allowance). The stripes are open in the
+   abstract; no change to it was found that the block's metal justifies.
+3. *Where the copies fall on the router's cell grid* (measured, not taken
+   as a fix). ``make 16k-tile-scan`` runs the check at 13 tile margins
+   above and below the copies and at 7 margins beside copy a, and
+   ``make fast-tile-scan`` does the same for the 32 KB fast grade. The
+   derivative fails at margins of 9.984 to 10.560 um in y (R0 and MY) and
+   at 9.216 and 9.792 um in x; it passes at the other 9 y and 5 x
+   margins. The 32 KB block passes at all 33. The x margins that fail are
+   those that put track 7 in a cell column with only the stripe's two
+   outer tracks. The 32 KB copy is 48 um wider, so the way round its edge
+   is longer; that this is why it passes is inferred, not measured. The
+   failing band of y margins also depends on the copy's size (the 32 KB
+   copy has none), so a
+   change of the frozen outline would, by this reading, move the band
+   rather than close it, and a tile's own cell grid falls anywhere on
+   the copies. No third change was made or tried.
+
+Scan table of run ``16k-tile-scan`` (``make 16k-tile-scan`` on the
+working build, on the views of the final layout of section 4.5; nets that
+went round, with their length in um). Run ``fast-tile-scan`` (``make
+fast-tile-scan``, same settings) passed all 35 runs.
+
+.. code-block:: text
+
+   R0_y9.216 .. R0_y9.792    PASS  (4 margins)
+   R0_y9.984               FAIL  a_over_last 220.136
+   R0_y10.176              FAIL  a_over_last 220.520
+   R0_y10.368              FAIL  a_over_last 220.904   (the check's margin)
+   R0_y10.560              FAIL  a_over_last 221.288
+   R0_y10.752 .. R0_y11.520  PASS  (5 margins)
+   MY_y9.984 .. MY_y10.560   FAIL  a_over_last 220.136 .. 221.288,
+                                   b_over_last 175.872 .. 177.024
+   MY, the other 9 margins   PASS
+   R0_x9.216, R0_x9.792    FAIL  a_over_last 220.904, 221.014
+   R0, the other 5 x margins PASS
+   R0_first_routes         PASS
+   MY_first_routes         PASS
 
 4.4 Run ``16k-5`` and the correlation
 -------------------------------------
@@ -318,7 +371,10 @@ the SRAM-input branches (2,876).
 ======================
 
 - The tile check fails at its fixed tile margin (section 4.3), and is the
-  one row of signoff/pending.
+  one row of signoff/pending. Two attempts were made and the third cause
+  weighed was measured but not taken as a fix (section 4.3). How the
+  global router prices the detour against a jog was inferred from its
+  guides and the scan, not read from the router.
 - The layout of ``16k-3`` passed sign-off but was built with the base
   grade's shift SDC and the withdrawn row reset; ``16k-5`` passed sign-off
   but missed the first flow result. Neither is the final layout.

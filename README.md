@@ -421,10 +421,18 @@ items below are known and left open.
 
 - The 16 KB derivative's tile check (`make 16k-views`) fails: in the
   check's fixed tile, two of the four nets over the copies' reserved M7
-  stripes are routed around a copy (221 and 177 um for 149 um). The same
-  tracks route straight when the tile's margin above and below the copies
-  is 9.216 or 12.288 um instead of 10.368 um, so the tile's global router
-  grid sends them around. The check stays as it is and fails.
+  stripes are routed around a copy (220.904 and 176.640 um for 148.856
+  um). `make 16k-tile-scan` (run `16k-tile-scan`) shows them on their
+  tracks at 9 of 13 tile margins above and below the copies and with the
+  global router's first routes kept; the 32 KB block's abstract, with the
+  same M7 obstructions, passes at every margin (`make fast-tile-scan`).
+  The detour comes from the global router's cell columns that hold only a
+  stripe's two outer tracks, not from the abstract. Two attempts were
+  made; the third cause weighed, the copies' place on the router's grid,
+  was measured and not taken as a fix (runs/derivative.rst, section 4.3).
+  The check stays as it is and fails, so `make signoff` fails on the
+  derivative. The view checks that follow it in `make views` now run
+  before it.
 - The derivative's `make signoff` path (its grade run, checks, proofs and
   the comparison of releases 1.0 to 1.3) was not run from a clean
   checkout; each of its parts ran on the working build. There, releases
@@ -549,6 +557,7 @@ step.
 | `make check-released`, `make fast-check-abstract-pins` | releases 1.0 to 1.3 final DEFs against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
 | `make pin-table` | release 1.0's pin shapes for the fast grade's floorplan (fast/pins.tcl) |
 | `make 16k-TARGET` | any target for the 16 KB derivative, in build/16k (`make 16k-gds`, `make 16k-signoff-grade`, `make 16k-views`, ...) |
+| `make tile-scan` | the tile check at 13 tile margins above and below the copies, 7 beside them, and with the global router's first routes kept; a measurement for tracing a detour, not a check (`make 16k-tile-scan`, `make fast-tile-scan`) |
 | `make 16k-bench`, `make 16k-bench-512`, `make 16k-bench-bad` | the derivative's bench at 256 lines, the same bench on revision 3 at 512 lines, its bad RTL variants |
 | `make rev3-eq`, `make rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2 under the AHB read constraint; an altered copy found different |
 | `make 16k-outline-step`, `make 16k-ir-trial` | the next 3:2 outline step from the last floorplan; the static drop estimate on the placed design |
