@@ -267,12 +267,14 @@ set copy_nets {
 # Cross nets: ports above and below a track of one stripe, which the router
 # can only join on M7 over the copy. Stripe and track count from the copy's
 # left edge, so track 0 and 7 are the outer tracks of a stripe.
-set cross_nets {
-    a_over_first  a  40   0
-    a_over_last   a  100  7
-    b_over_first  b  30   0
-    b_over_last   b  120  7
-}
+# TILE_LAST_TRACK moves the two nets on track 7 to another track of their
+# stripes; only the tile scan sets it.
+set last_track [setting TILE_LAST_TRACK 7]
+set cross_nets [list \
+    a_over_first  a  40   0 \
+    a_over_last   a  100  $last_track \
+    b_over_first  b  30   0 \
+    b_over_last   b  120  $last_track]
 
 set net_pins  [dict create]
 set off_grid  {}

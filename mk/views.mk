@@ -112,9 +112,10 @@ tile-smoke:
 	 fi
 	@grep "^tile_smoke: FAIL\|^  detour\|^  stripes" $(TILE_DIR)/logs/tile_smoke_blocked.log
 
-# A measurement, not a check: the tile check at other tile margins, and with
-# the global router's first routes kept, so that a detour can be traced to
-# where the router's cell grid falls on the copies. Each run must end in a
+# A measurement, not a check: the tile check at other tile margins, with
+# the global router's first routes kept, and with the nets of track 7 moved
+# to tracks 3 and 4, so that a detour can be traced to where the router's
+# cell grid falls on the copies. Each run must end in a
 # verdict; the table lists the nets that go around a copy.
 TILE_SCAN_Y := 9.216 9.408 9.600 9.792 9.984 10.176 10.368 10.560 10.752 10.944 11.136 11.328 11.520
 TILE_SCAN_X := 9.024 9.216 9.408 9.600 9.792 9.984 10.176
@@ -135,7 +136,8 @@ tile-scan:
 	     for y in $(TILE_SCAN_Y); do run $${orient}_y$$y TILE_ORIENT_B=$$orient TILE_MARGIN_Y=$$y || exit 1; done; \
 	 done; \
 	 for x in $(TILE_SCAN_X); do run R0_x$$x TILE_ORIENT_B=R0 TILE_MARGIN_X=$$x || exit 1; done; \
-	 for orient in R0 MY; do run $${orient}_first_routes TILE_ORIENT_B=$$orient TILE_FIRST_ROUTES=1 || exit 1; done
+	 for orient in R0 MY; do run $${orient}_first_routes TILE_ORIENT_B=$$orient TILE_FIRST_ROUTES=1 || exit 1; done; \
+	 for track in 3 4; do for orient in R0 MY; do run $${orient}_track$$track TILE_ORIENT_B=$$orient TILE_LAST_TRACK=$$track || exit 1; done; done
 	@echo "tile-scan: $(TILE_DIR)/scan/scan.txt"
 
 # ----------------------------------------------------------------------------
