@@ -848,10 +848,10 @@ section 10 pass on them, but the tile check of section 10.2 does not
 The derivative's reserved M7 stripes are those of the 32 KB block: eight
 free tracks every 1.536 um, at the same offsets from the block's west
 edge. In the tile check's tile the global router, with its default cells
-of 0.57 um, takes a lone net on a stripe's outer track round the copy when
-the cell column that holds the net holds only that stripe's two outer
-tracks and the copies stand 9.984 to 10.560 um from the tile's north and
-south edges. With the router's first routes kept (OpenROAD's
+of 0.57 um, takes a lone net on a stripe's outer track round the copy when the cell
+column that holds the net holds only two or three of that stripe's tracks
+and the copies stand 9.984 to 10.560 um from the tile's north and south
+edges. With the router's first routes kept (OpenROAD's
 ``global_route -allow_congestion -congestion_iterations 0``), the same
 nets stay on their tracks with no violations, in R0 and beside a mirrored
 copy. The tracks are therefore usable, and the fault lies in how the
@@ -859,8 +859,10 @@ global router spends its rounds over the narrow free columns.
 
 A tile that routes nets over the derivative should check the length of
 each such net after global routing. Where one goes round the block, its
-cell column holds only the stripe's outer tracks: move the net to an inner
-track of the same stripe, whose column holds more of the stripe. The 32 KB
+cell column holds only a few of the stripe's tracks: move the net to an
+inner track of the same stripe, whose column holds more of the stripe. In
+the tile check's tile, the two nets that go round from track 7 stay on
+their tracks when moved to track 3 or 4. The 32 KB
 block passed the same tile at every margin tried; its copy is wider, so the
 way round it is longer.
 
@@ -892,7 +894,6 @@ matters above.
   same tracks route straight at 9 of 13 tile margins above and below the
   copies, and with the global router's first routes kept (section 15.5).
   The advice of section 15.5 to move such a net to an inner track was
-  seen to work in one exploratory run only (a lone net one cell column
-  over routed straight), which is not part of the committed scan.
+  tried only on the two nets of the tile check's tile.
 - The derivative's pins, supply and timing models were checked as for the
   32 KB block, and its abstract was routed only in that tile check.

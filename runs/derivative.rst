@@ -226,19 +226,27 @@ Three causes were weighed, one after the other:
    missed the tile's tracks. Moving the die into the 32 KB block's phase
    put them on track; the two detours stayed.
 2. *The abstract* (attempt 2). The global route of ``a_over_last`` was
-   read from the guides the check now writes: the net leaves its M7 track
-   below the copy, and the router's rounds that remove overflow take it
-   round the copy's east edge, which lies 35 um from the track. Its cell
-   column (0.57 um wide, 165.87 to 166.44 um) holds only the stripe's two
-   outer tracks; the rest of the column is reserved M7. The abstract's M7
+   read from the guides the check now writes: the net leaves M7 in the
+   first cell row at the tile's south edge, runs up on M3 to 9.69 um, just
+   below the copy, goes east on M2 to the gap between the copies (201.78
+   to 202.35 um), up on M3 and back west on M4 along the north edge. The
+   copy's east edge lies 35 um from the track. Kept to its first route
+   (below), the net stays on M7. Its cell
+   column (0.57 um wide, 165.87 to 166.44 um) holds only tracks 6 and 7
+   of the stripe; the rest of the column is reserved M7. The column of
+   ``b_over_last`` (391.59 to 392.16 um) holds tracks 5 to 7 of its
+   stripe. The abstract's M7
    obstructions are the 32 KB block's, rectangle for rectangle at the same
    x, so the 32 KB fast grade's views (release 1.3's layout) were put
    through the same tile at the same settings. With the router's first
    routes kept (``TILE_FIRST_ROUTES=1``: overflow accepted and no rounds
    to remove it), all four nets of the derivative's tile stay on their
    tracks with no violations, in R0 and beside MY (149.208 to 150.120 um
-   for 148.856 um, within the check's allowance). The stripes are open in the
-   abstract; no change to it was found that the block's metal justifies.
+   for 148.856 um, within the check's allowance). Moved to tracks 3 or 4
+   of the same stripes, whose cell columns hold five or six of the
+   stripe's tracks, the two nets stay on their tracks at the check's own
+   settings, in R0 and beside MY. The stripes are open in the abstract;
+   no change to it was found that the block's metal justifies.
 3. *Where the copies fall on the router's cell grid* (measured, not taken
    as a fix). ``make 16k-tile-scan`` runs the check at 13 tile margins
    above and below the copies and at 7 margins beside copy a, and
@@ -246,8 +254,8 @@ Three causes were weighed, one after the other:
    derivative fails at margins of 9.984 to 10.560 um in y (R0 and MY) and
    at 9.216 and 9.792 um in x; it passes at the other 9 y and 5 x
    margins. The 32 KB block passes at all 33. The x margins that fail are
-   those that put track 7 in a cell column with only the stripe's two
-   outer tracks. The 32 KB copy is 48 um wider, so the way round its edge
+   those that put track 7 in a cell column with only tracks 6 and 7 of
+   the stripe. The 32 KB copy is 48 um wider, so the way round its edge
    is longer; that this is why it passes is inferred, not measured. The
    failing band of y margins also depends on the copy's size (the 32 KB
    copy has none), so a
@@ -258,7 +266,7 @@ Three causes were weighed, one after the other:
 Scan table of run ``16k-tile-scan`` (``make 16k-tile-scan`` on the
 working build, on the views of the final layout of section 4.5; nets that
 went round, with their length in um). Run ``fast-tile-scan`` (``make
-fast-tile-scan``, same settings) passed all 35 runs.
+fast-tile-scan``, same settings) passed all 39 runs.
 
 .. code-block:: text
 
@@ -275,6 +283,8 @@ fast-tile-scan``, same settings) passed all 35 runs.
    R0, the other 5 x margins PASS
    R0_first_routes         PASS
    MY_first_routes         PASS
+   R0_track3, MY_track3    PASS
+   R0_track4, MY_track4    PASS
 
 4.4 Run ``16k-5`` and the correlation
 -------------------------------------

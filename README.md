@@ -426,8 +426,9 @@ items below are known and left open.
   tracks at 9 of 13 tile margins above and below the copies and with the
   global router's first routes kept; the 32 KB block's abstract, with the
   same M7 obstructions, passes at every margin (`make fast-tile-scan`).
-  The detour comes from the global router's cell columns that hold only a
-  stripe's two outer tracks, not from the abstract. Two attempts were
+  Moved to tracks 3 or 4 of the same stripes, the two nets stay on their
+  tracks. The detour comes from the global router's cell columns that
+  hold only two or three of a stripe's tracks, not from the abstract. Two attempts were
   made; the third cause weighed, the copies' place on the router's grid,
   was measured and not taken as a fix (runs/derivative.rst, section 4.3).
   The check stays as it is and fails, so `make signoff` fails on the
@@ -557,7 +558,7 @@ step.
 | `make check-released`, `make fast-check-abstract-pins` | releases 1.0 to 1.3 final DEFs against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
 | `make pin-table` | release 1.0's pin shapes for the fast grade's floorplan (fast/pins.tcl) |
 | `make 16k-TARGET` | any target for the 16 KB derivative, in build/16k (`make 16k-gds`, `make 16k-signoff-grade`, `make 16k-views`, ...) |
-| `make tile-scan` | the tile check at 13 tile margins above and below the copies, 7 beside them, and with the global router's first routes kept; a measurement for tracing a detour, not a check (`make 16k-tile-scan`, `make fast-tile-scan`) |
+| `make tile-scan` | the tile check at 13 tile margins above and below the copies, 7 beside them, with the global router's first routes kept, and with the nets of track 7 on tracks 3 and 4; a measurement for tracing a detour, not a check (`make 16k-tile-scan`, `make fast-tile-scan`) |
 | `make 16k-bench`, `make 16k-bench-512`, `make 16k-bench-bad` | the derivative's bench at 256 lines, the same bench on revision 3 at 512 lines, its bad RTL variants |
 | `make rev3-eq`, `make rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2 under the AHB read constraint; an altered copy found different |
 | `make 16k-outline-step`, `make 16k-ir-trial` | the next 3:2 outline step from the last floorplan; the static drop estimate on the placed design |
