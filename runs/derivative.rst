@@ -342,6 +342,18 @@ it), so the run does not show how much of the correlation the via refit
 gave and how much the lighter repair. The refitted table read the summed
 net resistance of this run 6.0% off, the fit itself 6.1%.
 
+4.6 Clean-checkout run ``16k-clean``
+------------------------------------
+
+Run ``16k-clean`` ran ``make 16k-signoff-grade`` on a clean clone of commit
+74c2e86 with an empty build folder, then ``make 16k-bench-bad``,
+``16k-bench-512``, ``16k-rev3-eq``, ``16k-rev3-eq-bad`` and
+``16k-tile-scan``, in 76 minutes. It rebuilt the final DEF of ``16k-6``
+byte for byte (SHA-256 e622282f2eac4434...), and the sign-off command gave
+SIGNOFF PASS with 28 checks; every figure of its report equals
+``16k-final``'s, run times aside. Every project check passed but the tile
+check, and the tile scan gave the table of section 4.3.
+
 5. Figures against the 32 KB Block
 ==================================
 
