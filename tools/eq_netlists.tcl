@@ -7,6 +7,11 @@
 #
 # Takes the scan outputs off both netlists, writes the job into EQ_DIR, runs
 # eqcheck there and exits with its code: only 0 is a pass.
+#
+# With EQ_RESET set to pairs of a reset port and its asserted value (for
+# example "rst_n 0 hresetn 0"), both netlists start from that reset held for
+# eight cycles instead of from any state (mode reset). The bad case of
+# ECO 1 uses it, so that the difference is searched from reset.
 
 lassign $argv platform_tcl eq_dir golden candidate threads wall_s
 set top naknek_spm
@@ -79,7 +84,26 @@ puts $job "input_paths: \['golden/$top.v', 'candidate/$top.v'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: [quoted $SLOW_LIB_FILES]"
-puts $job "mode: replace"
+set resets {}
+if {[info exists ::env(EQ_RESET)]} {
+    set resets [string trim $::env(EQ_RESET)]
+}
+if {$resets eq ""} {
+    puts $job "mode: replace"
+} else {
+    if {[llength $resets] % 2} {
+        fail 5 "EQ_RESET needs pairs of a port and a value: $resets"
+    }
+    set held_resets {}
+    foreach {port value} $resets {
+        lappend held_resets "$port: $value"
+    }
+    puts $job "mode: reset"
+    puts $job "reset: {[join $held_resets {, }]}"
+    puts $job "reset_cycles: 8"
+    # The bridge and mailbox payloads have no reset
+    puts $job "unset_registers: chosen_after_reset"
+}
 puts $job "coarse_cells: true"
 puts $job "clock: [quoted $clocks]"
 # Two clocks: glitches and crossings are left to the crossing check
