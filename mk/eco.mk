@@ -154,7 +154,10 @@ eco1-views:
 # netlist against the ECO's routed netlist. A single proof from the RTL to
 # the routed netlist found no register relation within 30 minutes, since
 # the hints of either synthesis describe another netlist. The release's
-# synthesized netlist against the ECO's must fail as not equivalent.
+# synthesized netlist against the ECO's must fail as not equivalent, searched
+# from both resets: with registers free the proof could end undecided.
+ECO1_EQ_BAD_RESET := rst_n 0 hresetn 0
+
 .PHONY: eco1-eq
 eco1-eq: eco1-synth
 	$(EQ_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_synth $(ECO1_SYNTH) $(ECO1_OUT)/synth/hints \
@@ -162,8 +165,8 @@ eco1-eq: eco1-synth
 	$(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_layout $(ECO1_SYNTH) $(ECO1_FINAL_DEF:.def=.v) \
 	    $(THREADS) $(EQ_WALL_S)
 	@code=0; \
-	 $(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_bad $(SYNTH_NETLIST) $(ECO1_FINAL_DEF:.def=.v) \
-	     $(THREADS) $(EQ_WALL_S) > $(ECO1_OUT)/eq_bad.log 2>&1 || code=$$?; \
+	 EQ_RESET="$(ECO1_EQ_BAD_RESET)" $(EQ_NETLISTS_RUN) $(TECH_PLATFORM) $(ECO1_OUT)/eq_bad $(SYNTH_NETLIST) \
+	     $(ECO1_FINAL_DEF:.def=.v) $(THREADS) $(EQ_WALL_S) > $(ECO1_OUT)/eq_bad.log 2>&1 || code=$$?; \
 	 tail -n 1 $(ECO1_OUT)/eq_bad.log; \
 	 test $$code -eq 1 && grep -q "^eq_netlists: .*exit 1 " $(ECO1_OUT)/eq_bad.log \
 	     || { echo "eco1-eq: the release netlist was not found different (exit $$code)"; exit 1; }
