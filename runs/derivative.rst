@@ -354,6 +354,65 @@ SIGNOFF PASS with 28 checks; every figure of its report equals
 ``16k-final``'s, run times aside. Every project check passed but the tile
 check, and the tile scan gave the table of section 4.3.
 
+4.7 Clean-checkout runs of ``make signoff``
+-------------------------------------------
+
+``make signoff`` builds releases 1.0 to 1.3 and then the derivative, one
+after the other. It was started twice on a clean clone with an empty build
+folder, and neither run reached its end.
+
+Run ``make-signoff-1`` (commit 74c2e86, on an earlier machine) gave SIGNOFF
+PASS on ``naknek_spm`` (29 checks, the lock compared), ``naknek_spm-eco1``
+(30) and ``naknek_spm-eco2`` (30). Its ``eco1-eq`` failed: the bad case,
+the release's netlist against ECO 1's routed netlist, ended undecided
+(exit 2), and five reruns of the same job ended with exit 1. The machine
+stopped while the fast grade was being built, so the fast grade, ``make
+check-released`` and the derivative's part did not run, and its logs were
+lost with the machine.
+
+Run ``make-signoff-2`` (commit b381daf) rebuilt release 1.0's final DEF
+(fdeffb61...) and gave SIGNOFF PASS on ``naknek_spm`` (29 checks, the lock
+compared), with every project check of the base grade passing. It rebuilt
+ECO 1's final DEF (73dfde31...) and gave SIGNOFF PASS on
+``naknek_spm-eco1`` (30 checks). Its ``eco1-eq`` failed as in the first run:
+the bad case ended undecided (exit 2) after about 100 s, and so did a rerun
+of the same job. It rebuilt ECO 2's final DEF (850c1bc4...) and gave
+SIGNOFF PASS on ``naknek_spm-eco2`` (30 checks), and every check of ECO 2
+passed. It was then stopped as the fast grade's synthesis began.
+
+The parts that the run would reach last ran at the same time on clean
+clones of b381daf of their own:
+
+- ``fast-clean`` ran ``make fast-signoff-grade``: the fast grade's final DEF
+  came out as release 1.3's (5314ffac...), the sign-off command gave SIGNOFF
+  PASS on ``naknek_spm_fast`` (29 checks, the lock compared), and every
+  check of the grade passed. ``make fast-bench-bad`` then caught both bad
+  variants. ``make fast-check-abstract-pins`` failed there, since it reads
+  the base grade's views and that clone had built none; given the views of
+  ``make-signoff-2`` (``BASE_ABSTRACT``), it found the 1,015 pins equal and
+  failed the copy with moved pins, as it must.
+- ``16k-clean-2`` ran ``make 16k-signoff-grade`` and the derivative's checks
+  of ``make signoff``. It rebuilt the final DEF of ``16k-6`` (e622282f...),
+  and the sign-off command gave SIGNOFF PASS on ``naknek_spm_16k`` with 29
+  checks, the lock compared, with the figures of ``16k-final``. Every
+  project check passed but the tile check (section 4.3). ``make
+  16k-bench-bad``, ``16k-bench-512``, ``16k-rev3-eq`` and ``16k-rev3-eq-bad``
+  then passed, and ``make 16k-tile-scan`` gave the table of section 4.3.
+
+``make check-released`` did not run in a build folder that one run had
+built in full. The final DEFs' SHA-256 sums that the runs above wrote to
+their logs equal those of signoff/released.sha256 for all four layouts:
+releases 1.0, 1.1 and 1.2 (ECO 2's final DEF 850c1bc4...) from
+``make-signoff-2`` and release 1.3's fast grade from ``fast-clean``. ``make
+check-released`` on a copy of ``make-signoff-2``'s build folder, with the
+fast grade's final DEF of ``fast-clean`` added, passed on the four files and
+failed its changed copy of release 1.0's layout, as it must.
+
+After these runs ``make eco1-eq`` searches the bad case from both resets
+(commit dcde2b0; the tools' README gives the runs). On a copy of the build
+folder of ``make-signoff-2`` it passed: both proofs of ECO 1 held, and the
+release's netlist was found different at ``hrdata[8]`` after 539 s.
+
 5. Figures against the 32 KB Block
 ==================================
 
@@ -400,11 +459,12 @@ the SRAM-input branches (2,876).
 - The layout of ``16k-3`` passed sign-off but was built with the base
   grade's shift SDC and the withdrawn row reset; ``16k-5`` passed sign-off
   but missed the first flow result. Neither is the final layout.
-- ``make signoff`` was not run from a clean checkout with the derivative.
-  On the working build, releases 1.0 to 1.3 were rebuilt from synthesis
-  (ECOs included) with the changed shared scripts, and ``make
-  check-released`` found all four final DEFs equal to their recorded
-  SHA-256 sums (fdeffb61..., 73dfde31..., 850c1bc4..., 5314ffac...).
+- ``make signoff`` did not run to its end from a clean checkout (section
+  4.7): the second run was stopped for lack of time as the fast grade
+  began, and its last parts ran on clean clones of their own; ``make
+  check-released`` ran on a build folder assembled from those runs. The
+  changed ``eco1-eq`` passed on a copy of a build folder, not within a whole
+  ``make signoff`` run.
 - The four surviving mutants are argued, not proved (Naknek-SPM
   Verification, section 9.3).
 - DRC judged 52 of the die's 260 windows in ``16k-final``'s draw; no

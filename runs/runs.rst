@@ -37,8 +37,8 @@ a row for each of the four configurations, the fast grade's last. The
 the trial, the routed rows give the flow's own routed extraction,
 ``16k-3`` and ``16k-5`` ran every group on layouts that were later
 rebuilt, ``16k-final`` ran every group on the layout of ``16k-6``, and
-``16k-clean`` rebuilt that layout from a clean checkout and ran every group
-on it.
+``16k-clean`` and ``16k-clean-2`` rebuilt that layout from clean checkouts
+and ran every group on it.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -99,6 +99,7 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``16k-6``              28        routed       +127.3   0       +12.1     0         0    7,268
 ``16k-final``          28        sign-off     +151.0   0       +11.9     0         0    7,268
 ``16k-clean``          28        sign-off     +151.0   0       +11.9     0         0    7,268
+``16k-clean-2``        28        sign-off     +151.0   0       +11.9     0         0    7,268
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -122,6 +123,6 @@ The records below explain the runs that decided something.
 - Fast Grade: 1.0 GHz Closure (``fast-trial``, ``fast-b``, ``fast-c``,
   ``fast-e``, ``fast-1``, ``fast-2``, ``release-1.3``)
 - 16 KB Derivative: Trial, Freeze and Closure (``16k-trial`` to
-  ``16k-6``, ``16k-final``, ``16k-clean``)
+  ``16k-6``, ``16k-final``, ``16k-clean``, ``16k-clean-2``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - RTL Freeze

@@ -12,12 +12,13 @@ outline.
 
 ![Routed layout](doc/img/routed.png)
 
-**Status: Release 1.3, signed off; the 16 KB derivative signed off on the
-working build, not yet released.** The derivative `naknek_spm_16k` (section
-16 KB derivative below) gave SIGNOFF PASS on its final run `16k-final`,
-with both flow results and every project check on its layout but the views' tile check. Its open items are listed under
-Open items below. Release 1.4 waits for its die area to join its locked
-limits.
+**Status: Release 1.3, signed off; the 16 KB derivative signed off, not
+yet released.** The derivative `naknek_spm_16k` (section 16 KB derivative
+below) gave SIGNOFF PASS on its final run `16k-final`, with both flow
+results and every project check on its layout but the views' tile check,
+and a clean checkout of commit b381daf rebuilt the same layout with the
+same result (run `16k-clean-2`). Its open items are listed under Open
+items below. Release 1.4 waits for its die area to join its locked limits.
 
 **Release 1.3, signed off.** Release 1.3 is commit f54b9b4 (run
 `release-1.3`): releases 1.0 to 1.2 unchanged, and a second speed grade,
@@ -245,18 +246,24 @@ written line fields keep every bit, so that line 256 is refused with code 3
 `constraints/naknek_spm_16k.*.sdc`, and `make 16k-TARGET` builds it in
 build/16k. The released configurations read none of these files.
 
-**Status: signed off on the working build, with one open item.** Run
-`16k-final` (commit e76abee, the layout of run `16k-6`) gave SIGNOFF
-PASS on `naknek_spm_16k` (28 checks passed; antenna, frozen, rebuilt,
-levels, faults not applicable), and wrote the derivative's rows of
-runs/signoff.csv. The project's checks on the same layout passed but for
-the tile check listed under Open items below. The landing checks (`make
-ci`, run by `.ci/run` on a clean clone with an empty home folder) passed 18
-of 18 in 17.9 minutes on commit 5ce2fea, the derivative's included. Release
-1.4 is not made: the die
-area joins the derivative's locked limits first, and a release run of `make
-signoff` then rebuilds releases 1.0 to 1.3 and the derivative from a clean
-checkout.
+**Status: signed off, with one open item.** Run `16k-final` (commit
+e76abee, the layout of run `16k-6`) gave SIGNOFF PASS on `naknek_spm_16k`
+and wrote the derivative's rows of runs/signoff.csv; its figures are below.
+The project's checks on the same layout passed but for the tile check
+listed under Open items below. Two clean checkouts rebuilt that layout
+byte for byte (final DEF e622282f...): run `16k-clean` (commit 74c2e86)
+and run `16k-clean-2` (commit b381daf), which gave SIGNOFF PASS with 29
+checks, the lock compared (antenna, frozen, rebuilt, levels, faults not
+applicable), and the same figures. `make signoff` from a clean checkout
+did not run to its end; its parts ran on clean clones, and where each
+stopped is in the run record 16 KB Derivative: Trial, Freeze and Closure,
+section 4.7. The landing checks (`make ci`, run by `.ci/run` on a clean
+clone with an empty home folder) passed 18 of 18 on commit dcde2b0, the
+derivative's included, in 25.5 minutes while three other runs shared the
+machine (18.6 minutes alone, on commit 92dc275). Release 1.4 is not made:
+the die area joins the derivative's locked limits first, and a release run
+of `make signoff` then rebuilds releases 1.0 to 1.3 and the derivative from
+a clean checkout.
 
 | Target | Limit | 32 KB block, release 1.2 | Derivative, `16k-final` |
 |---|---|---|---|
@@ -374,7 +381,7 @@ bad input:
 |---|---|
 | `eco1-check-routed`, `eco1-scan-sim`, `eco1-views` | the routed checks, the scan shift through all eight chains and the hand-off views with their checks, on the ECO's layout; the abstract must be the same file as release 1.0's |
 | `eco1-xcheck` | the four-state check on the patched RTL |
-| `eco1-eq` | the patched RTL against its synthesis, and that netlist against the ECO's routed netlist, with the equivalence tool; the release's netlist must be found different |
+| `eco1-eq` | the patched RTL against its synthesis, and that netlist against the ECO's routed netlist, with the equivalence tool; the release's netlist must be found different, searched from both resets |
 | `eco1-mark-proof` | k-induction proof of the count's per-port mark over the patched core port; a wrong reference must fail |
 | `eco1-bench-bad` | nine bad variants of the patched RTL, each of which a bench run must catch |
 | `eco1-repair-demo` | the routed repair stage acting on a copy of the ECO's database with a raised hold margin |
@@ -430,16 +437,28 @@ items below are known and left open.
   tracks. The detour comes from the global router's cell columns that
   hold only two or three of a stripe's tracks, not from the abstract. Two attempts were
   made; the third cause weighed, the copies' place on the router's grid,
-  was measured and not taken as a fix (runs/derivative.rst, section 4.3).
+  was measured and not taken as a fix (run record 16 KB Derivative: Trial,
+  Freeze and Closure, section 4.3).
   The check stays as it is and fails, so `make signoff` fails on the
   derivative. The view checks that follow it in `make views` now run
   before it.
-- The derivative's `make signoff` path (its grade run, checks, proofs and
-  the comparison of releases 1.0 to 1.3) was not run from a clean
-  checkout; each of its parts ran on the working build. There, releases
-  1.0 to 1.3 were rebuilt from synthesis (ECOs included) with the changed
-  shared scripts, and `make check-released` found all four final DEFs
-  equal to their recorded SHA-256 sums.
+- `make signoff` did not run to its end from a clean checkout. Run
+  `make-signoff-2` (commit b381daf) gave SIGNOFF PASS on releases 1.0,
+  1.1 and 1.2, with every project check passing but `eco1-eq` (next item),
+  and was stopped for lack of time as the fast grade began. The fast
+  grade and the derivative (its tile check aside) passed on clean clones
+  of their own (`fast-clean`, `16k-clean-2`), and `make
+  check-released` ran on a build folder assembled from those runs' four
+  final DEFs, all equal to the recorded sums (run record 16 KB Derivative,
+  section 4.7).
+- `eco1-eq` failed in both clean runs of `make signoff`: the equivalence
+  checker left its bad case (release 1.0's netlist against ECO 1's routed
+  netlist, registers free) undecided, where five reruns on an earlier
+  machine had decided it. The bad case is now searched from both resets,
+  which decided it in three runs of three (the tools' README in tools/); the good
+  proofs keep registers free. `make eco1-eq` with the change passed on a
+  copy of `make-signoff-2`'s build folder, not within a whole `make
+  signoff` run.
 - The proof of revision 3 against revision 2 is a sequential miter with
   open tools, since the equivalence checker left one point undecided
   (tools/README.rst). It compares zero-delay RTL with the reset
