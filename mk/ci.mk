@@ -51,11 +51,14 @@ ci-fast-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=fast-function CMD="$(MAKE) --no-print-directory ci-fast-function"
 
 # The derivative's layout steps and the proof of revision 3 against revision
-# 2, and beside them its function step with the mutants
+# 2, and beside them its function step with the mutants. The die step
+# measures the frozen outline on the placed design for the outline goal;
+# the goals also hold the bench's figures, so it runs the bench again.
 ci-16k-chain:
 	@$(MAKE) --no-print-directory ci-step STEP=16k-place CMD="$(MAKE) --no-print-directory 16k-place-ci"
 	@$(MAKE) --no-print-directory ci-step STEP=16k-early CMD="signoff run signoff/naknek_spm_16k.toml --early build/16k/pnr/2_1_global.def --out build/16k/signoff/ci-early -j $(THREADS)"
 	@$(MAKE) --no-print-directory ci-step STEP=16k-floorplan CMD="$(MAKE) --no-print-directory 16k-check-floorplan"
+	@$(MAKE) --no-print-directory ci-step STEP=16k-die CMD="$(MAKE) --no-print-directory ci-16k-die"
 	@$(MAKE) --no-print-directory ci-step STEP=16k-rev3 CMD="$(MAKE) --no-print-directory rev3-eq"
 
 ci-16k-function:
@@ -90,9 +93,16 @@ ci-fast-function: fast-src
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,placement,goals -D placed=build/fast/pnr/2_place \
 	    --out build/fast/signoff/ci-function -j $(THREADS)
 
-# The derivative's lock, design file, bench, coverage, mutants and bench
-# goals. It runs beside the derivative's placement, so it reads no layout.
-.PHONY: ci-16k-function-checks
+# The derivative's lock, design file, bench, coverage and mutants. It runs
+# beside the derivative's placement, so it reads no layout; the goals are
+# judged in the die step.
+.PHONY: ci-16k-function-checks ci-16k-die
 ci-16k-function-checks: 16k-src
-	signoff run signoff/naknek_spm_16k.toml --only lock,design,bench,coverage,mutants,goals \
+	signoff run signoff/naknek_spm_16k.toml --only lock,design,bench,coverage,mutants \
 	    --out build/16k/signoff/ci-function -j $(THREADS)
+
+# The die of the placed design against the outline goal, with the bench
+# figures that the other goals need
+ci-16k-die: 16k-src
+	signoff run signoff/naknek_spm_16k.toml --only design,bench,placement,goals -D placed=build/16k/pnr/2_place \
+	    --out build/16k/signoff/ci-die -j $(THREADS)

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 92000                  # ceiling: twice the estimated 46,000 instances
+cells = 82300                  # ceiling: twice the 41,136 instances of trial synthesis
 
 [limits]
 ir_drop_pct = 2.0              # each rail, 1.8 mW per SRAM
@@ -82,3 +82,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_load_latency_cycles"   # FIGURE load_latency_cycles, worst run
 max    = 5
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                    # 192.186 x 128.520 um, 3:2 at 52% starting utilization
+min    = 24697.0
+max    = 24702.0
