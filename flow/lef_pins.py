@@ -5,9 +5,12 @@
 # ============================================================================
 
 import sys
+from pathlib import Path
 
 
 def pins(path):
+    if not Path(path).is_file():
+        sys.exit(f"lef_pins: FAIL, no abstract {path}")
     found = {}
     name = None
     lines = []

@@ -91,12 +91,11 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # ----------------------------------------------------------------------------
 
 # Every stage from a clean checkout, then the sign-off command and the
-# project's own checks, for the release and then for each ECO in turn.
-# Each runs even when an earlier one failed, and the target fails if any
-# did. The views take the sign-off extraction, since the router's own reads
-# about 8% more wire capacitance. The ECO has no placement, tree or global
-# route stage of its own, so the slack correlation and the RC fit, which
-# read those stages, run on the release only.
+# project's own checks, for release 1.0, each ECO, the fast grade and the
+# derivative. The views take the sign-off extraction, since the router's
+# own reads about 8% more wire capacitance. The ECO has no placement, tree
+# or global route stage of its own, so the slack correlation and the RC fit,
+# which read those stages, run on the release only.
 BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
 ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
 ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census eco2-vt-twins eco2-bench-bad
@@ -105,34 +104,109 @@ ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census
 # and the revision 3 proofs
 DERIVATIVE_CHECKS := bench-bad bench-512 rev3-eq rev3-eq-bad
 
-.PHONY: signoff
+# One sign-off run at a time, since two exceed the machine's memory. The
+# parts of make signoff take the lock in turn; a run alone takes none.
+SIGNOFF_LOCK ?=
+SIGNOFF_CMD   = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run
+
+# ----------------------------------------------------------------------------
+# Parts of make signoff
+# ----------------------------------------------------------------------------
+
+# The parts run side by side as their inputs allow: the fast grade and the
+# derivative beside the base grade, and each ECO's layout as soon as the
+# layout before it is built. Every layout stage keeps its pinned thread
+# count, so each layout comes out byte for byte as in a serial run. A part
+# runs even when one before it failed; it records its result and wall time
+# in PARTS_DIR, and make signoff fails at the end if any part failed.
+PARTS_DIR := $(BUILD)/signoff/parts
+SUBMAKE   := $(MAKE) -j1 -S --no-print-directory
+
+# $(call part,NAME,COMMANDS)
+define part
+	@mkdir -p $(PARTS_DIR)
+	@start=$$(date +%s); status=0; \
+	 echo "part $(1): started $$(date +%H:%M:%S)"; \
+	 { $(2); } > $(PARTS_DIR)/$(1).log 2>&1 || status=1; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 result=$$([ $$status = 0 ] && echo PASS || echo FAIL); \
+	 printf '%-18s %-4s %6d s  %s\n' $(1) $$result $$seconds "$$(date -d @$$start +%H:%M:%S)" > $(PARTS_DIR)/$(1).txt; \
+	 grep "^signoff: .* failed$$\|^SIGNOFF " $(PARTS_DIR)/$(1).log || true; \
+	 cat $(PARTS_DIR)/$(1).txt
+endef
+
+# $(call checks,PREFIX,CHECKS,ARGUMENTS): each check in turn, all of them
+# even when one fails
+checks = status=0; for check in $(2); do \
+             $(SUBMAKE) $(1)$$check $(3) || { echo "signoff: $(1)$$check failed"; status=1; }; \
+         done; [ $$status = 0 ]
+
+PARTS := base-layout base-signoff base-checks eco1-layout eco1-signoff eco1-checks \
+         eco2-layout eco2-estimate eco2-signoff eco2-checks fast fast-checks \
+         derivative derivative-checks released abstract-pins
+
+.PHONY: signoff $(addprefix part-,$(PARTS))
 signoff:
-	@$(MAKE) --no-print-directory tech synth place cts route finish gds
-	@status=0; \
-	 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 for check in $(BACKEND_CHECKS); do \
-	     $(MAKE) --no-print-directory $$check VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || { echo "signoff: $$check failed"; status=1; }; \
-	 done; \
-	 $(MAKE) --no-print-directory eco1 || { echo "signoff: eco1 failed"; status=1; }; \
-	 signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 for check in $(ECO1_CHECKS); do \
-	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	 done; \
-	 $(MAKE) --no-print-directory eco2-estimate || { echo "signoff: eco2-estimate failed"; status=1; }; \
-	 $(MAKE) --no-print-directory eco2 || { echo "signoff: eco2 failed"; status=1; }; \
-	 signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 for check in $(ECO2_CHECKS); do \
-	     $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	 done; \
-	 $(MAKE) --no-print-directory fast-signoff-grade || { echo "signoff: the fast grade failed"; status=1; }; \
-	 $(MAKE) --no-print-directory check-released || { echo "signoff: check-released failed"; status=1; }; \
-	 $(MAKE) --no-print-directory fast-check-abstract-pins || { echo "signoff: fast-check-abstract-pins failed"; status=1; }; \
-	 $(MAKE) --no-print-directory fast-bench-bad || { echo "signoff: fast-bench-bad failed"; status=1; }; \
-	 $(MAKE) --no-print-directory 16k-signoff-grade || { echo "signoff: the 16 KB derivative failed"; status=1; }; \
-	 for check in $(DERIVATIVE_CHECKS); do \
-	     $(MAKE) --no-print-directory 16k-$$check || { echo "signoff: 16k-$$check failed"; status=1; }; \
-	 done; \
-	 exit $$status
+	@rm -rf $(PARTS_DIR)
+	@mkdir -p $(PARTS_DIR)
+	@$(MAKE) -j -k --no-print-directory SIGNOFF_LOCK=$(abspath $(BUILD)/signoff/run.lock) $(addprefix part-,$(PARTS)) || true
+	@echo "signoff: parts, wall time and start"
+	@status=0; for name in $(PARTS); do \
+	     if [ -f $(PARTS_DIR)/$$name.txt ]; then cat $(PARTS_DIR)/$$name.txt; \
+	     else printf '%-18s %-4s\n' $$name "NOT RUN"; status=1; fi; \
+	     grep -q " PASS " $(PARTS_DIR)/$$name.txt 2>/dev/null || status=1; \
+	 done; exit $$status
+
+part-base-layout:
+	$(call part,base-layout,$(SUBMAKE) tech synth place cts route finish gds)
+
+part-base-signoff: part-base-layout
+	$(call part,base-signoff,$(SIGNOFF_CMD) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
+
+part-base-checks: part-base-signoff
+	$(call part,base-checks,$(call checks,,$(BACKEND_CHECKS),VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef))
+
+part-eco1-layout: part-base-layout
+	$(call part,eco1-layout,$(SUBMAKE) eco1)
+
+part-eco1-signoff: part-eco1-layout
+	$(call part,eco1-signoff,$(SIGNOFF_CMD) signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
+
+part-eco1-checks: part-eco1-signoff
+	$(call part,eco1-checks,$(call checks,,$(ECO1_CHECKS)))
+
+part-eco2-layout: part-eco1-layout
+	$(call part,eco2-layout,$(SUBMAKE) eco2)
+
+part-eco2-estimate: part-eco1-signoff
+	$(call part,eco2-estimate,$(SUBMAKE) eco2-estimate)
+
+part-eco2-signoff: part-eco2-layout
+	$(call part,eco2-signoff,$(SIGNOFF_CMD) signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
+
+part-eco2-checks: part-eco2-signoff
+	$(call part,eco2-checks,$(call checks,,$(ECO2_CHECKS)))
+
+part-fast:
+	$(call part,fast,$(SUBMAKE) fast-signoff-grade)
+
+part-fast-checks: part-fast
+	$(call part,fast-checks,$(SUBMAKE) fast-bench-bad)
+
+part-derivative:
+	$(call part,derivative,$(SUBMAKE) 16k-signoff-grade)
+
+part-derivative-checks: part-derivative
+	$(call part,derivative-checks,$(call checks,16k-,$(DERIVATIVE_CHECKS)))
+
+# The sums read every final layout, and the pins check the base grade's
+# views. The pins check patches the fast grade's sources again, so it waits
+# for the fast grade's other checks.
+part-released: part-base-layout part-eco1-layout part-eco2-layout part-fast part-derivative
+	$(call part,released,$(SUBMAKE) check-released)
+
+part-abstract-pins: part-base-checks part-fast part-fast-checks
+	$(call part,abstract-pins,$(SUBMAKE) fast-check-abstract-pins)
 
 # One grade alone: every stage, the sign-off command and the grade's own
 # checks. The base grade's ECOs and their checks are in signoff above.
@@ -142,7 +216,7 @@ GRADE_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim 
 signoff-grade:
 	@$(MAKE) --no-print-directory tech synth place cts route finish gds
 	@status=0; \
-	 signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 $(SIGNOFF_CMD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(GRADE_CHECKS); do \
 	     $(MAKE) --no-print-directory $$check VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \

@@ -26,8 +26,8 @@ PNR_COMMON  := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUI
 # change, so a stage reruns on new content and never on a newer date alone.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 .PHONY: FORCE

@@ -35,6 +35,8 @@ PINS_BAD      := $(BUILD)/check/moved_pins.lef
 
 .PHONY: check-abstract-pins
 check-abstract-pins:
+	@test -f $(BASE_ABSTRACT) || { echo "check-abstract-pins: FAIL, the base grade's views are missing ($(BASE_ABSTRACT)); make views builds them"; exit 1; }
+	@test -f $(BUILD)/views/$(TOP).lef || { echo "check-abstract-pins: FAIL, this grade's views are missing ($(BUILD)/views/$(TOP).lef)"; exit 1; }
 	python3 flow/lef_pins.py $(BASE_ABSTRACT) $(BUILD)/views/$(TOP).lef
 	@mkdir -p $(dir $(PINS_BAD))
 	python3 tests/cases/moved_pin_lef.py $(BUILD)/views/$(TOP).lef $(PINS_BAD)
