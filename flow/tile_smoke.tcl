@@ -337,6 +337,9 @@ foreach line $off_grid {
 set m7 [$tech findLayer M7]
 lassign [track_grid M7] track_origin track_count track_step
 set reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+# TILE_STRIPE_TRACKS expects wider openings; only the tile scan sets it, for
+# its abstract copy with a guard track beside each stripe.
+set stripe_tracks [setting TILE_STRIPE_TRACKS $MESH_M7_STRIPE_TRACKS]
 set stripe_faults {}
 set expected_stripes [llength [mesh_m7_stripes $core_margin [expr {[to_um $block_width] - $core_margin}] 0 1]]
 foreach inst [$block getInsts] {
@@ -374,8 +377,8 @@ foreach inst [$block getInsts] {
     }
     set widths [lsort -unique -integer $runs]
     puts "tile_smoke: copy [$inst getName] [$inst getOrient], [llength $runs] M7 stripes of {$widths} free tracks"
-    if {[llength $runs] != $expected_stripes || $widths ne $MESH_M7_STRIPE_TRACKS} {
-        lappend stripe_faults "copy [$inst getName] has [llength $runs] stripes of {$widths} free M7 tracks, not $expected_stripes of $MESH_M7_STRIPE_TRACKS"
+    if {[llength $runs] != $expected_stripes || $widths ne $stripe_tracks} {
+        lappend stripe_faults "copy [$inst getName] has [llength $runs] stripes of {$widths} free M7 tracks, not $expected_stripes of $stripe_tracks"
     }
 }
 

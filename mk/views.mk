@@ -115,10 +115,14 @@ tile-smoke:
 # A measurement, not a check: the tile check at other tile margins, with
 # the global router's first routes kept, and with the nets of track 7 moved
 # to tracks 3 and 4, so that a detour can be traced to where the router's
-# cell grid falls on the copies. Each run must end in a
-# verdict; the table lists the nets that go around a copy.
+# cell grid falls on the copies. The margins are then run again on a copy
+# of the abstract with a guard track opened beside each stripe. Each run
+# must end in a verdict; the table lists the nets that go around a copy.
 TILE_SCAN_Y := 9.216 9.408 9.600 9.792 9.984 10.176 10.368 10.560 10.752 10.944 11.136 11.328 11.520
 TILE_SCAN_X := 9.024 9.216 9.408 9.600 9.792 9.984 10.176
+
+TILE_GUARD_LEF    = $(TILE_DIR)/scan/guard_track.lef
+TILE_GUARD_TRACKS = 10
 
 .PHONY: tile-scan
 tile-scan:
@@ -137,7 +141,14 @@ tile-scan:
 	 done; \
 	 for x in $(TILE_SCAN_X); do run R0_x$$x TILE_ORIENT_B=R0 TILE_MARGIN_X=$$x || exit 1; done; \
 	 for orient in R0 MY; do run $${orient}_first_routes TILE_ORIENT_B=$$orient TILE_FIRST_ROUTES=1 || exit 1; done; \
-	 for track in 3 4; do for orient in R0 MY; do run $${orient}_track$$track TILE_ORIENT_B=$$orient TILE_LAST_TRACK=$$track || exit 1; done; done
+	 for track in 3 4; do for orient in R0 MY; do run $${orient}_track$$track TILE_ORIENT_B=$$orient TILE_LAST_TRACK=$$track || exit 1; done; done; \
+	 python3 tests/cases/guard_track_lef.py $(VIEW_DIR)/$(TOP).lef $(TILE_GUARD_LEF) || exit 1; \
+	 guard="TILE_LEF=$(TILE_GUARD_LEF) TILE_STRIPE_TRACKS=$(TILE_GUARD_TRACKS)"; \
+	 for orient in R0 MY; do \
+	     for y in $(TILE_SCAN_Y); do run guard_$${orient}_y$$y $$guard TILE_ORIENT_B=$$orient TILE_MARGIN_Y=$$y || exit 1; done; \
+	 done; \
+	 for x in $(TILE_SCAN_X); do run guard_R0_x$$x $$guard TILE_ORIENT_B=R0 TILE_MARGIN_X=$$x || exit 1; done; \
+	 for track in 3 4; do for orient in R0 MY; do run guard_$${orient}_track$$track $$guard TILE_ORIENT_B=$$orient TILE_LAST_TRACK=$$track || exit 1; done; done
 	@echo "tile-scan: $(TILE_DIR)/scan/scan.txt"
 
 # ----------------------------------------------------------------------------
