@@ -594,13 +594,13 @@ line state in flops            3,072 bits                1,536 bits
 standard cells after           about 51,000 in           41,136, of which 7,574
 synthesis                      revision 2 (51,236 in     registers (run
                                release 1.1's netlist)    ``16k-trial``)
-cell ceiling of the limits     100,000                   92,000
+cell ceiling of the limits     100,000                   82,300
 die                            240.570 x 160.380 um      192.186 x 128.520 um
 =============================  ========================  ========================
 
-Before its first synthesis the derivative was estimated at 46,000 cells,
-and its cell ceiling is twice that estimate. The trial count replaces the
-estimate. ``NUM_TAGS`` stays 28, and no logic was added or removed to move
+Before its first synthesis the derivative was estimated at 46,000 cells.
+The trial count replaces the estimate, and the cell ceiling is twice that
+count. ``NUM_TAGS`` stays 28, and no logic was added or removed to move
 the count.
 
 10.2 Configurations

@@ -32,8 +32,9 @@ line-state reads, input and output ports).
 
 Run ``16k-trial`` synthesized revision 3 at 256 lines for 1.176 ns with the
 base grade's synthesis settings, scan flops, clock gates, OCV and
-uncertainty. It gave 41,136 cells, 7,574 of them registers, against the
-plan's estimate of 46,000, so the estimate is replaced by the count.
+uncertainty. It gave 41,136 standard cells (41,152 with the 16 SRAMs),
+7,574 of them registers, against the plan's estimate of 46,000, so the
+estimate is replaced by the count.
 ``NUM_TAGS`` stays 28 and no logic was added or removed. Synthesis met its
 own estimate of the clock with 3 ps to spare.
 
@@ -146,9 +147,10 @@ is held as given figures in ``16k/settings.tcl``: the die is
 starting utilization 52.26%. The floorplan check fails on any other die, on
 a starting utilization more than 0.5 points from 52% and on a ratio more
 than 0.5% from 1.5, and ``make 16k-check-floorplan`` shows it failing on a
-grown copy. The die area joins the derivative's locked limits at this
-freeze, outside this repository, so the configuration has no outline goal
-yet.
+grown copy. The die area joined the derivative's locked limits for
+release 1.4 as an outline goal of 24,697 to 24,702 um2, with a cells
+ceiling of 82,300, twice the trial's 41,136 standard cells. CI measures the
+goal on the placed design.
 
 4. Closure
 ==========
@@ -417,7 +419,8 @@ release's netlist was found different at ``hrdata[8]`` after 539 s.
 ==================================
 
 The figures below compare the derivative's final run with release 1.2, the
-32 KB block at the same clock (record ECO 2 and the README).
+32 KB block at the same clock (run record ECO 2 and the Naknek-SPM Release
+Notes, section 5).
 
 =================================  ====================  ====================
 Figure                             Release 1.2           ``16k-final``

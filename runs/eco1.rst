@@ -213,4 +213,5 @@ exceptions; the configuration's comment says so. The bench cannot tell a
 write that loses its own cycle's parks from one served a cycle later, and
 it does not check an OPEN of a tag racing that tag's close, which returned
 code 4 in one trial (Naknek-SPM Verification, section 7.5). The points left
-open by release 1.0 stand, and the README lists them.
+open by release 1.0 stand, and the Naknek-SPM Release Notes, section 8,
+list them.

@@ -328,7 +328,7 @@ have no global route of their own.
   select's input from their recorded hold paths, which keep the 20 worst
   endpoints of each cell; a cell whose SRAM path falls outside those would
   be missing from the branch table.
-- ``make fast-bench-bad`` is run by hand and is not part of ``make
-  signoff``.
+- ``make fast-bench-bad`` was run by hand for this release. ``make
+  signoff`` runs it from release 1.4 on.
 - Power and IR drop rest on the SRAM's typical view and are estimates, as
   for the base grade.

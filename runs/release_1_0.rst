@@ -107,4 +107,5 @@ standard cells or a tile-level DRC, and an MY copy needs a second M5 track
 pattern whose cost in routing capacity was not measured. The models read
 hold on the longest input port nets up to 6.3 ps better than the routed
 block at FF when a driver is attached. These points and the earlier ones
-are listed in the README and the Naknek-SPM Integration Notes, section 16.
+are listed in the Naknek-SPM Release Notes, section 8, and the Naknek-SPM
+Integration Notes, section 16.
