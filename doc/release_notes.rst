@@ -518,10 +518,13 @@ the derivative's tile check.
   M7 obstructions, passes at every margin (``make fast-tile-scan``). Moved
   to tracks 3 or 4 of the same stripes, the two nets stay on their tracks.
   The detour comes from the global router's cell columns that hold only two
-  or three of a stripe's tracks, not from the abstract. Two attempts were
-  made, and the third cause weighed, the copies' place on the router's grid,
-  was measured and not taken as a fix (run record 16 KB Derivative: Trial,
-  Freeze and Closure, section 4.3). The check stays as it is and fails, so
+  or three of a stripe's tracks, not from the abstract. Three attempts were
+  made: the outline phase, the abstract, and a copy of the abstract with a
+  guard track opened beside each stripe, which moved the detour to another
+  net at 12 of 39 scan points (run ``16k-tile-scan-2``). A placement grid
+  for copies was not tried, since a copy's stripes fall at every phase of
+  the router's cells (run record 16 KB Derivative: Trial, Freeze and
+  Closure, section 4.3). The check stays as it is and fails, so
   ``make signoff`` fails on the derivative. In ``make views`` the other view
   checks now run before the tile check.
 - ``make signoff`` did not run to its end from a clean checkout. Run

@@ -221,7 +221,7 @@ the left copy, and of stripe 120 of the mirrored copy) around the copy,
 220.904 and 176.640 um long for 148.856 um. The check stays as it is and
 fails, and the item is the one row of signoff/pending.
 
-Three causes were weighed, one after the other:
+Four causes were weighed, one after the other:
 
 1. *The mirrored copy's tracks* (attempt 1, the outline change of section
    3). On the first frozen width the mirrored copy's pins and stripes
@@ -263,12 +263,32 @@ Three causes were weighed, one after the other:
    copy has none), so a
    change of the frozen outline would, by this reading, move the band
    rather than close it, and a tile's own cell grid falls anywhere on
-   the copies. No third change was made or tried.
+   the copies. No change was made for this cause. A copy's 122 stripes
+   step 1.536 um across cells 0.57 um wide, so they fall at every phase of
+   the cell grid, and a placement grid for copies would put only the four
+   tested nets in good columns.
+4. *A guard track beside each stripe* (attempt 3). The routed derivative's
+   nearest M7 metal, wires and vias alike, lies 0.096 um from every stripe
+   (read from its final DEF), so the track beside each outer track is free
+   in the block. ``make 16k-tile-scan`` now also routes a copy of the
+   abstract whose M7 obstruction edges are pulled back by one M7 pitch to
+   that metal, ten free tracks a stripe, at every margin of the scan.
+   ``a_over_last`` and ``b_over_last`` then stay on their tracks at every
+   point, and the MY tile passes at all 13 y margins, but ``b_over_first``
+   (track 0 of stripe 30 of the R0 copy b) goes round at 12 of the 39
+   points, 156.904 to 159.592 um for 149.480 um. The detour moves to
+   another net instead of closing, and the guard track is kept free only by
+   how the block's router happened to route, not by a reservation, so the
+   abstract stays as it is. Reserving the guard track in the floorplan
+   would change the layout for a check that still fails, and was not done.
 
 Scan table of run ``16k-tile-scan`` (``make 16k-tile-scan`` on the
 working build, on the views of the final layout of section 4.5; nets that
 went round, with their length in um). Run ``fast-tile-scan`` (``make
-fast-tile-scan``, same settings) passed all 39 runs.
+fast-tile-scan``, same settings) passed all 39 runs. Run
+``16k-tile-scan-2`` (commit a14ab34, on the views of run ``16k-clean-2``,
+whose final DEF is that of section 4.5) gave the same 39 rows and the 39
+``guard_`` rows after them.
 
 .. code-block:: text
 
@@ -287,6 +307,18 @@ fast-tile-scan``, same settings) passed all 39 runs.
    MY_first_routes         PASS
    R0_track3, MY_track3    PASS
    R0_track4, MY_track4    PASS
+
+With the guard track beside each stripe (run ``16k-tile-scan-2``):
+
+.. code-block:: text
+
+   guard_R0_y9.216 .. guard_R0_y10.560   FAIL  b_over_first 156.904 .. 159.592
+   guard_R0_y10.752 .. guard_R0_y11.520  PASS  (5 margins)
+   guard_MY, all 13 y margins            PASS
+   guard_R0_x9.216, guard_R0_x9.792      FAIL  b_over_first 159.208, 159.080
+   guard_R0, the other 5 x margins       PASS
+   guard_R0_track3, guard_R0_track4      FAIL  b_over_first 159.208
+   guard_MY_track3, guard_MY_track4      PASS
 
 4.4 Run ``16k-5`` and the correlation
 -------------------------------------
@@ -455,8 +487,9 @@ the SRAM-input branches (2,876).
 ======================
 
 - The tile check fails at its fixed tile margin (section 4.3), and is the
-  one row of signoff/pending. Two attempts were made and the third cause
-  weighed was measured but not taken as a fix (section 4.3). How the
+  one row of signoff/pending. Three attempts were made: the outline phase,
+  the abstract, and a guard track beside each stripe, which moved the
+  detour to another net (section 4.3). How the
   global router prices the detour against a jog was inferred from its
   guides and the scan, not read from the router.
 - The layout of ``16k-3`` passed sign-off but was built with the base
