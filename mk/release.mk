@@ -3,7 +3,7 @@
 # Released final layouts against their recorded SHA-256 sums
 # ============================================================================
 
-# Releases 1.0 to 1.3 must rebuild byte for byte: the fast grade's and the
+# Releases 1.0 to 1.4 must rebuild byte for byte: the fast grade's and the
 # derivative's settings live in their own files, and a change to a shared
 # stage that moved any of these layouts would show here. A copy of release
 # 1.0's DEF with one added byte must fail the same comparison.
