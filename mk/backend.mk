@@ -231,6 +231,7 @@ signoff-grade:
 # are counted at the end.
 DRC_SEEDS   ?= 1 2 3 4 5 6 7 8
 DRC_THREADS ?= 3
+DRC_WINDOWS ?= 425
 
 .PHONY: drc-draws
 drc-draws: $(FINAL_GDS)
@@ -239,7 +240,7 @@ drc-draws: $(FINAL_GDS)
 	     signoff run signoff/$(TOP).toml --only drc --seed $$seed \
 	         --out $(BUILD)/signoff/drc_seed$$seed -j $(DRC_THREADS) || status=1; \
 	 done; \
-	 python3 flow/drc_draws.py $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed)/drc) || status=1; \
+	 python3 flow/drc_draws.py --windows $(DRC_WINDOWS) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed)/drc) || status=1; \
 	 exit $$status
 
 # ----------------------------------------------------------------------------

@@ -50,6 +50,7 @@ BENCH_RUNS     ?= build/16k/src/tb/runs.txt
 BENCH_SRAM     ?= tb/fakeram7_128x64.v tb/asap7_cells.v
 SCAN_SRAM      ?= tb/fakeram7_128x64.v
 ROUTED_PICTURE ?= doc/img/16k_routed.png
+DRC_WINDOWS    := 260
 else
 $(error GRADE must be base, fast or 16k, not $(GRADE))
 endif
