@@ -447,6 +447,39 @@ After these runs ``make eco1-eq`` searches the bad case from both resets
 folder of ``make-signoff-2`` it passed: both proofs of ECO 1 held, and the
 release's netlist was found different at ``hrdata[8]`` after 539 s.
 
+4.8 DRC draws
+-------------
+
+The sign-off DRC deck judges 52 of the derivative die's 260 windows a run.
+On the final layout (DEF e622282f..., the layout of ``16k-6`` as run
+``16k-clean-2`` rebuilt it) the drc check was run alone with seeds 1 to 8
+(``make 16k-drc-draws``, three threads a draw, four pairs of seeds side by
+side; run ``16k-drc-draws``). Every draw passed, with no marker in a judged
+rule. Each ran 258 rules on its 52 windows, and the markers of the rules
+that stock blocks break too are not judged by the command.
+``flow/drc_draws.py --windows 260`` was then run on all eight folders and
+counted the distinct windows that the draws judged together, as listed
+below (each pair's own count had used the 32 KB die's 425 windows, which
+``make 16k-drc-draws`` no longer does).
+
+=====  =======  ==========  =============  ===========  ============  =======
+Seed   Result   Violations  Stock markers  New windows  Windows so    Time
+                                                        far           (s)
+=====  =======  ==========  =============  ===========  ============  =======
+1      PASS     0           40,523         52           52            1,406
+2      PASS     0           39,507         32           84            1,164
+3      PASS     0           41,048         25           109           1,404
+4      PASS     0           41,723         16           125           1,246
+5      PASS     0           41,043         13           138           1,390
+6      PASS     0           39,243         7            145           1,191
+7      PASS     0           37,294         7            152           1,292
+8      PASS     0           40,998         4            156           1,232
+=====  =======  ==========  =============  ===========  ============  =======
+
+The eight draws judged 156 of the 260 windows (60.0%). As on the 32 KB
+block, each new draw added fewer windows, so the draws do not cover the die
+evenly, and whether the other 104 windows can be drawn at all is not known.
+
 5. Figures against the 32 KB Block
 ==================================
 
