@@ -622,26 +622,31 @@ port is aged), and ``+test=sweep`` sends an OPEN's beats while loads keep
 the bank busy, so that an OPEN that does not wait for a buffered store to
 its range is seen. The draw then caught 27 of 30 and 19 of 20. The four
 survivors below change no output, by the reading of the RTL given for
-each. None was proved with a tool.
+each. ``make 16k-mutant-proofs``, which ``make signoff`` runs among the
+derivative's checks, proves mutants 106 and 19 equivalent by k-induction,
+16 only under an assumption on the surrounding blocks, and leaves 24
+undecided, so the target fails (Mutant Proofs: Surviving Mutants of the
+16 KB Derivative, section 6). Each proof fails with a trace on a
+non-equivalent change of the same line, and none found a difference.
 
-======  ==========================================  ==============================================
-Mutant  Change                                      Why no output changes
-======  ==========================================  ==============================================
-16      a region command clears a pending bit of    a line is pending only inside an open or
-        line group 7                                cancelling tag or an OPEN in progress, and a
-                                                    region command over such a range is refused
-                                                    (codes 5 and 8), one command at a time
-19      bit 1 of the command op register            the mutated value also feeds the register's
-        inverted                                    hold path, so the bit flips back each cycle,
-                                                    and the op is read only two edges after the
+======  ==========================================  ==============================================  ===================
+Mutant  Change                                      Why no output changes                           Proof
+======  ==========================================  ==============================================  ===================
+16      a FLUSH also clears the pending bit of      a line is pending only inside a tag that is     proved with the
+        line 120 (group 7)                          open or cancelling, or during an OPEN, and a    line state alone,
+                                                    FLUSH over such a range is refused (code 8),    assuming no FLUSH
+                                                    as is an OPEN over a running FLUSH (code 5)     of a pending line
+19      bit 1 of the command op register            the mutated value also feeds the register's     proved, register
+        inverted                                    hold path, so the bit flips back each cycle,    block, op read only
+                                                    and the op is read only two edges after the     with its starts
                                                     load
-24      tag 27 shows free instead of cancelling     the register block stays in its tag command
-        during a CANCEL                             until the tag is fenced, so no read or command
+24      tag 27 shows free instead of cancelling     the register block stays in its tag command     not decided
+        during a CANCEL                             until the tag is fenced, so no read or command  (time-out)
                                                     sees the cancelling state
-106     bank 2's merge phase not cleared by reset   it can stay high one cycle after reset, while
-                                                    the buffer is empty, and only touches bytes
+106     bank 2's merge phase not cleared by reset   it can stay high one cycle after reset, while   proved, bank
+                                                    the buffer is empty, and only touches bytes     arbiter alone
                                                     that the next store overwrites
-======  ==========================================  ==============================================
+======  ==========================================  ==============================================  ===================
 
 9.4 Four-state check
 --------------------

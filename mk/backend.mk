@@ -100,9 +100,9 @@ BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-si
 ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
 ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census eco2-vt-twins eco2-bench-bad
 
-# The derivative's own checks after its grade run: the bench's bad variants
-# and the revision 3 proofs
-DERIVATIVE_CHECKS := bench-bad bench-512 rev3-eq rev3-eq-bad
+# The derivative's own checks after its grade run: the bench's bad variants,
+# the revision 3 proofs and the proofs of its surviving mutants
+DERIVATIVE_CHECKS := bench-bad bench-512 rev3-eq rev3-eq-bad mutant-proofs
 
 # One sign-off run at a time, since two exceed the machine's memory. The
 # parts of make signoff take the lock in turn; a run alone takes none.

@@ -125,4 +125,5 @@ The records below explain the runs that decided something.
 - 16 KB Derivative: Trial, Freeze and Closure (``16k-trial`` to
   ``16k-6``, ``16k-final``, ``16k-clean``, ``16k-clean-2``)
 - Mutant Proof: Stage 2 Enable of the Core Port
+- Mutant Proofs: Surviving Mutants of the 16 KB Derivative
 - RTL Freeze
