@@ -38,7 +38,10 @@ the trial, the routed rows give the flow's own routed extraction,
 ``16k-3`` and ``16k-5`` ran every group on layouts that were later
 rebuilt, ``16k-final`` ran every group on the layout of ``16k-6``, and
 ``16k-clean`` and ``16k-clean-2`` rebuilt that layout from clean checkouts
-and ran every group on it.
+and ran every group on it. ``make-signoff-2`` ran ``make signoff`` on a
+clean checkout and was stopped after ECO 2, with a row for each of its
+three configurations, and ``fast-clean`` ran the fast grade alone on
+another.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -100,6 +103,10 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``16k-final``          28        sign-off     +151.0   0       +11.9     0         0    7,268
 ``16k-clean``          28        sign-off     +151.0   0       +11.9     0         0    7,268
 ``16k-clean-2``        28        sign-off     +151.0   0       +11.9     0         0    7,268
+``make-signoff-2``     28        sign-off     +63.4    0       +13.4     0         0    8,841
+``make-signoff-2``     28        ECO final    +63.5    0       +13.2     0         0    8,863
+``make-signoff-2``     28        ECO final    +28.1    0       +8.7      0         0    8,683
+``fast-clean``         28        sign-off     +53.3    0       +11.1     0         0    8,912
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -123,7 +130,9 @@ The records below explain the runs that decided something.
 - Fast Grade: 1.0 GHz Closure (``fast-trial``, ``fast-b``, ``fast-c``,
   ``fast-e``, ``fast-1``, ``fast-2``, ``release-1.3``)
 - 16 KB Derivative: Trial, Freeze and Closure (``16k-trial`` to
-  ``16k-6``, ``16k-final``, ``16k-clean``, ``16k-clean-2``)
+  ``16k-6``, ``16k-final``, ``16k-clean``, ``16k-clean-2``,
+  ``make-signoff-1``, ``make-signoff-2``, ``fast-clean``, ``16k-tile-scan``,
+  ``fast-tile-scan``, ``16k-tile-scan-2``, ``16k-drc-draws``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - Mutant Proofs: Surviving Mutants of the 16 KB Derivative
 - RTL Freeze
