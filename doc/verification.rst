@@ -623,10 +623,12 @@ the bank busy, so that an OPEN that does not wait for a buffered store to
 its range is seen. The draw then caught 27 of 30 and 19 of 20. The four
 survivors below change no output, by the reading of the RTL given for
 each. ``make 16k-mutant-proofs``, which ``make signoff`` runs among the
-derivative's checks, proves mutants 106 and 19 equivalent by k-induction,
-16 only under an assumption on the surrounding blocks, and leaves 24
-undecided, so the target fails (Mutant Proofs: Surviving Mutants of the
-16 KB Derivative, section 6). Each proof fails with a trace on a
+derivative's checks, proves mutants 106, 19 and 24 equivalent by
+k-induction, and 16 only under an assumption on the surrounding blocks that
+is not proved (Mutant Proofs: Surviving Mutants of the 16 KB Derivative,
+sections 3 and 6). The proof of mutant 24 reads the fill tracker with its
+clock gates taken as enables, which a separate proof of the gate model
+shows to load the same values. Each proof fails with a trace on a
 non-equivalent change of the same line, and none found a difference.
 
 ======  ==========================================  ==============================================  ===================
@@ -636,13 +638,15 @@ Mutant  Change                                      Why no output changes       
         line 120 (group 7)                          open or cancelling, or during an OPEN, and a    line state alone,
                                                     FLUSH over such a range is refused (code 8),    assuming no FLUSH
                                                     as is an OPEN over a running FLUSH (code 5)     of a pending line
+                                                                                                    (not proved)
 19      bit 1 of the command op register            the mutated value also feeds the register's     proved, register
         inverted                                    hold path, so the bit flips back each cycle,    block, op read only
                                                     and the op is read only two edges after the     with its starts
                                                     load
-24      tag 27 shows free instead of cancelling     the register block stays in its tag command     not decided
-        during a CANCEL                             until the tag is fenced, so no read or command  (time-out)
-                                                    sees the cancelling state
+24      tag 27 shows free instead of cancelling     the register block stays in its tag command     proved, register
+        during a CANCEL                             until the tag is fenced, so no read or command  block and fill
+                                                    sees the cancelling state                       tracker, gates as
+                                                                                                    enables
 106     bank 2's merge phase not cleared by reset   it can stay high one cycle after reset, while   proved, bank
                                                     the buffer is empty, and only touches bytes     arbiter alone
                                                     that the next store overwrites

@@ -16,7 +16,14 @@ MUTANT_16K_PAIRS ?= merge_unreset:merge_never:spm_bank_arbiter \
                     op_flips:op_inverted:spm_regs \
                     cancel_free:cancel_open:spm_fill_tracker \
                     flush_clears:flush_sets:spm_line_state
-MUTANT_16K_COVERS ?= merge_cover op_cover cancel_cover flush_cover
+MUTANT_16K_COVERS ?= merge_cover op_cover cancel_cover flush_cover gate_cover
+
+# Proofs that the mutant proofs rest on, each with its bad twin
+MUTANT_16K_LEMMAS ?= gate_enable:gate_ignored
+
+# Modules whose proofs run on copies with the clock gates turned into
+# enables, which gate_enable shows to load the same values
+MUTANT_16K_ENABLED := spm_fill_tracker
 
 # A good mutant named here is written from its bad twin instead, to see the
 # target fail (make 16k-mutant-proofs MUTANT_16K_BROKEN=op_flips).
@@ -27,7 +34,7 @@ MUTANT_16K_BROKEN ?=
 mutant-proofs: mutant-16k-copies
 	@rm -f $(MUTANT_16K_OUT)/*.code
 	@start=$$(date +%s); \
-	 for pair in $(MUTANT_16K_PAIRS); do \
+	 for pair in $(MUTANT_16K_PAIRS) $(MUTANT_16K_LEMMAS); do \
 	     IFS=: read -r good bad module <<< "$$pair"; \
 	     $(MAKE) --no-print-directory mutant-16k-run TASK=$$good; \
 	     $(MAKE) --no-print-directory mutant-16k-run TASK=$$bad; \
@@ -36,7 +43,7 @@ mutant-proofs: mutant-16k-copies
 	     $(MAKE) --no-print-directory mutant-16k-run TASK=$$task; \
 	 done; \
 	 proved=0; failed=0; covered=0; status=0; \
-	 for pair in $(MUTANT_16K_PAIRS); do \
+	 for pair in $(MUTANT_16K_PAIRS) $(MUTANT_16K_LEMMAS); do \
 	     IFS=: read -r good bad module <<< "$$pair"; \
 	     if [ "$$(cat $(MUTANT_16K_OUT)/$$good.code)" = 0 ] \
 	          && grep -q "successful proof by k-induction" $(MUTANT_16K_OUT)/$$good.log; then \
@@ -60,14 +67,16 @@ mutant-proofs: mutant-16k-copies
 	         echo "mutant-proofs: a difference of $$task was not reached"; status=1; \
 	     fi; \
 	 done; \
-	 echo "mutant-proofs: $$proved of $(words $(MUTANT_16K_PAIRS)) proved," \
-	      "$$failed of $(words $(MUTANT_16K_PAIRS)) bad twins failed," \
+	 echo "mutant-proofs: $$proved of $(words $(MUTANT_16K_PAIRS) $(MUTANT_16K_LEMMAS)) proved," \
+	      "$$failed of $(words $(MUTANT_16K_PAIRS) $(MUTANT_16K_LEMMAS)) bad twins failed," \
 	      "$$covered of $(words $(MUTANT_16K_COVERS)) covers reached, $$(( $$(date +%s) - start )) s"; \
 	 exit $$status
 
 mutant-16k-copies:
-	@mkdir -p $(MUTANT_16K_OUT)/mutants
-	@for pair in $(MUTANT_16K_PAIRS); do \
+	@rm -rf $(MUTANT_16K_OUT)/mutants $(MUTANT_16K_OUT)/enabled
+	@mkdir -p $(MUTANT_16K_OUT)/mutants $(MUTANT_16K_OUT)/enabled
+	@set -e; \
+	 for pair in $(MUTANT_16K_PAIRS); do \
 	     IFS=: read -r good bad module <<< "$$pair"; \
 	     source=$$good; \
 	     if [ "$$good" = "$(MUTANT_16K_BROKEN)" ]; then source=$$bad; fi; \
@@ -75,8 +84,16 @@ mutant-16k-copies:
 	         $(MUTANT_16K_OUT)/mutants/$$good.v > /dev/null; \
 	     python3 $(MUTANT_16K_CASE)/mutate.py $(SRC_16K)/rtl/$$module.v $$bad \
 	         $(MUTANT_16K_OUT)/mutants/$$bad.v > /dev/null; \
+	     case " $(MUTANT_16K_ENABLED) " in *" $$module "*) \
+	         for copy in $(SRC_16K)/rtl/$$module.v $(MUTANT_16K_OUT)/mutants/$$good.v \
+	                     $(MUTANT_16K_OUT)/mutants/$$bad.v; do \
+	             python3 $(MUTANT_16K_CASE)/enabled.py $$copy \
+	                 $(MUTANT_16K_OUT)/enabled/$$(basename $$copy) > /dev/null; \
+	         done ;; \
+	     esac; \
 	 done
-	@for miter in spm_bank_arbiter_miter spm_regs_miter spm_tag_commands_miter spm_line_state_miter; do \
+	@set -e; \
+	 for miter in spm_bank_arbiter_miter spm_regs_miter spm_line_state_miter spm_clock_gate_miter; do \
 	     python3 $(MUTANT_16K_CASE)/clocked.py $(MUTANT_16K_CASE)/$$miter.sv $$miter \
 	         $(MUTANT_16K_OUT)/$${miter}_clocked.v; \
 	 done

@@ -331,15 +331,13 @@ module spm_tag_commands_miter (
                 `TRACKER(gen_queue[index].entry_tag) && `TRACKER(gen_queue[index].entry_line) &&
                 `TRACKER(gen_queue[index].entry_beat) && `TRACKER(gen_queue[index].entry_data) &&
                 `TRACKER(gen_queue[index].entry_line_ends) &&
-                `TRACKER(gen_queue[index].entry_tag_ends) &&
-                `TRACKER(gen_queue[index].u_gate.u_icg.enable);
+                `TRACKER(gen_queue[index].entry_tag_ends);
         end
 
         for (index = 0; index < 28; index = index + 1) begin : gen_tag
             assign entry_alike[index] =
                 `TRACKER(gen_tag[index].first) && `TRACKER(gen_tag[index].last) &&
-                `TRACKER(gen_tag[index].count) && `TRACKER(gen_tag[index].outstanding) &&
-                `TRACKER(gen_tag[index].u_gate.u_icg.enable);
+                `TRACKER(gen_tag[index].count) && `TRACKER(gen_tag[index].outstanding);
             assign state_alike[index] = `TRACKER(gen_tag[index].state);
         end
     endgenerate
@@ -388,14 +386,14 @@ module spm_tag_commands_miter (
         end
     end
 
-    always @* if (!first_cycle) begin
+    always @* begin
         sequence_range: assert (walk_state <= SEQ_CANCEL_WALK);
         sequence_busy:  assert (!busy || (waiting && !finished));
         sequence_done:  assert (!finished || waiting);
         command_held:   assert (!waiting || busy || finished);
     end
 
-    always @* if (!first_cycle) begin
+    always @* begin
         alike_regs:    assert (regs_alike);
         alike_tracker: assert (tracker_alike);
         alike_entries: assert (&entry_alike);
