@@ -866,6 +866,14 @@ their tracks when moved to track 3 or 4. The 32 KB
 block passed the same tile at every margin tried; its copy is wider, so the
 way round it is longer.
 
+On the derivative's routed layout, too, the block's nearest M7 metal lies
+0.096 um from every stripe, so the track beside each outer track is free.
+The abstract does not offer it, because the floorplan does not reserve it.
+A copy of the abstract with that guard track opened kept the two nets on
+their tracks at every tile margin, but sent another net round in R0 at 12
+of 39 positions (run record 16 KB Derivative: Trial, Freeze and Closure,
+section 4.3), so a wider opening does not remove the fault.
+
 16. Open Items
 ==============
 

@@ -23,7 +23,7 @@ Configuration          RTL                    ``clk``   Outline               Re
 ``naknek_spm-eco1``    revision 2 (ECO 1)     1.176 ns  release 1.0's         1.1
 ``naknek_spm-eco2``    revision 2 (ECO 2)     1.176 ns  release 1.0's         1.2
 ``naknek_spm_fast``    revision 2             1.0 ns    release 1.0's         1.3
-``naknek_spm_16k``     revision 3, 256 lines  1.176 ns  192.186 x 128.520 um  not yet released
+``naknek_spm_16k``     revision 3, 256 lines  1.176 ns  192.186 x 128.520 um  1.4
 =====================  =====================  ========  ====================  ================
 
 2. Releases
@@ -40,6 +40,7 @@ Release  Commit   Run              Configuration        Final DEF SHA-256
 1.1      0bb8db0  ``release-1.1``  ``naknek_spm-eco1``  73dfde31...
 1.2      b91f7d3  ``release-1.2``  ``naknek_spm-eco2``  850c1bc4...
 1.3      f54b9b4  ``release-1.3``  ``naknek_spm_fast``  5314ffac...
+1.4      20725df  ``release-1.4``  ``naknek_spm_16k``   e622282f...
 =======  =======  ===============  ===================  =================
 
 A release run rebuilds the releases before it and signs them off again. The
@@ -57,8 +58,13 @@ configurations (``naknek_spm``, ``naknek_spm-eco1``, ``naknek_spm-eco2``,
 ``signoff/pending`` was empty (run record Fast Grade: 1.0 GHz Closure,
 section 7).
 
-The 16 KB derivative is signed off on run ``16k-final`` and is not yet
-released (section 7).
+The release 1.4 run rebuilt releases 1.0 to 1.3 and the 16 KB derivative
+with their parts side by side, one sign-off run at a time, and reached its
+end in 3 hours 7 minutes. All five final DEFs came out with their recorded
+sums, and the sign-off command gave SIGNOFF PASS with the release bars on all five
+configurations. Every project check passed on each layout but the
+derivative's tile check, which stays open (section 8.1), so the derivative
+is not signed off in full (run record Release 1.4).
 
 3. Release 1.0
 ==============
@@ -438,19 +444,19 @@ byte (final DEF e622282f...): run ``16k-clean`` (commit 74c2e86) and run
 the lock compared (antenna, frozen, rebuilt, levels and faults not
 applicable), and the same figures.
 
-``make signoff`` from a clean checkout did not run to its end. Its parts ran
-on clean clones, and where each stopped is in the run record 16 KB
-Derivative: Trial, Freeze and Closure, section 4.7. The landing checks
-(``make ci``, run by ``.ci/run`` on a clean clone with an empty home folder)
-passed 18 of 18 on commit dcde2b0, the derivative's included, in 25.5
-minutes while three other runs shared the machine (18.6 minutes alone, on
-commit 92dc275).
+Release 1.4 (commit 20725df, run ``release-1.4``) rebuilt the same final
+DEF from a clean checkout inside one run of ``make signoff`` and gave SIGNOFF
+PASS with the release bars, 29 checks passed and the lock compared, with the
+figures of ``16k-final``. Every project check of the derivative passed but
+the tile check: the bench's bad variants, the 512-line bench, the proofs of
+revision 3 and their bad copy, and the proofs of its four surviving mutants
+(run record Release 1.4, section 4). Eight DRC draws on the final layout
+passed and judged 156 of the die's 260 windows (run ``16k-drc-draws``, 16 KB
+Derivative, section 4.8).
 
 The derivative's locked limits hold its die area between 24,697 and 24,702
 um2 and its standard cells at 82,300 at most, twice the 41,136 cells of the
-trial synthesis. Release 1.4 will be made by a release run of ``make
-signoff`` that rebuilds releases 1.0 to 1.3 and the derivative from a clean
-checkout.
+trial synthesis. CI measures the die on the placed design.
 
 7.3 Figures
 -----------
@@ -525,31 +531,28 @@ the derivative's tile check.
   for copies was not tried, since a copy's stripes fall at every phase of
   the router's cells (run record 16 KB Derivative: Trial, Freeze and
   Closure, section 4.3). The check stays as it is and fails, so
-  ``make signoff`` fails on the derivative. In ``make views`` the other view
-  checks now run before the tile check.
-- ``make signoff`` did not run to its end from a clean checkout. Run
-  ``make-signoff-2`` (commit b381daf) gave SIGNOFF PASS on releases 1.0, 1.1
-  and 1.2, with every project check passing but ``eco1-eq`` (next item), and
-  was stopped for lack of time as the fast grade began. The fast grade and
-  the derivative (its tile check aside) passed on clean clones of their own
-  (``fast-clean``, ``16k-clean-2``), and ``make check-released`` ran on a
-  build folder assembled from those runs' four final DEFs, all equal to the
-  recorded sums (16 KB Derivative, section 4.7).
-- ``eco1-eq`` failed in both clean runs of ``make signoff``. The equivalence
-  checker left its bad case (release 1.0's netlist against ECO 1's routed
-  netlist, registers free) undecided, where five reruns on an earlier
-  machine had decided it. The bad case is now searched from both resets,
-  which decided it in three runs of three (Tools, section 4), and the good
-  proofs keep registers free. ``make eco1-eq`` with the change passed on a
-  copy of the build folder of ``make-signoff-2``, not within a whole ``make
-  signoff`` run.
+  ``make signoff`` fails on the derivative and the derivative is not signed
+  off in full. In ``make views`` the other view checks run before the tile
+  check. The sign-off command's ``--release`` does not judge the project's
+  own pending row (run record Release 1.4, section 1).
+- ``make signoff`` reached its end from a clean checkout only once, in the
+  release 1.4 run, with its parts side by side. It took 3 hours 7 minutes
+  on this machine, and two sign-off runs at once exceed its memory (run record
+  Release 1.4, section 2).
+- ``eco1-eq``'s bad case (release 1.0's netlist against ECO 1's routed
+  netlist) ended undecided in both earlier clean runs of ``make signoff``
+  with registers free. It is now searched from both resets, which decided it
+  in the release 1.4 run and in three runs of three before it (Tools,
+  section 4), while the good proofs keep registers free.
 - The proof of revision 3 against revision 2 is a sequential miter with open
   tools, because the equivalence checker left one point undecided (Tools,
   section 4). It compares zero-delay RTL with the reset synchronizers
   powered up asserted, so glitches, metastability and scan mode are outside
   it (Naknek-SPM Specification, section 10.3).
-- Four of the derivative's mutants survive, each argued in the Naknek-SPM
-  Verification, section 9.3, to change no output. None was proved.
+- Four of the derivative's mutants survive the sign-off draw. ``make
+  16k-mutant-proofs`` proves them equivalent, but mutant 16 only under an
+  assumption on the surrounding blocks that is not proved, and mutant 19
+  under one read from the RTL (Naknek-SPM Verification, section 9.3).
 - The four-state pessimism of the write buffer's idle term is fixed only in
   revision 3. Revisions 1 and 2 keep it, and their own benches do not reach
   it (16 KB Derivative, section 4.2).
@@ -784,18 +787,21 @@ Check                           Target
 9.5 Derivative
 --------------
 
-Last, the 16 KB derivative is built and signed off in build/16k
-(``16k-signoff-grade``, with the fast grade's list of checks on its layout),
-and the checks below follow.
+The 16 KB derivative is built and signed off in build/16k beside the base
+grade (``16k-signoff-grade``, with the fast grade's list of checks on its
+layout), and the checks below follow.
 
-====================  ==========================================================================
-Check                 Target
-====================  ==========================================================================
-``16k-bench-bad``     two bad variants of revision 3, one dropping bit 8 of the first line, one
-                      giving 0x200 from ``LINE_COUNT`` at 256 lines, each caught by the
-                      line-range checks' own message
-``16k-bench-512``     the derivative's bench on revision 3 at 512 lines, all twelve runs
-``16k-rev3-eq``       revision 3 at 512 lines proved equal to revision 2 under the AHB read
-                      constraint
-``16k-rev3-eq-bad``   a revision 3 with its core ports ready in reset found different
-====================  ==========================================================================
+======================  ==========================================================================
+Check                   Target
+======================  ==========================================================================
+``16k-bench-bad``       two bad variants of revision 3, one dropping bit 8 of the first line, one
+                        giving 0x200 from ``LINE_COUNT`` at 256 lines, each caught by the
+                        line-range checks' own message
+``16k-bench-512``       the derivative's bench on revision 3 at 512 lines, all twelve runs
+``16k-rev3-eq``         revision 3 at 512 lines proved equal to revision 2 under the AHB read
+                        constraint
+``16k-rev3-eq-bad``     a revision 3 with its core ports ready in reset found different
+``16k-mutant-proofs``   the four surviving mutants proved equivalent by k-induction (mutant 16
+                        under an assumption), each bad twin failing with a trace and each
+                        cover reached (Verification, section 9.3)
+======================  ==========================================================================

@@ -41,7 +41,8 @@ rebuilt, ``16k-final`` ran every group on the layout of ``16k-6``, and
 and ran every group on it. ``make-signoff-2`` ran ``make signoff`` on a
 clean checkout and was stopped after ECO 2, with a row for each of its
 three configurations, and ``fast-clean`` ran the fast grade alone on
-another.
+another. The release 1.4 run gives a row for each of its five
+configurations, the derivative's last.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -107,6 +108,11 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``make-signoff-2``     28        ECO final    +63.5    0       +13.2     0         0    8,863
 ``make-signoff-2``     28        ECO final    +28.1    0       +8.7      0         0    8,683
 ``fast-clean``         28        sign-off     +53.3    0       +11.1     0         0    8,912
+``release-1.4``        28        sign-off     +63.4    0       +13.4     0         0    8,841
+``release-1.4``        28        ECO final    +63.5    0       +13.2     0         0    8,863
+``release-1.4``        28        ECO final    +28.1    0       +8.7      0         0    8,683
+``release-1.4``        28        sign-off     +53.3    0       +11.1     0         0    8,912
+``release-1.4``        28        sign-off     +151.0   0       +11.9     0         0    7,268
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -135,4 +141,5 @@ The records below explain the runs that decided something.
   ``fast-tile-scan``, ``16k-tile-scan-2``, ``16k-drc-draws``)
 - Mutant Proof: Stage 2 Enable of the Core Port
 - Mutant Proofs: Surviving Mutants of the 16 KB Derivative
+- Release 1.4: the 16 KB Derivative Released (``release-1.4``)
 - RTL Freeze

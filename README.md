@@ -13,13 +13,17 @@ half the memory on a smaller outline.
 
 ![Routed layout of the 32 KB block](doc/img/routed.png)
 
-Release 1.3 is the current release. It holds the 32 KB block as released in
-1.2 (release 1.0 with ECO 1 and ECO 2) and the fast grade. The derivative
-is signed off but not released. It will be release 1.4 after a release
-run of `make signoff` rebuilds releases 1.0 to 1.3 and the derivative from a
-clean checkout. Its tile check is open (see Open items).
+Release 1.4 is the current release (commit 20725df, run `release-1.4`). It
+holds releases 1.0 to 1.3 unchanged, the 32 KB block as released in 1.2
+(release 1.0 with ECO 1 and ECO 2) and the fast grade, and adds the 16 KB
+derivative. One clean run of `make signoff` rebuilt all five layouts to
+their recorded final DEFs and gave SIGNOFF PASS with the release bars on
+each. The derivative is not signed off in full: its tile check, a project
+check of the hand-off views, fails and stays open (see Closed and open).
 
-Figures in this README come from the runs named beside them, recorded up to commit 2b337ee.
+The figures below come from the runs named beside them. Release run
+`release-1.4` (commit 20725df) gave the same sign-off figures for all
+three columns (run record Release 1.4, section 4).
 
 ## Targets and results
 
@@ -30,7 +34,7 @@ figures that the sign-off command and the project's checks measured on its
 layout. Unless a cell names another run, a column's figures come from the
 run in its heading.
 
-| Target | Limit | 32 KB block, release 1.2 (`release-1.2`) | Fast grade, release 1.3 (`release-1.3`) | Derivative (`16k-final`) |
+| Target | Limit | 32 KB block, release 1.2 (`release-1.2`) | Fast grade, release 1.3 (`release-1.3`) | Derivative, release 1.4 (`release-1.4`) |
 |---|---|---|---|---|
 | `clk` period | 1.176 ns (base, derivative), 1.0 ns (fast) | 1.176 ns | 1.0 ns | 1.176 ns |
 | Setup, `clk` at SS, `func` | >= 0 | +28.1 ps | +53.3 ps | +151.0 ps |
@@ -50,9 +54,9 @@ run in its heading.
 | Hold buffers (SRAM, port, scan, clk flops) | none | 2,481 (876, 1,220, 186, 199) | 4,233 (1,544, 1,511, 816, 362), none at an SRAM pin | 4,365 (2,876, 1,021, 344, 124), none at an SRAM pin |
 | Static IR drop, VDD and VSS | <= 2% per rail | 0.79%, 1.02% | 0.92%, 1.20% | 1.02%, 1.37% |
 | Power, workload at TT | none | 74.51 mW, an estimate | 87.62 mW, an estimate | 74.68 mW, an estimate |
-| Wire length, overflow, router violations, DRC | none | 741,304 um, 0, 0, none in the draw of 85 windows | 730,875 um, 0, 0, none in the draw | 563,267 um, 0, 0, none in the draw of 52 windows |
+| Wire length, overflow, router violations, DRC | none | 741,304 um, 0, 0, none in the draw of 85 windows | 730,875 um, 0, 0, none in the draw | 563,267 um, 0, 0, none in the draw of 52 windows, nor in eight more draws that judged 156 of the 260 windows (`16k-drc-draws`) |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.0% | 99.5%, 99.0% | 99.5%, 98.8% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 27 of 30, 19 of 20; the four survivors proved equivalent, one under an unproved assumption |
 | Scan | 8 chains, nearly equal | 1,155 to 1,163 elements, shift passes | 1,158 each, shift passes | 946 to 947 flops, shift passes |
 | LEF abstract | release 1.0's pins (32 KB site) | the same file as release 1.0's | all 1,015 pins equal to release 1.0's | its own pins, abstract check passed, tile check failed (see Open items) |
 | Flow results: global-route slack within 30 ps of sign-off, WNS gap | >= 90% of the 1,000 worst endpoints, within 20 ps | 99.8%, +16.6 ps (`release-1.0`) | 98.4%, +6.6 ps | 100.0%, -2.1 ps |
@@ -67,8 +71,9 @@ power are in the Naknek-SPM Release Notes (doc/release_notes.rst).
 
 Each release was signed off by `make signoff SIGNOFF_FLAGS=--release` on a
 clean checkout of its commit with an empty build folder (runs `release-1.0`
-to `release-1.3`). Each later release run rebuilt the earlier final DEFs to
-their recorded SHA-256 sums and signed them off with the same figures.
+to `release-1.4`). Each later release run rebuilt the earlier final DEFs to
+their recorded SHA-256 sums and signed them off with the same figures
+(run record Release 1.4, section 3).
 
 | Release | Commit | Configuration | What changed |
 |---|---|---|---|
@@ -76,7 +81,7 @@ their recorded SHA-256 sums and signed them off with the same figures.
 | 1.1 | 0bb8db0 | `naknek_spm-eco1` | ECO 1 on the routed block, adding the `PARK_COUNT` register and ID version 2 (revision 2) |
 | 1.2 | b91f7d3 | `naknek_spm-eco2` | ECO 2, a power and area recovery with no change of function, and the erratum of revisions 1 and 2 stated |
 | 1.3 | f54b9b4 | `naknek_spm_fast` | Fast grade of revision 2 for 1.0 GHz in the same site, with releases 1.0 to 1.2 unchanged |
-| 1.4 | not yet released | `naknek_spm_16k` | Derivative naknek_spm_16k, not yet released |
+| 1.4 | 20725df | `naknek_spm_16k` | 16 KB derivative (revision 3 at 256 lines) on its own outline, with releases 1.0 to 1.3 unchanged |
 
 ## Closed and open
 
@@ -87,39 +92,36 @@ Closed:
   from given figures, the locked limits hold the die area between 38,580
   and 38,585 um2, and the floorplan check fails on any other die or on a
   starting utilization more than 0.5 points from 52% (measured 51.98%).
-- Releases 1.0 to 1.3 are signed off. The release 1.3 run gave SIGNOFF PASS
-  with the release bars on all four configurations, with every project
-  check passing on each layout, and `signoff/pending` was empty (run record
-  Fast Grade: 1.0 GHz Closure, section 7).
-- The derivative gave SIGNOFF PASS on `16k-final` (commit e76abee, the
-  layout of `16k-6`). Runs `16k-clean` (commit 74c2e86) and `16k-clean-2`
-  (commit b381daf) rebuilt that layout byte for byte from clean checkouts,
-  and `16k-clean-2` gave SIGNOFF PASS with 29 checks and the lock compared.
-  The derivative's locked limits now hold its die area between 24,697 and
-  24,702 um2.
+- Releases 1.0 to 1.4 are signed off by one run. `make signoff
+  SIGNOFF_FLAGS=--release` on a clean checkout of commit 20725df reached
+  its end in 3 hours 7 minutes, rebuilt all five final DEFs to their
+  recorded sums, and gave SIGNOFF PASS with the release bars on `naknek_spm`,
+  `naknek_spm-eco1`, `naknek_spm-eco2`, `naknek_spm_fast` and
+  `naknek_spm_16k`. Every project check passed on each layout but the
+  derivative's tile check (run record Release 1.4).
+- The derivative's outline is locked: its die area between 24,697 and
+  24,702 um2 (24,699.7 um2 measured) and its standard cells at 82,300 at
+  most. CI measures the die on the placed design.
+- The derivative's four surviving mutants are proved equivalent by the
+  formal tool, mutant 16 under an assumption on the surrounding blocks that
+  is not proved (Naknek-SPM Verification, section 9.3).
+- `eco1-eq` searches its bad case from both resets, and found the
+  difference inside the release run (run record Release 1.4, section 4).
 - The landing checks (`make ci`, run by `.ci/run` on a clean clone with an
-  empty home folder) passed 18 of 18 on commit dcde2b0, the derivative's
-  included, in 25.5 minutes while three other runs shared the machine
-  (18.6 minutes alone, on commit 92dc275).
+  empty home folder) passed 19 of 19 on commit 4b4232c in 28.5 minutes,
+  with DRC runs sharing the machine.
 
-Open items, all on the derivative and on `make signoff` as a whole:
+Open items:
 
 - The derivative's tile check (`make 16k-views`) fails, because two nets over
-  the copies' reserved M7 stripes are routed around a copy. It is the one
-  row of `signoff/pending`, so `make signoff` fails on the derivative
-  (record 16 KB Derivative: Trial, Freeze and Closure, section 4.3).
-- `make signoff` has not run to its end from a clean checkout. Its parts
-  passed on clean clones (`make-signoff-2`, `fast-clean`, `16k-clean-2`)
-  and `make check-released` on a build folder assembled from them (16 KB
-  Derivative, section 4.7).
-- `eco1-eq` failed in both clean runs of `make signoff` on an undecided bad
-  case. It now searches the bad case from both resets, and has passed on a
-  copy of a build folder only (16 KB Derivative, section 4.7).
+  the copies' reserved M7 stripes are routed around a copy. Three attempts
+  at its cause were made, the last a guard track beside each stripe, which
+  moved the detour to another net. It is the one row of `signoff/pending`,
+  and the derivative is not signed off in full (record 16 KB Derivative:
+  Trial, Freeze and Closure, section 4.3).
 - Revision 3 is proved equal to revision 2 by a sequential miter of
   zero-delay RTL with open tools, which leaves out glitches, metastability
   and scan mode (Naknek-SPM Specification, section 10.3).
-- Four of the derivative's mutants survive. Each is argued to change no
-  output, and none was proved (Naknek-SPM Verification, section 9.3).
 - The four-state pessimism of the write buffer's idle term is fixed in
   revision 3 only (16 KB Derivative, section 4.2).
 - The derivative's first flow result missed on `16k-5` (87.1%), and
@@ -187,13 +189,13 @@ derivative in build/16k (`make 16k-gds`, `make 16k-signoff-grade`, `make
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make xcheck` | scan shift through all chains; four-state check of the control outputs |
 | `make check-floorplan`, `make check-routed` | floorplan, pin, layer, scan and Vt targets on the placed and the routed design |
-| `make mutant-proof`, `make buffer-census` | proof of the surviving mutant; hold and clock-tree buffer census |
-| `make drc-draws` | the DRC check alone on seeds 1 to 8, and the windows they judged |
+| `make mutant-proof`, `make 16k-mutant-proofs`, `make buffer-census` | proof of the surviving mutant; proofs of the derivative's four survivors; hold and clock-tree buffer census |
+| `make drc-draws`, `make 16k-drc-draws` | the DRC check alone on seeds 1 to 8, and the windows they judged |
 | `make correlate`, `make rc-fit` | slack correlation, margin table and RC fit against a sign-off run |
 | `make eco1`, `make route-repair` | ECO 1's patched sources, synthesis of the patched RTL and of the delta, and its layout in build/eco1; the routed repair stage alone |
 | `make eco1-bench`, `make eco1-bench-sim` | the patched testbench on the patched RTL, in Verilator and the simulator |
 | `make fast-bench`, `make fast-bench-bad` | the fast grade's testbench at 1.0 ns; its bad RTL variants of the idle write-back case |
-| `make check-released`, `make fast-check-abstract-pins` | final DEFs of releases 1.0 to 1.3 against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
+| `make check-released`, `make fast-check-abstract-pins` | final DEFs of releases 1.0 to 1.4 against their SHA-256 sums; the fast grade's abstract pins against release 1.0's |
 | `make pin-table` | release 1.0's pin shapes for the fast grade's floorplan (fast/pins.tcl) |
 | `make 16k-bench`, `make 16k-bench-512`, `make 16k-bench-bad` | the derivative's bench at 256 lines, on revision 3 at 512 lines, and its bad RTL variants |
 | `make rev3-eq`, `make rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2; an altered copy found different |
