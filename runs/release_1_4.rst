@@ -12,10 +12,10 @@ Release 1.4: the 16 KB Derivative Released
 
 Release 1.4 is commit 20725df. ``make signoff SIGNOFF_FLAGS=--release`` ran
 on a clean checkout of that commit with an empty build folder (run
-``release-1.4``), started at 17:39:18 and ended at 20:46:33, after 3 hours 7 minutes. It rebuilt
-releases 1.0 to 1.3 and the derivative ``naknek_spm_16k``, ran the sign-off
-command with the release bars on all five configurations, and ran every
-project check of each. The parts of the run went side by side as their
+``release-1.4``). It started at 17:39:18 and ended at 20:46:33, after 3
+hours 7 minutes. It rebuilt releases 1.0 to 1.3 and the derivative
+``naknek_spm_16k``, ran the sign-off command with the release bars on all
+five configurations, and ran every project check of each. The parts of the run went side by side as their
 inputs allowed, with one sign-off run at a time under a file lock, and the
 layout stages kept their pinned thread counts (four threads, eight for the
 router).
@@ -81,8 +81,8 @@ Configuration          Start     End       Minutes
 
 Every layout was built in the first 18 minutes (release 1.0, the fast
 grade and the derivative side by side in 7 to 8, then ECO 1 in 3 and ECO 2
-in 7 after it), so
-the five sign-off runs followed one another with no gap. The run took 3
+in 7 after it), so the five sign-off runs followed one another with no
+gap. The run took 3
 hours 7 minutes, of which the sign-off runs took 2 hours 48 minutes in
 turn; in the serial order the base grade's part alone had taken more than
 5 hours under load (run ``make-signoff-2``). Fourteen minutes after the
@@ -174,8 +174,8 @@ The sign-off figures of every configuration equal those of its earlier
 runs (``release-1.3`` and ``make-signoff-2`` for releases 1.0 to 1.2,
 ``fast-clean`` for the fast grade, ``16k-clean-2`` for the derivative), but
 for the RTL simulation time and the control mutants: the draw caught 20 of
-20 on ECO 1, ECO 2 and the fast grade, where the earlier runs' draws caught
-19 of 20. The table below gives the main figures.
+20 on ECO 1, ECO 2 and the fast grade, where the draws of ``make-signoff-2``
+and ``fast-clean`` caught 19 of 20. The table below gives the main figures.
 
 ====================  =======  =======  =========  ===========  ========  =========
 Configuration         Setup    Hold     Area um2   Wire length  Power     Die um2
