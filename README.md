@@ -108,8 +108,8 @@ Closed:
 - `eco1-eq` searches its bad case from both resets, and found the
   difference inside the release run (run record Release 1.4, section 4).
 - The landing checks (`make ci`, run by `.ci/run` on a clean clone with an
-  empty home folder) passed 19 of 19 on commit 4b4232c in 28.5 minutes,
-  with DRC runs sharing the machine.
+  empty home folder) passed 19 of 19 on commit ef358f1 in 17.1 minutes
+  with nothing else running, the derivative's die step included.
 
 Open items:
 
