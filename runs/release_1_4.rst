@@ -209,5 +209,6 @@ Configuration         Setup    Hold     Area um2   Wire length  Power     Die um
   redrawn files differ byte for byte from the committed ones. The layouts
   behind them are equal, and the pictures were not compared further.
 - The landing checks were not run on commit 20725df itself. They passed 19
-  of 19 on commit 4b4232c, whose build steps are those of 20725df but for
-  the mutant proofs and the released sums, which CI does not run.
+  of 19 on commit ef358f1 after it (17.1 minutes with nothing else
+  running), whose build steps differ from 20725df's only in the mutant
+  proofs, which CI does not run, and on commit 4b4232c before it.
