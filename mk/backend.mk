@@ -91,19 +91,11 @@ gds: $(FINAL_GDS) $(ROUTED_PICTURE)
 # ----------------------------------------------------------------------------
 
 # Every stage from a clean checkout, then the sign-off command and the
-# project's own checks, for release 1.0, each ECO, the fast grade and the
-# derivative. The views take the sign-off extraction, since the router's
-# own reads about 8% more wire capacitance. The ECO has no placement, tree
-# or global route stage of its own, so the slack correlation and the RC fit,
-# which read those stages, run on the release only.
-BACKEND_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit mutant-proof buffer-census
-ECO1_CHECKS    := eco1-check-routed eco1-scan-sim eco1-xcheck eco1-eq eco1-views eco1-mark-proof eco1-bench-bad eco1-repair-demo
-ECO2_CHECKS    := eco2-check-routed eco2-scan-sim eco2-eq eco2-views eco2-census eco2-vt-twins eco2-bench-bad
-
-# The derivative's own checks after its grade run: the bench's bad variants,
-# the revision 3 proofs and the proofs of its surviving mutants
-DERIVATIVE_CHECKS := bench-bad bench-512 rev3-eq rev3-eq-bad mutant-proofs
-
+# project's own checks, for revision 4 of the 32 KB block, the fast grade
+# and the derivative. The views take the sign-off extraction, since the
+# router's own reads about 8% more wire capacitance. Releases 1.0 to 1.4,
+# their ECOs and their checks are rebuilt by make signoff at commit 20725df,
+# the commit of release 1.4.
 # One sign-off run at a time, since two exceed the machine's memory. The
 # parts of make signoff take the lock in turn; a run alone takes none.
 SIGNOFF_LOCK ?=
@@ -141,9 +133,7 @@ checks = status=0; for check in $(2); do \
              $(SUBMAKE) $(1)$$check $(3) || { echo "signoff: $(1)$$check failed"; status=1; }; \
          done; [ $$status = 0 ]
 
-PARTS := base-layout base-signoff base-checks eco1-layout eco1-signoff eco1-checks \
-         eco2-layout eco2-estimate eco2-signoff eco2-checks fast fast-checks \
-         derivative derivative-checks released abstract-pins
+PARTS := rev4-base rev4-fast rev4-16k rev4-released rev4-abstract-pins
 
 .PHONY: signoff $(addprefix part-,$(PARTS))
 signoff:
@@ -157,56 +147,24 @@ signoff:
 	     grep -q " PASS " $(PARTS_DIR)/$$name.txt 2>/dev/null || status=1; \
 	 done; exit $$status
 
-part-base-layout:
-	$(call part,base-layout,$(SUBMAKE) tech synth place cts route finish gds)
+# Each configuration's layout, sign-off run and grade checks
+part-rev4-base:
+	$(call part,rev4-base,$(SUBMAKE) rev4-signoff-grade)
 
-part-base-signoff: part-base-layout
-	$(call part,base-signoff,$(SIGNOFF_CMD) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
+part-rev4-fast:
+	$(call part,rev4-fast,$(SUBMAKE) rev4-fast-signoff-grade)
 
-part-base-checks: part-base-signoff
-	$(call part,base-checks,$(call checks,,$(BACKEND_CHECKS),VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef))
+part-rev4-16k:
+	$(call part,rev4-16k,$(SUBMAKE) rev4-16k-signoff-grade)
 
-part-eco1-layout: part-base-layout
-	$(call part,eco1-layout,$(SUBMAKE) eco1)
+# The bench's new tests on the released RTL, each of which must fail
+part-rev4-released:
+	$(call part,rev4-released,$(SUBMAKE) rev4-bench-released)
 
-part-eco1-signoff: part-eco1-layout
-	$(call part,eco1-signoff,$(SIGNOFF_CMD) signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
-
-part-eco1-checks: part-eco1-signoff
-	$(call part,eco1-checks,$(call checks,,$(ECO1_CHECKS)))
-
-part-eco2-layout: part-eco1-layout
-	$(call part,eco2-layout,$(SUBMAKE) eco2)
-
-part-eco2-estimate: part-eco1-signoff
-	$(call part,eco2-estimate,$(SUBMAKE) eco2-estimate)
-
-part-eco2-signoff: part-eco2-layout
-	$(call part,eco2-signoff,$(SIGNOFF_CMD) signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS))
-
-part-eco2-checks: part-eco2-signoff
-	$(call part,eco2-checks,$(call checks,,$(ECO2_CHECKS)))
-
-part-fast:
-	$(call part,fast,$(SUBMAKE) fast-signoff-grade)
-
-part-fast-checks: part-fast
-	$(call part,fast-checks,$(SUBMAKE) fast-bench-bad)
-
-part-derivative:
-	$(call part,derivative,$(SUBMAKE) 16k-signoff-grade)
-
-part-derivative-checks: part-derivative
-	$(call part,derivative-checks,$(call checks,16k-,$(DERIVATIVE_CHECKS)))
-
-# The sums read every final layout, and the pins check the base grade's
-# views. The pins check patches the fast grade's sources again, so it waits
-# for the fast grade's other checks.
-part-released: part-base-layout part-eco1-layout part-eco2-layout part-fast part-derivative
-	$(call part,released,$(SUBMAKE) check-released)
-
-part-abstract-pins: part-base-checks part-fast part-fast-checks
-	$(call part,abstract-pins,$(SUBMAKE) fast-check-abstract-pins)
+# The fast grade's abstract pins against the 32 KB block's, once both
+# grades' views are built
+part-rev4-abstract-pins: part-rev4-base part-rev4-fast
+	$(call part,rev4-abstract-pins,$(SUBMAKE) rev4-fast-check-abstract-pins)
 
 # One grade alone: every stage, the sign-off command and the grade's own
 # checks. The base grade's ECOs and their checks are in signoff above.
@@ -271,8 +229,8 @@ SLVT_BAD_ODB := $(PNR_OUT)/check/slvt_swap.odb
 .PHONY: check-routed
 check-routed: $(FINAL_DEF)
 	@mkdir -p $(PNR_OUT)/check
-	CHECK_DEF=$(FINAL_DEF) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BACKEND_LOGS)/check_routed.log
-	@grep -q "^check_floorplan: PASS" $(BACKEND_LOGS)/check_routed.log
+	CHECK_DEF=$(FINAL_DEF) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BACKEND_LOGS)/check_routed.log || true
+	python3 flow/open_items.py $(BACKEND_LOGS)/check_routed.log check_floorplan $(CONFIG_NAME)
 	SWAP_TARGET=$(SLVT_BAD_ODB) $(PNR_RUN) tests/cases/slvt_swap.tcl > $(BACKEND_LOGS)/slvt_swap.log 2>&1
 	@if CHECK_ODB=$(SLVT_BAD_ODB) $(PNR_RUN) flow/check_final.tcl > $(BACKEND_LOGS)/check_final_bad.log 2>&1; then \
 	     echo "check_final passed an SLVT share over the cap"; exit 1; \

@@ -55,6 +55,31 @@ else
 $(error GRADE must be base, fast or 16k, not $(GRADE))
 endif
 
+# ----------------------------------------------------------------------------
+# Revision 4
+# ----------------------------------------------------------------------------
+
+# REVISION=4 builds revision 4 of the grade's configuration from its own
+# design file, with the grade's settings, in build/rev4/GRADE. The grade's
+# released build above is left as it is.
+REVISION ?= released
+ifeq ($(REVISION),4)
+REV4_NAME      := $(SDC_STEM)
+BUILD          := build/rev4/$(GRADE)
+DESIGN_JSON    := rev4/design$(if $(filter base,$(GRADE)),,_$(GRADE)).json
+SIGNOFF_CONFIG := signoff/$(REV4_NAME)_rev4.toml
+SIGNOFF_OUT    := $(BUILD)/signoff/$(REV4_NAME)-rev4
+BENCH_DESIGN   := $(DESIGN_JSON)
+BENCH_RUNS     := build/rev4/src/tb/runs.txt
+BENCH_PERIOD   := +period_ns=$(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
+ROUTED_PICTURE := doc/img/rev4_$(GRADE)_routed.png
+else ifneq ($(REVISION),released)
+$(error REVISION must be released or 4, not $(REVISION))
+endif
+
+# Sign-off name of the configuration, as signoff/pending keys it
+CONFIG_NAME := $(if $(filter 4,$(REVISION)),$(REV4_NAME)-rev4,$(SDC_STEM))
+
 export FLOW_SETTINGS
 export DESIGN_TOP := $(TOP)
 

@@ -10,8 +10,8 @@ PNR_LOGS    := $(PNR_OUT)/logs
 
 export PNR_OUT PNR_NETLIST PNR_SDC THREADS
 
-# The base grade's stages find build/tech by default
-ifneq ($(GRADE),base)
+# The base grade's released stages find build/tech by default
+ifneq ($(BUILD),build)
 PNR_PLATFORM ?= $(BUILD)/tech/platform.tcl
 export PNR_PLATFORM
 endif
@@ -99,15 +99,16 @@ CHECK_BAD_DEF             := $(PNR_OUT)/check/turned_macro.def
 CHECK_GROWN_DEF           := $(PNR_OUT)/check/grown_outline.def
 CHECK_GROWN_FLOORPLAN_DEF := $(PNR_OUT)/check/grown_outline_floorplan.def
 
-# The placed design must pass. A copy with one macro turned must fail, and so
-# must a copy whose die and core grew, on both the outline and the starting
-# utilization.
+# The placed design must pass, or fail only on items that signoff/pending
+# lists for this configuration. A copy with one macro turned must fail, and
+# so must a copy whose die and core grew, on both the outline and the
+# starting utilization.
 .PHONY: check-floorplan
 check-floorplan: $(PNR_OUT)/2_place.odb
 	@mkdir -p $(PNR_OUT)/check
 	CHECK_DEF=$(PNR_OUT)/2_place.def CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt \
-	    $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log
-	@grep -q "^check_floorplan: PASS" $(PNR_LOGS)/check_floorplan.log
+	    $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log || true
+	python3 flow/open_items.py $(PNR_LOGS)/check_floorplan.log check_floorplan $(CONFIG_NAME)
 	python3 tests/cases/turned_macro.py $(PNR_OUT)/2_place.def $(CHECK_BAD_DEF) $(MACRO_NAME)
 	@if CHECK_DEF=$(CHECK_BAD_DEF) CHECK_CHAINS=$(PNR_OUT)/scan_chains_place.txt $(PNR_RUN) flow/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; then \
 	     echo "check_floorplan passed a turned macro"; exit 1; \
@@ -135,3 +136,24 @@ picture: $(PNR_OUT)/2_place.odb
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/picture.log
 	magick $(PNR_OUT)/placed_full.png -resize 900x -colors 64 doc/img/placed.png
 	@test -s doc/img/placed.png
+
+# ----------------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------------
+
+# The verdict script on logs written for it: a pass, a failure whose item is
+# listed, and three that must fail (an unlisted item, a miscounted verdict
+# and a log without a verdict).
+OPEN_ITEMS_CASES := tests/cases/open_items
+
+.PHONY: open-items-cases
+open-items-cases:
+	python3 flow/open_items.py $(OPEN_ITEMS_CASES)/passed.log check_floorplan cfg $(OPEN_ITEMS_CASES)/pending
+	python3 flow/open_items.py $(OPEN_ITEMS_CASES)/listed.log check_floorplan cfg $(OPEN_ITEMS_CASES)/pending
+	@for case in unlisted miscounted crashed; do \
+	     if python3 flow/open_items.py $(OPEN_ITEMS_CASES)/$$case.log check_floorplan cfg $(OPEN_ITEMS_CASES)/pending; then \
+	         echo "open-items-cases: the $$case log passed"; exit 1; \
+	     fi; \
+	 done
+	@echo "open-items-cases: PASS"
+

@@ -28,9 +28,9 @@ check-released:
 
 # A grade's abstract must have release 1.0's pins, shapes and layers, so
 # that the tile takes either grade in the same site. The base grade's views
-# must be built first (make signoff does). A copy with each pin's first
-# shape moved must fail.
-BASE_ABSTRACT := build/views/$(TOP).lef
+# of the same revision must be built first (make signoff does). A copy with
+# each pin's first shape moved must fail.
+BASE_ABSTRACT := $(if $(filter 4,$(REVISION)),build/rev4/base,build)/views/$(TOP).lef
 PINS_BAD      := $(BUILD)/check/moved_pins.lef
 
 .PHONY: check-abstract-pins
