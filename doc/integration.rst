@@ -176,7 +176,7 @@ The block has two clocks, ``clk`` (1.176 ns, 850 MHz) and ``hclk`` (2.5 ns,
 400 MHz). They are asynchronous, and every crossing between them is made
 inside the block (Naknek-SPM Specification, section 3.1). The tile must
 therefore time no path between them through the block. In shift mode both run
-at 10 ns.
+at 10 ns. Both clocks must run without stopping in functional operation.
 
 Each clock pin drives its own tree inside the block. The insertion delay from
 the clock pin to the register clock pins of the routed block is listed below,

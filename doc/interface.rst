@@ -20,7 +20,7 @@ happens when a DMA fill has delivered all four of its beats or when the host
 validates it.
 
 The level is ``naknek_spm``. Its parameter ``NUM_TAGS`` sets the number of
-fill tags (16 to 48, default 32). Revision 3 adds ``NUM_LINES``, which keeps
+fill tags (16 to 48, default 28). Revision 3 adds ``NUM_LINES``, which keeps
 its default of 512 in this block and is 256 in the 16 KB derivative
 (section 12). Except where section 12 says otherwise, this datasheet gives
 the 32 KB block.
@@ -37,7 +37,8 @@ The following table lists the clock, reset and test ports.
 Port          Dir    Width  Description
 ============  =====  =====  ==================================================
 clk           in     1      core clock, 850 MHz
-rst_n         in     1      core domain reset, active low, asynchronous assert
+rst_n         in     1      core domain reset, active low, synchronized inside
+                            the block (section 10.1)
 hclk          in     1      fabric clock, 400 MHz, asynchronous to ``clk``
 hresetn       in     1      fabric domain reset, active low
 scan_en       in     1      scan shift enable
@@ -181,9 +182,10 @@ VALIDATE leave them as they are.
 --------------------------
 
 A request is taken on a rising edge of ``clk`` at which ``req_valid`` and
-``req_ready`` are both high. Every request gets exactly one response, and a
-port returns its responses in the order of its requests. A response is held
-until a rising edge at which ``rsp_ready`` is high.
+``req_ready`` are both high, and ``req_valid`` may fall before the request is
+taken. Every request gets exactly one response, and a port returns its
+responses in the order of its requests. A response is held until a rising
+edge at which ``rsp_ready`` is high.
 
 A load returns the 64-bit word at ``req_addr``, and ``req_mask`` is ignored.
 A store writes the bytes that ``req_mask`` selects and returns a response with
@@ -243,11 +245,12 @@ The parked state of each port can be read in ``PARK_STATUS``.
 ----------
 
 A beat is taken on a rising edge at which ``fill_valid`` and ``fill_ready``
-are both high. ``fill_ready`` does not depend on the beat's tag, line or
-checks. A beat is accepted when its tag is open, its line lies in the tag's
-range and its arrival bit is clear. The arrival bit and the tag's count of
-outstanding beats are updated when the beat is accepted, so that a repeat of
-the beat one cycle later is caught.
+are both high, and ``fill_valid`` may fall before the beat is taken.
+``fill_ready`` does not depend on the beat's tag, line or checks. A beat is
+accepted when its tag is open, its line lies in the tag's range and its
+arrival bit is clear. The arrival bit and the tag's count of outstanding
+beats are updated when the beat is accepted, so that a repeat of the beat one
+cycle later is caught.
 
 A beat is dropped, and logged in ``ERR_LOG`` and ``ERR_COUNT``, when:
 
@@ -293,8 +296,13 @@ A FLUSH streams its region line by line in ascending order, and the four
 beats of each line in ascending order. ``wb_valid`` stays high, and the beat
 stays unchanged, until a rising edge at which ``wb_ready`` is high.
 ``wb_last`` is high on the last beat of the region only. The region's done
-bit is set on the edge at which that beat is taken. With ``wb_ready`` held
-high, a FLUSH sends about two beats every three cycles.
+bit is set on the edge at which that beat is taken.
+
+With ``wb_ready`` held high and no other traffic, a FLUSH sends four beats in
+every six cycles. Each line takes its clear, its buffer check and its four
+reads in six ``clk`` cycles, and the four beats of a line leave on four
+consecutive cycles. Up to four beat reads are in flight, and every beat in
+flight is held while ``wb_ready`` is low, so none is lost.
 
 8. Registers
 ============
@@ -304,8 +312,8 @@ high, a FLUSH sends about two beats every three cycles.
 
 Registers are 32-bit words at byte offsets within the 4 KB window. Every
 access crosses to the core clock domain and back, so a transfer takes a
-number of wait states (about 8 ``hclk`` cycles, more for a tag command). The
-response is:
+number of wait states (about 8 ``hclk`` cycles, more for a tag command as
+given in section 8.3). The response is:
 
 ======================================================  ======================
 Condition                                               Response
@@ -329,12 +337,13 @@ The registers are listed below.
 Offset  Name            Type  Description
 ======  ==============  ====  ================================================
 0x000   ID              RO    [31:16] 0x5350, [15:8] version (the revision
-                              number, 1 to 3), [7:0] ``NUM_TAGS``
-0x004   TAG_CMD         WO    tag command, section 8.3
-0x008   REGION_CMD      WO    region command, section 8.4
+                              number, 1 to 4), [7:0] ``NUM_TAGS``
+0x004   TAG_CMD         WO    tag command (section 8.3), reads as zero
+0x008   REGION_CMD      WO    region command (section 8.4), reads as zero
 0x00C   CMD_STATUS      RO    [3:0] result of the last TAG_CMD or REGION_CMD
-0x010   REGION_STATUS   RW    [0] busy, [1] done (write 1 to clear), [2] kind
-                              of the last command (0 FLUSH, 1 VALIDATE)
+0x010   REGION_STATUS   RW    [0] busy, [1] done (write 1 to clear, a new
+                              command leaves it set), [2] kind of the last
+                              accepted command (0 FLUSH, 1 VALIDATE)
 0x014   ERR_LOG         RW    first dropped beat since cleared: [31] valid
                               (write 1 to clear the register), [29:28] code,
                               [25:20] tag, [18:10] line, [1:0] beat
@@ -352,15 +361,18 @@ Offset  Name            Type  Description
                               (section 8.5). Revision 2 and later
 0x03C   LINE_COUNT      RO    [10:0] number of lines, 0x200 (section 12.4).
                               Revision 3 and later
-0x040   PARK_LINE0      RO    [8:0] line of port 0's parked access
+0x040   PARK_LINE0      RO    [8:0] line of port 0's parked access, defined
+                              only while bit 0 of ``PARK_STATUS`` is set
 0x044   PARK_LINE1      RO    port 1, as PARK_LINE0
 0x048   PARK_LINE2      RO    port 2
 0x04C   PARK_LINE3      RO    port 3
 0x100   TAG_INFO[t]     RO    at 0x100 + 4t for tag t below ``NUM_TAGS``:
                               [31:30] state (0 free, 1 open, 2 cancelling, 3
                               fenced), [29:19] beats outstanding, [18:10]
-                              first line, [9:0] line count; the count of beats
-                              outstanding saturates at 2,047
+                              first line, [9:0] line count. The count of beats
+                              outstanding saturates at 2,047. Beats
+                              outstanding, first line and count are defined
+                              only while the tag is open or cancelling
 ======  ==============  ====  ================================================
 
 Bits of tags at or above ``NUM_TAGS`` read as zero.
@@ -381,7 +393,8 @@ Op  Name         Effect
 ==  ===========  =============================================================
 
 Each command sets ``CMD_STATUS`` to one of the result codes below, checked in
-the order shown. Other operation codes give code 9 and no effect.
+the order shown. Other operation codes give code 9 and no effect, whatever
+the tag.
 
 ====  =========================================================================
 Code  Meaning
@@ -392,13 +405,13 @@ Code  Meaning
 3     OPEN: count zero, or first + count beyond the line count (512, or
       256 on the derivative)
 4     OPEN: range overlaps the range of an open or cancelling tag (in
-      revisions 1 and 2 also of a tag that closed one cycle earlier, see
+      revisions 1 to 4 also of a tag that closed one cycle earlier, see
       the erratum below)
 5     OPEN: range overlaps the region of a running FLUSH or VALIDATE
 6     CANCEL: tag not open; RELEASE: tag not fenced
 7     REGION_CMD: a region command is running
 8     REGION_CMD: region overlaps the range of an open or cancelling tag
-      (in revisions 1 and 2 also of a tag that closed one cycle earlier)
+      (in revisions 1 to 4 also of a tag that closed one cycle earlier)
 9     unknown operation
 ====  =========================================================================
 
@@ -414,10 +427,10 @@ completes:
 3. Set the tag open, with its range and an outstanding count of four beats
    a line, and complete the AHB transfer.
 
-The gather engine may send beats for the tag once the host has seen the
-response. A load or store to the range that is taken by a port while the
-OPEN is in progress finds the line either valid, with its old data, or
-pending; the order is free.
+An OPEN leaves the tag's done bit as it is. The gather engine may send
+beats for the tag once the host has seen the response. A load or store to
+the range that is taken by a port while the OPEN is in progress finds the
+line either valid, with its old data, or pending; the order is free.
 
 An accepted CANCEL stops the tag from accepting beats at once (state
 cancelling), waits until no accepted beat of the tag is still waiting to be
@@ -425,13 +438,20 @@ written, then clears the pending and arrival bits of each of its lines that
 is not valid, and sets the tag fenced. Accesses parked on those lines then
 fail. The AHB transfer completes after these steps.
 
+An accepted OPEN completes its AHB transfer at most 9 ``hclk`` cycles plus
+N + 13 ``clk`` cycles after its address phase, where N is the line count of
+the range. At the clocks of section 2.1 that is N + 33 ``clk`` cycles,
+against about N + 20 in a typical case. The same bound holds for a CANCEL,
+with N the line count of the tag, plus at most 32 ``clk`` cycles while
+accepted beats of the tag are still in the queue of four (section 6.3).
+
 A fenced tag accepts no beats and cannot be opened. The host frees it with
 RELEASE or RELEASE_ALL once the gather engine has confirmed that no beat of
 the cancelled transfer is still on its way, so that a late beat of that
 transfer can never be taken by a new one. After ``rst_n`` every tag below
 ``NUM_TAGS`` is fenced, for the same reason.
 
-Revisions 1 and 2 have an erratum in the overlap checks of codes 4 and 8.
+Revisions 1 to 4 have an erratum in the overlap checks of codes 4 and 8.
 A tag that closes on the edge that ends core cycle *t* is free from cycle
 *t* + 1 on (section 6.2), and the check of code 2 sees it free in that
 cycle. The overlap checks of a command served in cycle *t* + 1, however,
@@ -563,7 +583,7 @@ close of a tag whose range it       cycle of the close or earlier, it finds
 overlaps, the tag's own included    the tag open (code 2 for an OPEN of the
                                     same tag, else code 4 or 8). Served in
                                     the next cycle, it gets code 4 or 8 in
-                                    revisions 1 and 2, an erratum (section
+                                    revisions 1 to 4, an erratum (section
                                     8.3). Served later, it finds the tag free
 ==================================  ==========================================
 
@@ -572,7 +592,7 @@ of its cycles), a requester that has waited long enough to be aged (FLUSH,
 then fill, then the cores), a fill beat, the cores in round-robin order, a
 FLUSH read, and a write-back in an otherwise idle cycle. Round robin starts
 from the port after the one last served in that bank, and idle cycles do not
-move it. A core counts as
+move it. After ``rst_n`` it starts from port 0. A core counts as
 aged after six lost cycles, so that every requester is served within eight
 cycles. An OPEN or FLUSH waits at most three cycles on the buffers.
 
@@ -592,8 +612,8 @@ rises. While it is in reset:
 - every accepted request, response, fill beat, write-buffer entry and parked
   access is discarded, with no response;
 - the line state is cleared, every tag is fenced, ``TAG_DONE``, ``ERR_LOG``,
-  ``ERR_COUNT``, ``PARK_COUNT`` and ``CMD_STATUS`` are cleared, and a running
-  region command is abandoned;
+  ``ERR_COUNT``, ``PARK_COUNT``, ``CMD_STATUS`` and ``REGION_STATUS`` are
+  cleared, and a running region command is abandoned;
 - the SRAM contents are kept, except that a write under way at reset entry
   may be lost.
 
@@ -603,14 +623,28 @@ which follows the core domain's state within three ``hclk`` edges.
 10.2 Fabric reset
 -----------------
 
-``hresetn`` resets the AHB bridge and its half of the mailbox only. While the
-fabric domain is in reset ``hreadyout`` is high and ``hresp`` is OKAY. A
-register access whose request was raised before the fabric domain entered
+``hresetn`` resets the AHB bridge and its half of the mailbox only. Like
+``rst_n``, it is sampled by a two-flop synchronizer. The fabric domain is in
+reset from the third ``hclk`` edge after ``hresetn`` falls, or the fourth if
+the first stage resolves late. Counting the first ``hclk`` edge after
+``hresetn`` rises as edge 1, the synchronized reset is released at edge 2, or
+at edge 3 if the first stage resolves late, and the domain runs normally from
+the next edge.
+
+The master drives IDLE while ``hresetn`` is low. A transfer whose address
+phase comes at any edge after ``hresetn`` rises is taken. One whose address
+phase comes while the fabric domain is still leaving reset is held with wait
+states (``hreadyout`` low) and served once the reset has ended. No transfer
+completes OKAY without being performed. Apart from such a transfer,
+``hreadyout`` is high and ``hresp`` is OKAY while the fabric domain is in
+reset.
+
+A register access whose request was raised before the fabric domain entered
 reset, even in its last cycle, may still be executed by the core domain,
 although the master never gets its response. Its acknowledge is never
 mistaken for the answer to a later access. The first transfer after
-``hresetn`` is taken at once but waits until such an access has finished,
-which for a tag OPEN can be over 500 ``clk`` cycles.
+``hresetn`` waits until such an access has finished, which for a tag command
+can take as long as section 8.3 gives.
 
 10.3 Both resets
 ----------------
@@ -676,11 +710,11 @@ Figure                      Definition
 
 The 16 KB derivative is the level ``naknek_spm_16k``. It holds 256 lines of
 64 bytes in sixteen word-interleaved banks of 128 words of 64 bits, and it
-instantiates ``naknek_spm`` of revision 3 with ``NUM_LINES`` at 256 and
+instantiates ``naknek_spm`` of revision 3 or 4 with ``NUM_LINES`` at 256 and
 ``NUM_TAGS`` at 28. Its LEF macro, Liberty cell and GDS cell carry the
-level's name. Every rule of sections 1 to 11 applies to it, with the
-latency, throughput, arbitration, result codes and ordering rules of
-revision 2, except for the line count and what follows from it below.
+level's name. Every rule of sections 1 to 11 applies to it, with the errata
+of its revision (section 13), except for the line count and what follows
+from it below.
 
 12.2 Port widths
 ----------------
@@ -710,10 +744,10 @@ banks 8 to 15, at row ``L >> 1``.
 
 ``LINE_COUNT`` (offset 0x03C, read-only) gives the number of lines in
 bits [10:0] and reads 0x100 on the derivative. Its other bits read as zero,
-and writes are ignored. The ``ID`` register's version field reads 3. Both
-hold for revision 3 at either line count, so the 32 KB block of revision 3
-reads 0x200 and version 3. In revisions 1 and 2 offset 0x03C is unmapped and
-reads as zero.
+and writes are ignored. The ``ID`` register's version field reads the
+revision, 3 or 4. Both hold at either line count, so the 32 KB block of
+revision 3 or 4 reads 0x200 and its revision number. In revisions 1 and 2
+offset 0x03C is unmapped and reads as zero.
 
 12.5 Line ranges
 ----------------
@@ -743,8 +777,32 @@ The read-only line fields keep the positions and widths of section 8.2. At
 ``ERR_LOG`` and bit 18 of ``TAG_INFO[t]``. The line count field of
 ``TAG_INFO[t]`` is at most 256.
 
-12.7 Erratum
-------------
+13. Errata
+==========
 
-The erratum of revisions 1 and 2 in the overlap checks of codes 4 and 8
-(section 8.3) applies unchanged to revision 3 and to the derivative.
+The errata are listed below with the section whose rule each one breaks.
+They apply to every configuration of the revisions named, the 16 KB
+derivative included.
+
+=======  =========  ==========================================================
+Section  Revisions  Erratum
+=======  =========  ==========================================================
+2.1      1 to 3     With ``test_mode`` high, registers behind the clock gates
+                    that the RTL instantiates change when they should hold.
+                    A load can return another word, a partial store can
+                    answer with ``rsp_error``, a response waiting in the
+                    queue can be overwritten, and ``TAG_INFO[t]`` reads
+                    2,047 beats outstanding.
+7        1 to 3     A FLUSH sends one line in eight cycles, its beats in
+                    pairs two cycles apart.
+8.3      1 to 4     The overlap checks of codes 4 and 8 still count a tag
+                    that closed one cycle earlier.
+9        1 to 3     A fill beat wins one cycle more against an aged core. An
+                    aged core is served after seven lost cycles, and the
+                    second of two aged cores in its ninth cycle.
+10.2     1 to 3     An address phase that comes while the fabric domain is
+                    still leaving reset is answered with a zero-wait OKAY
+                    and never performed. The first transfer after
+                    ``hresetn`` must therefore have its address phase at the
+                    fourth ``hclk`` edge after the rise or later.
+=======  =========  ==========================================================

@@ -121,8 +121,7 @@ covered:
 6. Decisions
 ============
 
-The following rules are not stated in the Naknek-SPM Interface Datasheet.
-The models depend on them, and the RTL must follow them.
+The models depend on the rules below, and the RTL follows them.
 
 #. A line becomes valid at a fill write only when all four arrival bits are
    set and no other accepted beat of the line is still waiting to be
@@ -133,21 +132,34 @@ The models depend on them, and the RTL must follow them.
    waiting to be written. A cancelling tag never closes and becomes fenced.
 #. The buffer wait of an OPEN (step 2) and of a FLUSH starts in the cycle
    after the clear, so that it sees a store decided in the clear's cycle.
-#. Per bank the order is: the second cycle of a write-back, a write-back
-   that an OPEN or FLUSH waits on, an aged requester, a fill beat, the cores
-   in round-robin order, a FLUSH read, a write-back in an idle cycle.
-#. A store that merges into the buffer or fills an empty one needs no SRAM
-   cycle and is decided without a bank grant. A load, or a store that must
-   first write back another word, is decided in its grant cycle.
-#. A store to the word in the second cycle of its write-back waits one
-   cycle. A store to another word is taken into the buffer in that cycle
-   while the old word is written, which keeps one partial store every two
-   cycles. A store merged during the read cycle is included in the write.
-#. The fill intake holds two accepted beats and writes whichever has its
-   bank pair granted. ``fill_ready`` is high while a slot is free.
+#. Per bank the order is: a write-back that an OPEN or FLUSH waits on (both
+   of its cycles), an aged requester (FLUSH, then fill, then the cores), a
+   fill beat, the cores in round-robin order, a FLUSH read, and a write-back
+   in an otherwise idle cycle.
+#. Every core access takes its bank's grant and is decided in the cycle in
+   which it is granted, a store that merges into the buffer or fills an
+   empty one included. A store that meets a partial entry of another word
+   is not granted. Its turn reads the old word, and the store is decided in
+   a later cycle in which it is granted.
+#. The word read for a partial write-back is merged into the buffer in the
+   next cycle, which leaves a full word there. The full word is written in
+   a cycle in which the bank has no other grant or an OPEN or FLUSH waits on
+   it, or together with a store to another word, which takes its place. This
+   keeps one partial store every two cycles. A store to the word in the
+   buffer merges into it whenever it is granted.
+#. Accepted beats are written in the order of acceptance from a queue of
+   four, and only the oldest requests its bank pair, so a beat that waits
+   for its pair holds back later beats. ``fill_ready`` is high while the
+   queue and the intake register together hold fewer than four beats.
 #. The host opens a closed tag again only after the gather engine has
    confirmed that no beat of the completed transfer, a repeat included, is
    on its way (counterexample M1).
+
+The pipeline model holds other forms of decisions 5 to 8, in which the
+second cycle of a write-back ranks first, a store into the buffer is decided
+without a grant, and the intake holds two beats and writes either one, so
+the merged write-back that gives way, the grant of buffered stores and the
+in-order queue of four are checked by neither model.
 
 7. Counterexamples
 ==================

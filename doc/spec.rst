@@ -621,6 +621,11 @@ Release  Configuration          RTL                           Testbench
                                                               patch
 1.4      ``naknek_spm_16k``     revision 3 at 256 lines, a    the fast grade's bench with a
                                 patch on revision 2           line-count patch
+1.5      ``naknek_spm-rev4``,   revision 4, a patch on        the derivative's bench with
+         ``naknek_spm_fast-``   revision 3, at 512 lines for  the revision 4 patch
+         ``rev4``,              the 32 KB block and the fast
+         ``naknek_spm_16k-``    grade and at 256 lines for
+         ``rev4``               the derivative
 =======  =====================  ============================  ==============================
 
 Revision 3 names the derivative's patch alone. The fast grade made no RTL
@@ -913,5 +918,50 @@ signoff/naknek_spm_16k.toml                   sign-off configuration, with the
 ============================================  ==================================
 
 The released configurations read none of these files and keep their own.
-``make signoff`` compares the final DEFs of releases 1.0 to 1.3 with their
-recorded SHA-256 values and fails on any difference.
+
+11. Revision 4
+==============
+
+11.1 Change
+-----------
+
+Revision 4 is a patch on revision 3 (rev4/rtl.patch) that makes the RTL
+meet four rules of the Naknek-SPM Interface Datasheet which revisions 1 to
+3 broke (Interface Datasheet, section 13). It adds no function, and every
+configuration keeps its outline, settings, constraints and limits. The
+changes are listed below.
+
+=======================  ======================================================
+Unit                     Change
+=======================  ======================================================
+``spm_ahb_bridge``       an address phase seen while the synchronized fabric
+                         reset is still high is taken, held with wait states
+                         for at most one more reset edge and served once the
+                         reset ends (Interface Datasheet, section 10.2)
+``spm_core_port``        the request fields and the response queue hold on
+                         their own enables as well as through their clock
+                         gates, since test mode opens every gate. A second
+                         age flag, set after five lost cycles, goes to the
+                         arbiters
+``spm_bank_arbiter``     the registered flag that holds off fill and flush
+                         takes the ports' five-cycle flag, so an aged core
+                         outranks a fill beat in its seventh cycle
+``spm_fill_tracker``     the fill queue entries and the tag entries hold on
+                         their own enables
+``spm_region_engine``    up to four beat reads in flight and a three-entry
+                         beat queue in front of the write-back register, for
+                         four beats in every six cycles
+``ID``                   version 4
+=======================  ======================================================
+
+11.2 Timing
+-----------
+
+The enables that the core ports' request fields gained take the late
+arbitration result, which before reached only the gate's enable pin. The
+beat queue's tail entry takes every beat of the hold stage, so that
+``wb_ready``, an input with 590 ps of delay, reaches only the queue's
+pointers and the output register's load, as before. The run record
+Revision 4: Repair of Four RTL Defects gives the slack of each
+configuration.
+
