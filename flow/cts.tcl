@@ -95,6 +95,7 @@ estimate_parasitics -placement
 repair_limits
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin(cts)
 if {[info exists sram_hold_on_branches] && $sram_hold_on_branches} {
+    puts "cts: [remove_sram_pin_hold_buffers] hold buffers taken off SRAM pin nets"
     repair_sram_input_hold $hold_margin(cts) $setup_margin(cts) 4 $report_dir/cts_sram_hold.txt
     keep_sram_pin_nets
 }

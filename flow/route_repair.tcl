@@ -117,6 +117,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_target
 if {[info exists sram_hold_on_branches] && $sram_hold_on_branches} {
+    puts "route_repair: [remove_sram_pin_hold_buffers] hold buffers taken off SRAM pin nets"
     keep_sram_pin_nets
 }
 repair_timing -hold -hold_margin $hold_target

@@ -129,16 +129,50 @@ proc repair_sram_input_hold {margin setup_room rounds report_file {parasitics pl
     return $added
 }
 
-# The nets from a select to its SRAM pin are kept from later hold repair
+# A setup repair may also pad hold, and so put buffers on an SRAM pin's
+# net. Those named as hold buffers are taken out, so that the branch repair
+# puts the delay ahead of the select instead.
+proc remove_sram_pin_hold_buffers {} {
+    set removed {}
+    foreach pin [sram_input_pins] {
+        set load $pin
+        while 1 {
+            set net [get_nets -quiet -of_objects $load]
+            if {$net eq ""} {
+                break
+            }
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $loads] != 1 || [llength $drivers] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $drivers]
+            if {![string match hold* [get_full_name $cell]] || ![regexp {^BUF} [get_property $cell ref_name]]} {
+                break
+            }
+            lappend removed [get_full_name $cell]
+            set load [get_pins -of_objects $cell -filter "direction == input"]
+        }
+    }
+    # An empty list would take out every buffer
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+    }
+    return [llength $removed]
+}
+
+# The nets from a select to its SRAM pin are kept from later hold repair.
+# A pin whose net is shared, or driven by a register, keeps its own net too,
+# since a delay cell there would also sit on the arbitration path.
 proc keep_sram_pin_nets {} {
     set kept 0
     foreach pin [sram_input_pins] {
+        set_dont_touch [get_nets -of_objects $pin]
         set select [pin_select $pin]
         if {$select eq ""} {
             continue
         }
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $select -filter "direction == output"]]
-        set_dont_touch [get_nets -of_objects $pin]
         incr kept
     }
     return $kept

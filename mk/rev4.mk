@@ -5,7 +5,10 @@
 
 # Revision 4 is a patch on revision 3, and its bench a patch on the
 # derivative's bench. One copy serves the 32 KB block and the fast grade at
-# 512 lines and the derivative at 256, chosen by each design file.
+# 512 lines and the derivative at 256, chosen by each design file. The
+# derivative's top level stands in a folder of its own, so that a tool
+# that searches the RTL folder for the bench's modules finds it only for
+# the derivative, whose design file names it.
 REV4_SRC         := build/rev4/src
 REV4_PATCHES     := $(PATCHES_16K) rev4/rtl.patch rev4/tb.patch
 REV4_RUNS        := $(REV4_SRC)/tb/runs.txt
@@ -26,6 +29,8 @@ rev4-src:
 	     patch -p1 -s -d $$tmp < $$patch || { echo "rev4-src: $$patch does not apply"; rm -rf $$tmp; exit 1; }; \
 	 done; \
 	 find $$tmp -name '*.orig' -delete; \
+	 mkdir -p $$tmp/rtl_16k; \
+	 mv $$tmp/rtl/naknek_spm_16k.v $$tmp/rtl_16k/; \
 	 rsync -rc --delete $$tmp/ $(REV4_SRC)/; \
 	 rm -rf $$tmp
 	@echo "rev4-src: $(REV4_SRC) patched"
