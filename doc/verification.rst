@@ -47,10 +47,24 @@ Run                                         Content
                                             loads and stores, a line's beat 0
                                             held behind write-backs while the
                                             line is loaded every cycle, a
-                                            reopened tag taking a stale repeat
+                                            reopened tag taking a stale
+                                            repeat, and loads against a fill
+                                            beat on their bank pair in every
+                                            cycle, on all eight pairs, one
+                                            answered exactly 10 edges after
+                                            its request and two taken on one
+                                            edge at 10 and 11 edges, in
+                                            round-robin order
 ``+test=flush``                             FLUSH under write-back
                                             back-pressure with stores every
-                                            cycle, VALIDATE
+                                            cycle, VALIDATE, a FLUSH of half
+                                            the lines with ``wb_ready`` high
+                                            held to four beats in every six
+                                            cycles and each line's beats on
+                                            four consecutive edges, and FLUSH
+                                            data and beat order under random
+                                            stalls and under runs of
+                                            ``wb_ready`` low
 ``+test=errors``                            every result code and drop cause,
                                             overlaps of tags and regions,
                                             CANCEL with a parked load, fenced
@@ -64,9 +78,16 @@ Run                                         Content
                                             completing store streams
 ``+test=resets``                            each reset alone in mid-traffic
                                             and both together, at the minimum
-                                            length, swept over every cycle of
-                                            a register access, with an access
-                                            in the first allowed cycle after
+                                            length, each swept over every
+                                            ``hclk`` cycle of a register
+                                            access, with an access in the
+                                            first allowed cycle after, and a
+                                            read and a write whose address
+                                            phase is in the first ``hclk``
+                                            cycle after ``hresetn`` rises, at
+                                            eight phases, after ``hresetn``
+                                            alone and after both resets
+                                            (section 10.1)
 ``+test=reset_random``                      the reset test from a random start
 ``+verilator+rand+reset+2``                 state
 ``+test=sweep``                             every line of every group opened,
@@ -89,7 +110,13 @@ Run                                         Content
                                             low: each reset reaches its domain
                                             on the first edge, and registers,
                                             loads, stores, VALIDATE and FLUSH
-                                            work with both resets high
+                                            work with both resets high, also
+                                            with two ports loading runs of
+                                            words of one bank from one edge,
+                                            partial stores behind a
+                                            write-back, six loads with
+                                            ``rsp_ready`` held low, and
+                                            ``TAG_INFO`` after an OPEN
 ``+test=saturate``                          ``ERR_COUNT`` driven by drops of
                                             every cause to 0xFFFE and 0xFFFF,
                                             held there by 1,001 more drops
@@ -166,8 +193,11 @@ left out. A request that is decided in the cycle of a reset loads stage 1
 while ``stage1_valid`` stays low, so the mutant's stage 2 differs until the
 next response, but the reset has emptied the queue and the response
 register and nothing reads it. With ``clock_gate_test`` high the queue's
-clock gate is open and the entry at ``queue_tail`` is written at every
-edge, and that entry is free until an enqueue overwrites it.
+clock gate is open, and in revisions 1 to 3 the entry at ``queue_tail`` is
+written at every edge. When the queue is full that entry is the head, so a
+waiting response is overwritten (an erratum, Naknek-SPM Interface
+Datasheet, section 13). The design and the mutant do the same there, so
+the proof holds.
 
 6. Known Gaps
 =============
@@ -688,3 +718,172 @@ control mutants caught          19 of 20
 ==============================  ===================
 
 The simulator runs of the bench (``make 16k-bench-sim``) were not made.
+
+10. Revision 4
+==============
+
+Revision 4 raises the ID version field to 4. Its bench is the derivative's
+bench with the revision 4 patch, and ``make rev4-benches`` runs the twelve
+runs for the 32 KB block and the 1.0 GHz grade at 512 lines and for the
+derivative at 256 lines. The host drives the first address phase after
+``hresetn`` rises in the cycle after the first ``hclk`` edge that sees the
+pin high, which is the first cycle that a master released by the pin can
+use, so every run may place a transfer there. The four cases below are
+added to existing runs, and each can also be selected alone. Every message
+of a case begins with the case's name.
+
+10.1 First transfer after hresetn
+---------------------------------
+
+``+test=resets`` runs the case first, and ``+test=first_transfer`` selects
+it alone. It makes 48 transfers, alternately a read of ``ID`` and a write
+of ``PARK_COUNT``, each with its address phase sampled on the second
+``hclk`` edge after ``hresetn`` rises. The pin is released at eight places
+in the ``hclk`` period, and the transfers fall in three groups of 16:
+
+- after ``hresetn`` alone, with the core domain idle
+- after both resets, with ``hresetn`` released six ``hclk`` cycles after
+  ``rst_n``, so that the bridge sees the core domain out of reset
+- after both resets released together
+
+In the first two groups every transfer must be served, which means that the
+read returns ``ID`` and the written value reads back. In the third the bridge may still
+see the core domain in reset, so ERROR with no effect is also allowed, but a
+transfer answered OKAY must have been served. The simulation never lets the
+first stage of the reset synchronizer resolve late, so the fabric domain
+always leaves reset on the same edge after the pin rises, and a transfer
+held through one more reset edge is not run.
+
+10.2 Test mode
+--------------
+
+``+test=testmode`` runs the case after its checks with both resets high,
+and ``+test=testmode_hold`` selects it alone. With every instantiated clock
+gate open, each register behind a gate must hold while its own enable is
+low. Lines 0 to 15 are validated and every word is stored with a full mask,
+and the model checks every response of the steps below.
+
+- On every bank, two ports load four words each, both runs from one edge.
+- On every bank, a full-mask store is followed on the next edge by partial
+  stores of two ports to two other words of the bank. One store replaces
+  the full word in the write buffer and the other waits for the buffer's
+  read and write, with a load behind it on its port.
+- One port is given six loads with ``rsp_ready`` held low for 20 to 40
+  cycles, which fill the response register and its queue and leave a
+  request waiting for its credit.
+- Three tags are each opened on two lines, and ``TAG_INFO`` must read the
+  tag open with 8 beats outstanding, 30 and 230 cycles after the OPEN.
+
+Fill beats must not be sent with ``test_mode`` high, so the entries of the
+fill queue are not checked in test mode.
+
+10.3 Loads against a fill stream
+--------------------------------
+
+``+test=fill`` runs the case after its own cases, and ``+test=fill_aging``
+selects it alone. Tag 6 is opened on 128 lines from half the line count.
+On each of the eight bank pairs a stream of 28 beats is sent, one a cycle,
+and a load of a valid word on the pair's even bank is taken twelve cycles
+into it. A core is aged after six lost cycles and then outranks the fill
+beat, so the load must be answered exactly 10 edges after its request. A
+load of one port on the odd bank then sets that bank's round robin, and two
+ports load the odd bank on one edge twelve cycles into a new stream.
+The first of them in round-robin order must be answered after 10 edges and
+the other after 11. Every port is timed alone on two banks, and the pairs
+take both orders.
+
+10.4 FLUSH rate
+---------------
+
+``+test=flush`` runs the case after its own cases, and ``+test=flush_rate``
+selects it alone. Half the lines are filled with known data and flushed
+with ``wb_ready`` high. A line's clear, its buffer check and its four reads
+take six cycles, so the 4N beats of N lines must be taken over exactly
+6(N - 1) + 4 edges, with each line's beats on consecutive edges. Three more
+FLUSHes of 32 to 64 lines run with ``wb_ready`` high in 50 % and in 25 % of
+the cycles at random, and in runs of one to six cycles low and high. The
+model checks the data of every beat and that each beat is the next in line
+and beat order, so that none may be lost or repeated.
+
+10.5 Revision 3 and bad variants
+--------------------------------
+
+``make rev4-bench-released`` runs the revision 4 bench on revision 3, which
+is the same sources without the revision 4 RTL patch. At 512 lines revision
+3 is the released 32 KB block, and at 256 lines the released derivative.
+The runs are given ``+revision=3``, so that every ID check expects the
+version that revision 3 reads and the first failure of each run is the new
+case's. The target fails unless each run fails with the message of its
+case. All eight were caught, each with the first message below at both line
+counts (the FLUSH at 256 lines gave 512 beats over 1,022 cycles, against
+766).
+
+==================  ==========================================================
+Run                 First message on revision 3
+==================  ==========================================================
+``+test=resets``    ``first transfer after hresetn: read of ID in the first
+                    cycle after hresetn alone gave OKAY 0x00000000 after 0
+                    wait states, expected 0x5350031c``
+``+test=testmode``  ``test mode, two ports on one bank: at 4037: core0  load
+                    word 0x000 (line 0) taken at 4033: load returned
+                    0x58aa0a1b27cf6a4d, expected 0xec275092ad087251/ff``
+``+test=fill``      ``fill stream aging: core0 load of bank 0 answered 11
+                    edges after its request, expected 10``
+``+test=flush``     ``FLUSH rate: 1024 beats with wb_ready high took 2046
+                    cycles from the first to the last (0.500 a cycle),
+                    expected 1534``
+==================  ==========================================================
+
+With every error reported (``+max_errors=100000``), revision 3 failed all
+48 first transfers and each of the four test-mode steps. Every lone load
+against a fill stream was answered after 11 edges and every pair after 11
+and 12, and the FLUSH beats came in pairs two cycles apart.
+
+``make rev4-bench-bad`` applies each variant below to a copy of the
+revision 4 sources and runs it at 512 lines. It fails unless the run named
+fails with the message of the case that the variant was made for.
+
+================  =====================================  ======================
+Variant           Fault                                  Run
+================  =====================================  ======================
+flush_queue_two   the FLUSH beat queue wraps after two   ``+test=flush_rate``
+                  entries, so a beat held while
+                  ``wb_ready`` is low overwrites the
+                  oldest
+early_error       a transfer taken while the fabric      ``+test=resets``
+                  reset is being released is answered
+                  ERROR
+================  =====================================  ======================
+
+Both were caught. flush_queue_two failed with ``FLUSH under wb_ready
+stalls: at 3946: write-back beat line 0 beat 3, expected line 0 beat 1``,
+and early_error with ``first transfer after hresetn: read of ID in the
+first cycle after hresetn alone was answered ERROR``. The whole
+``+test=flush`` run fails on flush_queue_two earlier, in its own FLUSH under
+back-pressure (``write-back beat line 65 beat 2, expected line 65 beat 0``),
+so the variant is run with the case alone.
+
+10.6 Results
+------------
+
+All twelve runs passed in each configuration with ``make rev4-benches``,
+and the three figures of section 3 were unchanged. The table gives the time
+of the twelve runs together. The three configurations were built and run
+side by side while other jobs shared the machine.
+
+=================  ========  =====  ===========  ===========
+Configuration      ``clk``   Lines  Twelve runs  Longest run
+=================  ========  =====  ===========  ===========
+32 KB block        1.176 ns  512    5.7 s        1.20 s
+1.0 GHz grade      1.0 ns    512    6.8 s        1.31 s
+16 KB derivative   1.176 ns  256    3.8 s        0.89 s
+=================  ========  =====  ===========  ===========
+
+In each configuration the FLUSH rate case took its beats at 0.668 a cycle
+(4N beats over 6N - 2 cycles), every load against a fill stream was
+answered after 10 edges alone and after 10 and 11 edges in pairs, and 12
+of the 16 transfers after both resets released together were answered
+ERROR, the other 36 being served with 6 to 8 wait states. The four cases
+also pass in the simulator on revision 4 at 512 lines, and on revision 3
+each fails there with its own message. The twelve runs were not made in the
+simulator.

@@ -157,9 +157,10 @@ part-rev4-fast:
 part-rev4-16k:
 	$(call part,rev4-16k,$(SUBMAKE) rev4-16k-signoff-grade)
 
-# The bench's new tests on the released RTL, each of which must fail
+# The bench's new tests on the released RTL, and its bad variants of
+# revision 4, each of which must fail
 part-rev4-released:
-	$(call part,rev4-released,$(SUBMAKE) rev4-bench-released)
+	$(call part,rev4-released,$(SUBMAKE) rev4-bench-released rev4-bench-bad)
 
 # The fast grade's abstract pins against the 32 KB block's, once both
 # grades' views are built
