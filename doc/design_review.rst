@@ -387,3 +387,64 @@ The review found three parts of the plan to hold. At 256 lines the 2,048
 words map to row ``W[10:4]`` as stated. The two macros have identical
 timing arcs and power tables, so the budgets and the 1.8 mW per SRAM stay.
 The pin pitches on the south and west edges are as given.
+
+4. Revision 4
+=============
+
+The revision 4 patch (Naknek-SPM Specification, section 11) was read
+against the Naknek-SPM Interface Datasheet with concrete cases, cycle by
+cycle, and simulated on copies with small benches of the review's own: the
+release of ``hresetn`` at every phase of ``hclk`` with transfers from the
+first edge on, every register behind an instantiated clock gate with
+``test_mode`` high, one to four cores on one bank against fill and FLUSH,
+and FLUSH under ``wb_ready`` stalls of every period and phase. The table
+below gives the findings on the first form of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 35
+     - ``hresetn`` rises just before edge 1 and the synchronizer's first
+       stage resolves late, so the fabric reset is still high at edges 1
+       to 3. A write of ``PARK_COUNT`` sampled at edge 1 was held two
+       edges and then answered OKAY and never performed.
+     - medium
+     - An address phase seen in reset is kept over two more reset edges,
+       which covers the late release. It needs a master that drives
+       NONSEQ before the first edge after the release.
+     - the review's release cases at edges 1 to 3, normal and late; the
+       bench's first-cycle read and write after ``hresetn`` (edge 2)
+   * - 36
+     - The arbiters registered the five-cycle age flag of a port that was
+       granted in the same cycle. In the next cycle a fill beat was held
+       off with no aged core left, and a core that had lost no cycle was
+       granted ahead of it.
+     - medium
+     - A port granted in the cycle is left out of the registered flag.
+     - the review's fill-stream cases; the bench's fill-stream aging
+       edges
+   * - 37
+     - Three or four cores that load one bank on one edge against a
+       gapless fill stream are answered after 10, 11, 12 (and 13) edges,
+       so the third is served in its ninth cycle, beyond the eight of
+       section 9.
+     - low
+     - None. With cores aged after six lost cycles, a third aged core of
+       one bank cannot be served within eight cycles, so the bound holds
+       for two. The miss is listed as an open item.
+     - the review's cases; not checked by the bench
+   * - 38
+     - The enables that revision 4 gives the response queue and the fill
+       queue took ``rsp_ready`` (470 ps of input delay) and the fill
+       checks into every entry's select.
+     - low
+     - The tail entry takes every stage 2 response and every intake beat,
+       which the credits and the fill queue's depth leave free, so those
+       signals reach only the pointers.
+     - the sign-off slack of each configuration
