@@ -16,15 +16,18 @@ is built in the configurations below. Each has a sign-off configuration of
 its own, and the ECO configurations start from the routed database of the
 one before.
 
-=====================  =====================  ========  ====================  ================
-Configuration          RTL                    ``clk``   Outline               Release
-=====================  =====================  ========  ====================  ================
-``naknek_spm``         revision 1             1.176 ns  240.570 x 160.380 um  1.0
-``naknek_spm-eco1``    revision 2 (ECO 1)     1.176 ns  release 1.0's         1.1
-``naknek_spm-eco2``    revision 2 (ECO 2)     1.176 ns  release 1.0's         1.2
-``naknek_spm_fast``    revision 2             1.0 ns    release 1.0's         1.3
-``naknek_spm_16k``     revision 3, 256 lines  1.176 ns  192.186 x 128.520 um  1.4
-=====================  =====================  ========  ====================  ================
+========================  =====================  ========  ====================  =======
+Configuration             RTL                    ``clk``   Outline               Release
+========================  =====================  ========  ====================  =======
+``naknek_spm``            revision 1             1.176 ns  240.570 x 160.380 um  1.0
+``naknek_spm-eco1``       revision 2 (ECO 1)     1.176 ns  release 1.0's         1.1
+``naknek_spm-eco2``       revision 2 (ECO 2)     1.176 ns  release 1.0's         1.2
+``naknek_spm_fast``       revision 2             1.0 ns    release 1.0's         1.3
+``naknek_spm_16k``        revision 3, 256 lines  1.176 ns  192.186 x 128.520 um  1.4
+``naknek_spm-rev4``       revision 4             1.176 ns  release 1.0's         1.5
+``naknek_spm_fast-rev4``  revision 4             1.0 ns    release 1.0's         1.5
+``naknek_spm_16k-rev4``   revision 4, 256 lines  1.176 ns  192.186 x 128.520 um  1.5
+========================  =====================  ========  ====================  =======
 
 2. Releases
 ===========

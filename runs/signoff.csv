@@ -47,6 +47,22 @@ naknek_spm-eco2,setup_slack_ns,0.028135
 naknek_spm-eco2,synth_cells,51247
 naknek_spm-eco2,timed_endpoints,41868
 naknek_spm-eco2,wire_length_um,741304
+naknek_spm-rev4,bench_core_accepts_per_cycle,4
+naknek_spm-rev4,bench_fill_beats_per_cycle,1
+naknek_spm-rev4,bench_load_latency_cycles,4
+naknek_spm-rev4,cell_area_um2,9255.08
+naknek_spm-rev4,core_area_um2,36869.2
+naknek_spm-rev4,die_area_um2,38582.6
+naknek_spm-rev4,excepted_endpoints,585
+naknek_spm-rev4,exceptions,14
+naknek_spm-rev4,hold_slack_ns,0.012122
+naknek_spm-rev4,max_delays_ns,3.676
+naknek_spm-rev4,period_ns,1.176
+naknek_spm-rev4,power_mw,76.2144
+naknek_spm-rev4,setup_slack_ns,0.047685
+naknek_spm-rev4,synth_cells,52584
+naknek_spm-rev4,timed_endpoints,44072
+naknek_spm-rev4,wire_length_um,758890
 naknek_spm_16k,bench_core_accepts_per_cycle,4
 naknek_spm_16k,bench_fill_beats_per_cycle,1
 naknek_spm_16k,bench_load_latency_cycles,4
@@ -63,6 +79,22 @@ naknek_spm_16k,setup_slack_ns,0.150956
 naknek_spm_16k,synth_cells,41116
 naknek_spm_16k,timed_endpoints,35030
 naknek_spm_16k,wire_length_um,563267
+naknek_spm_16k-rev4,bench_core_accepts_per_cycle,4
+naknek_spm_16k-rev4,bench_fill_beats_per_cycle,1
+naknek_spm_16k-rev4,bench_load_latency_cycles,4
+naknek_spm_16k-rev4,cell_area_um2,7755.06
+naknek_spm_16k-rev4,core_area_um2,23333
+naknek_spm_16k-rev4,die_area_um2,24699.7
+naknek_spm_16k-rev4,excepted_endpoints,573
+naknek_spm_16k-rev4,exceptions,14
+naknek_spm_16k-rev4,hold_slack_ns,0.015327
+naknek_spm_16k-rev4,max_delays_ns,3.676
+naknek_spm_16k-rev4,period_ns,1.176
+naknek_spm_16k-rev4,power_mw,76.2274
+naknek_spm_16k-rev4,setup_slack_ns,0.059417
+naknek_spm_16k-rev4,synth_cells,42741
+naknek_spm_16k-rev4,timed_endpoints,37222
+naknek_spm_16k-rev4,wire_length_um,580421
 naknek_spm_fast,bench_core_accepts_per_cycle,4
 naknek_spm_fast,bench_fill_beats_per_cycle,1
 naknek_spm_fast,bench_load_latency_cycles,4
@@ -79,3 +111,19 @@ naknek_spm_fast,setup_slack_ns,0.061939
 naknek_spm_fast,synth_cells,53586
 naknek_spm_fast,timed_endpoints,41028
 naknek_spm_fast,wire_length_um,745743
+naknek_spm_fast-rev4,bench_core_accepts_per_cycle,4
+naknek_spm_fast-rev4,bench_fill_beats_per_cycle,1
+naknek_spm_fast-rev4,bench_load_latency_cycles,4
+naknek_spm_fast-rev4,cell_area_um2,9269.51
+naknek_spm_fast-rev4,core_area_um2,36869.2
+naknek_spm_fast-rev4,die_area_um2,38582.6
+naknek_spm_fast-rev4,excepted_endpoints,585
+naknek_spm_fast-rev4,exceptions,14
+naknek_spm_fast-rev4,hold_slack_ns,0.013084
+naknek_spm_fast-rev4,max_delays_ns,3.5
+naknek_spm_fast-rev4,period_ns,1
+naknek_spm_fast-rev4,power_mw,87.8896
+naknek_spm_fast-rev4,setup_slack_ns,0.039838
+naknek_spm_fast-rev4,synth_cells,56624
+naknek_spm_fast-rev4,timed_endpoints,42896
+naknek_spm_fast-rev4,wire_length_um,750872
