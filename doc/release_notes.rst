@@ -665,8 +665,10 @@ the derivative's tile check.
 9.1 Base grade
 --------------
 
-``make signoff`` runs the sign-off command, then the project's own scripts
-below on the base grade's layout. Each was seen to fail on a bad input.
+Up to release 1.4 (commit 20725df), ``make signoff`` ran the sign-off
+command, then the project's own scripts below on the base grade's layout.
+Each was seen to fail on a bad input. Section 10.3 gives the checks of
+release 1.5.
 
 ================================  ==============================================================
 Check                             Target
@@ -808,3 +810,99 @@ Check                   Target
                         under an assumption), each bad twin failing with a trace and each
                         cover reached (Verification, section 9.3)
 ======================  ==========================================================================
+
+10. Release 1.5 (Revision 4)
+============================
+
+10.1 Change
+-----------
+
+Release 1.5 is revision 4 of the RTL in all three configurations,
+``naknek_spm-rev4`` (the 32 KB block), ``naknek_spm_fast-rev4`` (the fast
+grade) and ``naknek_spm_16k-rev4`` (the derivative). Revision 4 is a patch
+on revision 3 (rev4/rtl.patch) that mends four rules of the Naknek-SPM
+Interface Datasheet that revisions 1 to 3 broke: the first AHB transfer
+after ``hresetn``, registers behind the instantiated clock gates in test
+mode, the aging of a core against a fill stream, and the FLUSH rate
+(Interface Datasheet, section 13, and Naknek-SPM Specification, section
+11). It reads version 4 in ``ID``. Its bench (rev4/tb.patch) adds a test of
+each rule, each of which fails on the released RTL (run record Revision 4:
+Repair of Four RTL Defects, section 2). Each configuration was laid out by
+a new run of its grade's flow on its frozen outline, with its own sign-off
+configuration and the locked limits of its grade. Releases 1.0 to 1.4 and
+their ECOs stay as they were, and ``make signoff`` at commit 20725df
+rebuilds them.
+
+10.2 Figures
+------------
+
+The table below gives the sign-off figures of revision 4, from run
+``release-1.5`` on commit 23117d0, which gave SIGNOFF PASS with the release
+bars on all three configurations (run record Revision 4: Repair of Four
+RTL Defects, section 4).
+
+==========================  =========  =========  =========  ===========  ========  ==========
+Configuration               Setup ps   Hold ps    Area um2   Wire length  Power mW  Start util
+==========================  =========  =========  =========  ===========  ========  ==========
+``naknek_spm-rev4``         +47.7      +12.1      9,255      758,890      76.21     52.70%
+``naknek_spm_fast-rev4``    +39.8      +13.1      9,270      750,872      87.89     53.74%
+``naknek_spm_16k-rev4``     +59.4      +15.3      7,755      580,421      76.23     53.52%
+==========================  =========  =========  =========  ===========  ========  ==========
+
+10.3 Project's checks
+---------------------
+
+``make signoff`` now builds and signs off these three configurations only.
+Each part runs a configuration's layout, its sign-off run (one at a time)
+and the checks below on its layout, and two parts run beside them.
+
+==============================  ================================================================
+Check                           Target
+==============================  ================================================================
+``check-floorplan``,            as in section 9.1, on each configuration's layout and with its
+``check-routed``                constraints; an item listed for the configuration in
+                                signoff/pending is reported open (the starting utilization)
+``views``                       as in section 9.1; the derivative's tile check fails and is
+                                listed
+``xcheck``, ``scan-sim-bad``,   as in section 9.1
+``scan-sim``, ``correlate``,
+``rc-fit``
+``buffer-census-bad``           as in section 9.4, with no hold cell at an SRAM address,
+                                ``ce_in`` or ``we_in`` pin in the fast grade and the derivative
+``eq-routed``                   as in section 9.4
+``rev4-bench-released``         the four new cases on revision 3 at 512 and 256 lines, each
+                                failing with its own message (8 of 8)
+``rev4-bench-bad``              a beat queue of two entries and a bridge that answers the held
+                                first transfer with ERROR, each caught by its case
+``rev4-fast-check-abstract-``   the fast grade's abstract pins against the 32 KB block's of
+``pins``                        revision 4; a copy with moved pins must fail
+==============================  ================================================================
+
+10.4 Known weaknesses
+---------------------
+
+- The starting utilization misses 52% within 0.5 points on all three
+  outlines (52.70%, 53.74% against the fast grade's 52.42%, 53.52%). The
+  die areas are locked, so the outlines of the RTL freeze stay, and the
+  misses stand in signoff/pending.
+- Section 9 of the Interface Datasheet serves every requester within eight
+  cycles. A third core that loads the same bank on the same edge as two
+  others against a fill stream is served in its ninth cycle (Naknek-SPM
+  Design Review, row 37).
+- A first address phase on the first ``hclk`` edge after ``hresetn``
+  rises, held through a late resolution of the synchronizer, was run only
+  in the review's own benches, since zero-delay simulation never resolves
+  late. The bench starts on the second edge, the first that a synchronous
+  master can use.
+- The tag entries' and the request fields' new enables lie on timed paths
+  in functional mode, and they set the derivative's second-worst path
+  (+64.0 ps).
+- The fill queue is not checked with ``test_mode`` high, since fill beats
+  are not defined there.
+- The bench of revision 4 was run in Verilator. Its four new cases also
+  ran in the simulator, the other runs did not.
+- The derivative's tile check fails as for release 1.4 (section 8.1).
+- The flow results miss on the fast grade (87.1% within 30 ps), and the
+  global-route margins of the 32 KB block and the fast grade are under
+  their measured losses. The fast grade's abstract pins differ from the
+  32 KB block's of revision 4. All stand in signoff/pending.

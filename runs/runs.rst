@@ -13,36 +13,42 @@ Naknek-SPM Runs
 Each row is one run of the flow on the full design. Setup and hold are at
 SS in ``func`` (hold at placement with ideal clocks, before hold repair),
 except the sign-off rows, whose hold is the worst over both modes and all
-corners (``full1`` missed it in ``shift``).
-Overflow is the global router's final figure, DRC the router's violation
-count, and area the standard-cell area without the SRAMs. ``leaf1`` and
-``leaf2`` ran only the timing checks of the sign-off command on the working
-build: ``leaf1`` was stopped after 49 minutes in the shift mode, and
-``leaf2`` failed the check of bounded crossings (record Hold and Clock-Tree
-Buffers, section 2.2). The ECO rows start from release 1.0's routed
-database. Their routed slack is the flow's own at the end of the ECO stage
-(setup at SS, hold at FF in ``func``), and the partial rows ran the
-sign-off command's logic, timing, layout and project groups. The release
-runs give a row for each configuration, the ECOs' as ``ECO final`` (ECO 1's
-first, then ECO 2's). The ECO 2
-rows start from ECO 1's final database, and ``eco2-so1`` and ``eco2-record``
-ran every group of the sign-off command on the working build. The
-``fast-`` rows are the 1.0 GHz grade's, timed at 1.0 ns: ``fast-trial``
-ran the timing groups of the sign-off command, ``fast-b`` stopped after the
-tree, the routed rows give the flow's own routed extraction, and
-``fast-1`` ran every group on the working build. The release 1.3 run gives
-a row for each of the four configurations, the fast grade's last. The
-``16k-`` rows are the 16 KB derivative's, at 1.176 ns on its own outline:
-``16k-trial`` ran the timing and layout groups of the sign-off command on
-the trial, the routed rows give the flow's own routed extraction,
-``16k-3`` and ``16k-5`` ran every group on layouts that were later
-rebuilt, ``16k-final`` ran every group on the layout of ``16k-6``, and
-``16k-clean`` and ``16k-clean-2`` rebuilt that layout from clean checkouts
-and ran every group on it. ``make-signoff-2`` ran ``make signoff`` on a
-clean checkout and was stopped after ECO 2, with a row for each of its
-three configurations, and ``fast-clean`` ran the fast grade alone on
-another. The release 1.4 run gives a row for each of its five
-configurations, the derivative's last.
+corners (``full1`` missed it in ``shift``). Overflow is the global router's
+final figure, DRC the router's violation count, and area the standard-cell
+area without the SRAMs. ``leaf1`` and ``leaf2`` ran only the timing checks
+of the sign-off command on the working build: ``leaf1`` was stopped after
+49 minutes in the shift mode, and ``leaf2`` failed the check of bounded
+crossings (record Hold and Clock-Tree Buffers, section 2.2). The ECO rows
+start from release 1.0's routed database. Their routed slack is the flow's
+own at the end of the ECO stage (setup at SS, hold at FF in ``func``), and
+the partial rows ran the sign-off command's logic, timing, layout and
+project groups. The release runs give a row for each configuration, the
+ECOs' as ``ECO final`` (ECO 1's first, then ECO 2's). The ECO 2 rows start
+from ECO 1's final database, and ``eco2-so1`` and ``eco2-record`` ran every
+group of the sign-off command on the working build. The ``fast-`` rows are
+the 1.0 GHz grade's, timed at 1.0 ns: ``fast-trial`` ran the timing groups
+of the sign-off command, ``fast-b`` stopped after the tree, the routed rows
+give the flow's own routed extraction, and ``fast-1`` ran every group on
+the working build. The release 1.3 run gives a row for each of the four
+configurations, the fast grade's last. The ``16k-`` rows are the 16 KB
+derivative's, at 1.176 ns on its own outline: ``16k-trial`` ran the timing
+and layout groups of the sign-off command on the trial, the routed rows
+give the flow's own routed extraction, ``16k-3`` and ``16k-5`` ran every
+group on layouts that were later rebuilt, ``16k-final`` ran every group on
+the layout of ``16k-6``, and ``16k-clean`` and ``16k-clean-2`` rebuilt that
+layout from clean checkouts and ran every group on it. ``make-signoff-2``
+ran ``make signoff`` on a clean checkout and was stopped after ECO 2, with
+a row for each of its three configurations, and ``fast-clean`` ran the fast
+grade alone on another. The release 1.4 run gives a row for each of its
+five configurations, the derivative's last. The ``rev4-`` rows are revision
+4's, in the order 32 KB block, fast grade, derivative: ``rev4-1`` and
+``rev4-2`` give the routed extraction of the first and second patch,
+``rev4-quick`` ran the timing groups of the sign-off command on the first
+patch's layouts, ``rev4-so-pre`` every group on the working build (the 32
+KB block's gate-level groups could not build the bench there, and the
+derivative's layout was rebuilt after it), ``rev4-3`` gives the final
+layouts' routed extraction, and ``rev4-record`` the groups that give the
+recorded figures, with ``--record``.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -113,6 +119,22 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``release-1.4``        28        ECO final    +28.1    0       +8.7      0         0    8,683
 ``release-1.4``        28        sign-off     +53.3    0       +11.1     0         0    8,912
 ``release-1.4``        28        sign-off     +151.0   0       +11.9     0         0    7,268
+``rev4-1``             28        routed       +39.0    0       +14.5     0         0    n/a
+``rev4-1``             28        routed       +17.1    0       +12.9     0         0    n/a
+``rev4-1``             28        routed       +134.1   0       +14.2     0         0    n/a
+``rev4-quick``         28        sign-off     +62.2    0       +14.3     0         0    n/a
+``rev4-quick``         28        sign-off     +31.1    0       +12.0     0         0    n/a
+``rev4-so-pre``        28        sign-off     +47.7    0       +12.1     0         0    9,255
+``rev4-so-pre``        28        sign-off     +68.5    0       +14.8     0         0    7,753
+``rev4-2``             28        routed       +27.4    0       +12.7     0         0    n/a
+``rev4-2``             28        routed       +28.1    0       +13.9     0         0    n/a
+``rev4-2``             28        routed       +43.5    0       +14.4     0         0    n/a
+``rev4-3``             28        routed       +27.4    0       +12.7     0         0    n/a
+``rev4-3``             28        routed       +31.0    0       +13.2     0         0    n/a
+``rev4-3``             28        routed       +34.9    0       +15.6     0         0    n/a
+``rev4-record``        28        sign-off     +47.7    0       +12.1     0         0    9,255
+``rev4-record``        28        sign-off     +39.8    0       +13.1     0         0    9,270
+``rev4-record``        28        sign-off     +59.4    0       +15.3     0         0    7,755
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -142,4 +164,6 @@ The records below explain the runs that decided something.
 - Mutant Proof: Stage 2 Enable of the Core Port
 - Mutant Proofs: Surviving Mutants of the 16 KB Derivative
 - Release 1.4: the 16 KB Derivative Released (``release-1.4``)
+- Revision 4: Repair of Four RTL Defects (``rev4-1`` to ``rev4-3``,
+  ``rev4-quick``, ``rev4-so-pre``, ``rev4-record``, ``release-1.5``)
 - RTL Freeze
