@@ -169,7 +169,10 @@ part-rev4-abstract-pins: part-rev4-base part-rev4-fast
 
 # One grade alone: every stage, the sign-off command and the grade's own
 # checks. The base grade's ECOs and their checks are in signoff above.
-GRADE_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit buffer-census-bad eq-routed
+# The census's SRAM pin case applies only to the grades that put SRAM hold
+# on the branches, so the 32 KB block runs the census alone.
+GRADE_CENSUS := $(if $(filter base,$(GRADE)),buffer-census,buffer-census-bad)
+GRADE_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit $(GRADE_CENSUS) eq-routed
 
 .PHONY: signoff-grade
 signoff-grade:
