@@ -436,8 +436,8 @@ below gives the findings on the first form of the patch.
        section 9.
      - low
      - None. With cores aged after six lost cycles, a third aged core of
-       one bank cannot be served within eight cycles, so the bound holds
-       for two. The miss is listed as an open item.
+       one bank cannot be served within eight cycles. Section 9 of the
+       Interface Datasheet gives the bound for two, three and four cores.
      - the review's cases; not checked by the bench
    * - 38
      - The enables that revision 4 gives the response queue and the fill

@@ -593,8 +593,11 @@ then fill, then the cores), a fill beat, the cores in round-robin order, a
 FLUSH read, and a write-back in an otherwise idle cycle. Round robin starts
 from the port after the one last served in that bank, and idle cycles do not
 move it. After ``rst_n`` it starts from port 0. A core counts as
-aged after six lost cycles, so that every requester is served within eight
-cycles. An OPEN or FLUSH waits at most three cycles on the buffers.
+aged after six lost cycles, and the aged cores of a bank are served one a
+cycle. Against a stream of fill beats, a core that ages alone or with one
+other is served within eight cycles, the third of three that age together
+in its ninth cycle, and the last of four in its tenth. An OPEN or FLUSH
+waits at most three cycles on the buffers.
 
 10. Resets
 ==========

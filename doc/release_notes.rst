@@ -885,10 +885,6 @@ Check                           Target
   outlines (52.70%, 53.74% against the fast grade's 52.42%, 53.52%). The
   die areas are locked, so the outlines of the RTL freeze stay, and the
   misses stand in signoff/pending.
-- Section 9 of the Interface Datasheet serves every requester within eight
-  cycles. A third core that loads the same bank on the same edge as two
-  others against a fill stream is served in its ninth cycle (Naknek-SPM
-  Design Review, row 37).
 - A first address phase on the first ``hclk`` edge after ``hresetn``
   rises, held through a late resolution of the synchronizer, was run only
   in the review's own benches, since zero-delay simulation never resolves

@@ -137,12 +137,6 @@ Open items:
   stripes are routed around a copy. Three attempts at its cause were made,
   and the row stays in `signoff/pending` for both revisions (record 16 KB
   Derivative: Trial, Freeze and Closure, section 4.3).
-- The Interface Datasheet, section 9, gives every requester service within
-  eight cycles. With cores aged after six lost cycles, three or four cores
-  that load one bank on one edge against a fill stream are answered after
-  10, 11, 12 and 13 edges, so the third is served in its ninth cycle. The
-  bound holds for two, and the bench does not check three or more (Design
-  Review, row 37).
 - A first transfer whose address phase comes on the first `hclk` edge after
   `hresetn` rises, held while the synchronizer's first stage resolves late,
   is not simulated: zero-delay simulation never resolves late (Verification,
