@@ -172,7 +172,10 @@ part-rev4-abstract-pins: part-rev4-base part-rev4-fast
 # The census's SRAM pin case applies only to the grades that put SRAM hold
 # on the branches, so the 32 KB block runs the census alone.
 GRADE_CENSUS := $(if $(filter base,$(GRADE)),buffer-census,buffer-census-bad)
-GRADE_CHECKS := check-floorplan check-routed views xcheck scan-sim-bad scan-sim correlate rc-fit $(GRADE_CENSUS) eq-routed
+# The two configurations of the 32 KB site compare their abstract's pins
+# with release 1.0's.
+GRADE_SITE   := $(if $(filter 16k,$(GRADE)),,check-site-pins)
+GRADE_CHECKS := check-floorplan check-routed views $(GRADE_SITE) xcheck scan-sim-bad scan-sim correlate rc-fit $(GRADE_CENSUS) eq-routed
 
 .PHONY: signoff-grade
 signoff-grade:

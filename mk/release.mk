@@ -45,6 +45,27 @@ check-abstract-pins:
 	 fi
 
 # ----------------------------------------------------------------------------
+# Abstract pins of the 32 KB site
+# ----------------------------------------------------------------------------
+
+# Every configuration of the 32 KB site must have release 1.0's signal pins
+# in its abstract: the same names, each with release 1.0's one shape on its
+# layer, as the pin table holds them. A copy with each pin's first shape
+# moved must fail.
+SITE_PIN_TABLE := fast/pins.tcl
+SITE_PINS_BAD  := $(BUILD)/check/site_pins_moved.lef
+
+.PHONY: check-site-pins
+check-site-pins:
+	python3 flow/site_pins.py $(SITE_PIN_TABLE) $(BUILD)/views/$(TOP).lef
+	@mkdir -p $(dir $(SITE_PINS_BAD))
+	python3 tests/cases/moved_pin_lef.py $(BUILD)/views/$(TOP).lef $(SITE_PINS_BAD)
+	@if python3 flow/site_pins.py $(SITE_PIN_TABLE) $(SITE_PINS_BAD) > $(SITE_PINS_BAD).log; then \
+	     echo "check-site-pins passed moved pins"; exit 1; \
+	 fi
+	@tail -n 1 $(SITE_PINS_BAD).log
+
+# ----------------------------------------------------------------------------
 # Pin table of another grade
 # ----------------------------------------------------------------------------
 
