@@ -116,12 +116,22 @@ def read_layer_rc(path):
 # Fit
 # ----------------------------------------------------------------------------
 
-def fit(rows, targets):
-    """Least squares on each net's relative error, since a gate's delay
-    follows the ratio of its load rather than the load's absolute error."""
+# Weight of each net's error. 'relative' divides it by the net's extracted
+# value, since a gate's delay follows the ratio of its load rather than the
+# load's absolute error; short nets then set the fit, and the total comes out
+# low. 'sqrt' divides it by the square root, between that and a plain least
+# squares that long nets would set.
+WEIGHTS = {
+    "relative": lambda vector: 1.0 / numpy.maximum(vector, 1e-3 * vector.mean()),
+    "sqrt": lambda vector: 1.0 / numpy.sqrt(numpy.maximum(vector, 1e-3 * vector.mean())),
+}
+
+
+def fit(rows, targets, weight="relative"):
+    """Weighted least squares of each net's value over its lengths."""
     matrix = numpy.array(rows)
     vector = numpy.array(targets)
-    weights = 1.0 / numpy.maximum(vector, 1e-3 * vector.mean())
+    weights = WEIGHTS[weight](vector)
     solution, _, rank, _ = numpy.linalg.lstsq(matrix * weights[:, None], vector * weights,
                                               rcond=None)
     if rank < matrix.shape[1]:
@@ -145,6 +155,8 @@ def main():
     parser.add_argument("--min-length", type=float, default=10.0,
                         help="nets shorter than this (um) are left out, since the global "
                              "router's length of a short net is counted in whole routing cells")
+    parser.add_argument("--weight", choices=sorted(WEIGHTS), default="relative",
+                        help="weight of each net's error in the least squares")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -176,8 +188,8 @@ def main():
         return 1
 
     try:
-        cap_fit, cap_predicted = fit(cap_rows, cap_targets)
-        res_fit, res_predicted = fit(res_rows, res_targets)
+        cap_fit, cap_predicted = fit(cap_rows, cap_targets, args.weight)
+        res_fit, res_predicted = fit(res_rows, res_targets, args.weight)
     except FitError as error:
         print(f"fit_layer_rc: FAIL: {error}")
         return 1
@@ -191,7 +203,8 @@ def main():
         old_res[-1] = numpy.mean([current.get(cut, (0, 0))[0] * 1e3 for cut in CUTS])
     totals = cap_matrix.sum(axis=0)
 
-    lines = [f"Fit of {len(cap_rows)} nets of at least {args.min_length:.0f} um",
+    lines = [f"Fit of {len(cap_rows)} nets of at least {args.min_length:.0f} um, "
+             f"{args.weight} weights",
              f"{'layer':<6} {'length um':>11} {'R now':>11} {'R fit':>11} "
              f"{'C now':>11} {'C fit':>11}"]
     for index, layer in enumerate(ROUTING):

@@ -9,7 +9,7 @@ PNR_OUT          ?= $(BUILD)/pnr
 PNR_SDC          ?= constraints/$(SDC_STEM).func.sdc
 PNR_SHIFT_SDC    ?= constraints/$(TOP).shift.sdc
 BACKEND_LOGS     := $(PNR_OUT)/logs
-BACKEND_COMMON   := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS)
+BACKEND_COMMON   := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS) $(SETTINGS_SOURCED)
 ROUTE_THREADS    ?= 8
 SIGNOFF_THREADS  ?= 8
 SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
@@ -254,5 +254,22 @@ rc-fit:
 	LENGTHS_OUT=$(PNR_OUT)/reports/route_wire_lengths.tsv $(PNR_RUN) flow/wire_lengths.tcl > $(BACKEND_LOGS)/wire_lengths.log 2>&1
 	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/route_wire_lengths.tsv \
 	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc $(LAYER_RC_FILE) --out $(PNR_OUT)/reports/rc_fit_routed.txt
-	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/groute_wire_lengths.txt \
+	python3 flow/fit_layer_rc.py --lengths $(PNR_OUT)/reports/groute_wire_lengths.txt --weight $(RC_FIT_WEIGHT) \
 	    --spef $(SIGNOFF_OUT)/parasitics/SS.spef --layer-rc $(LAYER_RC_FILE) --out $(PNR_OUT)/reports/rc_fit_groute.txt
+
+# A wire table tried on a finished layout before a run takes it: the stage's
+# global route is made again from the 4_groute database with RC_TRIAL_TABLE,
+# and its endpoints take the place of the stage's in the correlation with
+# the layout's own sign-off run. The other stages' reports are the layout's.
+RC_TRIAL_TABLE ?= $(LAYER_RC_FILE)
+RC_TRIAL_OUT   ?= $(PNR_OUT)/rc_trial
+
+.PHONY: rc-trial
+rc-trial:
+	@test -f $(RC_TRIAL_TABLE) || { echo "rc-trial: FAIL, no table $(RC_TRIAL_TABLE)"; exit 1; }
+	@rm -rf $(RC_TRIAL_OUT) && mkdir -p $(RC_TRIAL_OUT)
+	cp $(addprefix $(PNR_OUT)/reports/,place_endpoints_setup.txt cts_endpoints_setup.txt \
+	    cts_endpoints_hold.txt route_endpoints_setup.txt route_endpoints_hold.txt) $(RC_TRIAL_OUT)/
+	RC_TRIAL_TABLE=$(RC_TRIAL_TABLE) RC_TRIAL_OUT=$(RC_TRIAL_OUT) $(PNR_RUN) flow/rc_trial.tcl > $(RC_TRIAL_OUT)/rc_trial.log 2>&1
+	python3 flow/correlate_slack.py --reports $(RC_TRIAL_OUT) --signoff $(SIGNOFF_OUT) \
+	    --margins $(MARGINS_FILE) --layer-rc $(RC_TRIAL_TABLE) --out $(RC_TRIAL_OUT)/correlation.txt

@@ -63,6 +63,8 @@ endif
 # design file, with the grade's settings, in build/rev4/GRADE. The grade's
 # released build above is left as it is.
 REVISION ?= released
+RC_FIT_WEIGHT    := relative
+SETTINGS_SOURCED :=
 ifeq ($(REVISION),4)
 REV4_NAME      := $(SDC_STEM)
 BUILD          := build/rev4/$(GRADE)
@@ -73,6 +75,22 @@ BENCH_DESIGN   := $(DESIGN_JSON)
 BENCH_RUNS     := build/rev4/src/tb/runs.txt
 BENCH_PERIOD   := +period_ns=$(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 ROUTED_PICTURE := doc/img/rev4_$(GRADE)_routed.png
+# The 32 KB site's two configurations take release 1.0's pin table and a
+# wire table and margins of their own revision 4 layout. The fast grade's
+# file reads the grade's settings first, so its stages depend on both.
+ifeq ($(GRADE),base)
+FLOW_SETTINGS  := rev4/settings_base.tcl
+MARGINS_FILE   := rev4/settings_base.tcl
+LAYER_RC_FILE  := rev4/layer_rc_base.tcl
+PIN_TABLE      := fast/pins.tcl
+RC_FIT_WEIGHT  := sqrt
+else ifeq ($(GRADE),fast)
+FLOW_SETTINGS  := rev4/settings_fast.tcl
+SETTINGS_SOURCED := fast/settings.tcl
+MARGINS_FILE   := rev4/settings_fast.tcl
+LAYER_RC_FILE  := rev4/layer_rc_fast.tcl
+RC_FIT_WEIGHT  := sqrt
+endif
 else ifneq ($(REVISION),released)
 $(error REVISION must be released or 4, not $(REVISION))
 endif

@@ -16,7 +16,7 @@ PNR_PLATFORM ?= $(BUILD)/tech/platform.tcl
 export PNR_PLATFORM
 endif
 
-PNR_COMMON  := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS)
+PNR_COMMON  := flow/pnr_setup.tcl flow/path_classes.tcl flow/sram_hold.tcl $(BUILD)/tech/platform.tcl $(LAYER_RC_FILE) $(FLOW_SETTINGS) $(SETTINGS_SOURCED)
 
 # ----------------------------------------------------------------------------
 # Content stamps

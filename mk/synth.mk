@@ -25,7 +25,7 @@ synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns on new input content, as the layout stages do (stamp in
 # pnr.mk). The grade's wire values are read through platform.tcl.
-$(SYNTH_DIR)/synth.stamp: $(TECH_PLATFORM) $(LAYER_RC_FILE) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) $(FLOW_SETTINGS) FORCE
+$(SYNTH_DIR)/synth.stamp: $(TECH_PLATFORM) $(LAYER_RC_FILE) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) $(FLOW_SETTINGS) $(SETTINGS_SOURCED) FORCE
 	$(stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
