@@ -50,19 +50,19 @@ naknek_spm-eco2,wire_length_um,741304
 naknek_spm-rev4,bench_core_accepts_per_cycle,4
 naknek_spm-rev4,bench_fill_beats_per_cycle,1
 naknek_spm-rev4,bench_load_latency_cycles,4
-naknek_spm-rev4,cell_area_um2,9255.08
+naknek_spm-rev4,cell_area_um2,9235.38
 naknek_spm-rev4,core_area_um2,36869.2
 naknek_spm-rev4,die_area_um2,38582.6
 naknek_spm-rev4,excepted_endpoints,585
 naknek_spm-rev4,exceptions,14
-naknek_spm-rev4,hold_slack_ns,0.012122
+naknek_spm-rev4,hold_slack_ns,0.013307
 naknek_spm-rev4,max_delays_ns,3.676
 naknek_spm-rev4,period_ns,1.176
-naknek_spm-rev4,power_mw,76.2144
-naknek_spm-rev4,setup_slack_ns,0.047685
+naknek_spm-rev4,power_mw,76.0864
+naknek_spm-rev4,setup_slack_ns,0.061012
 naknek_spm-rev4,synth_cells,52584
 naknek_spm-rev4,timed_endpoints,44072
-naknek_spm-rev4,wire_length_um,758890
+naknek_spm-rev4,wire_length_um,736777
 naknek_spm_16k,bench_core_accepts_per_cycle,4
 naknek_spm_16k,bench_fill_beats_per_cycle,1
 naknek_spm_16k,bench_load_latency_cycles,4
@@ -114,16 +114,16 @@ naknek_spm_fast,wire_length_um,745743
 naknek_spm_fast-rev4,bench_core_accepts_per_cycle,4
 naknek_spm_fast-rev4,bench_fill_beats_per_cycle,1
 naknek_spm_fast-rev4,bench_load_latency_cycles,4
-naknek_spm_fast-rev4,cell_area_um2,9269.51
+naknek_spm_fast-rev4,cell_area_um2,9346.68
 naknek_spm_fast-rev4,core_area_um2,36869.2
 naknek_spm_fast-rev4,die_area_um2,38582.6
 naknek_spm_fast-rev4,excepted_endpoints,585
 naknek_spm_fast-rev4,exceptions,14
-naknek_spm_fast-rev4,hold_slack_ns,0.013084
+naknek_spm_fast-rev4,hold_slack_ns,0.014127
 naknek_spm_fast-rev4,max_delays_ns,3.5
 naknek_spm_fast-rev4,period_ns,1
-naknek_spm_fast-rev4,power_mw,87.8896
-naknek_spm_fast-rev4,setup_slack_ns,0.039838
+naknek_spm_fast-rev4,power_mw,88.7664
+naknek_spm_fast-rev4,setup_slack_ns,0.032432
 naknek_spm_fast-rev4,synth_cells,56624
 naknek_spm_fast-rev4,timed_endpoints,42896
-naknek_spm_fast-rev4,wire_length_um,750872
+naknek_spm_fast-rev4,wire_length_um,745211
