@@ -874,7 +874,125 @@ their tracks at every tile margin, but sent another net round in R0 at 12
 of 39 positions (run record 16 KB Derivative: Trial, Freeze and Closure,
 section 4.3), so a wider opening does not remove the fault.
 
-16. Open Items
+16. Revision 4 (Releases 1.5 and 1.6)
+=====================================
+
+Release 1.6 holds revision 4 of the RTL in all three configurations:
+``naknek_spm-rev4`` (the 32 KB block), ``naknek_spm_fast-rev4`` (the fast
+grade) and ``naknek_spm_16k-rev4`` (the derivative). The ports and their
+clocks, resets, budgets, layers and scan chains are those of the earlier
+releases of each configuration. Revision 4 changes what the block does at
+three interfaces, each stated in the Naknek-SPM Interface Datasheet: the
+first AHB-Lite transfer after ``hresetn`` is taken and held with wait
+states (section 10.2), a FLUSH sends four beats in six cycles while
+``wb_ready`` is high (section 7), and aged cores of a bank are served one a
+cycle (section 9). Its views are built and checked as in section 10, into
+build/rev4/CONFIGURATION/views, by ``make rev4-views``, ``make
+rev4-fast-views`` and ``make rev4-16k-views``.
+
+16.1 The 32 KB site
+-------------------
+
+Both configurations of the 32 KB site have release 1.0's outline, signal
+pins, M7 reservation stripes and supply pins, so a tile built for release
+1.0 takes either of them in the same site. ``make check-site-pins`` holds
+each abstract's 1,013 signal pins to release 1.0's pin table, shape and
+layer, and ``make rev4-fast-check-abstract-pins`` finds all 1,015 pins of
+the two abstracts equal, the supply pins included. The 32 KB block of
+release 1.5 had its pins placed from its own netlist, and 860 of them lay
+elsewhere, so a tile must use release 1.6 in that site.
+
+16.2 Figures
+------------
+
+The figures that change for the tile are listed below, from run
+``release-1.6``. The derivative's layout is release 1.5's and was rebuilt
+unchanged.
+
+================================  ===============  ===============  ===============
+Figure                            32 KB block      Fast grade       Derivative
+================================  ===============  ===============  ===============
+``clk`` period                    1.176 ns         1.0 ns           1.176 ns
+setup slack, ``func`` SS          +61.0 ps         +32.4 ps         +59.4 ps
+worst hold slack at FF            +13.3 ps         +14.1 ps         +15.3 ps
+port register skew                20.1 ps          13.1 ps          12.6 ps
+flops in each scan chain          1,211 to 1,212   1,211 to 1,212   1,000 to 1,001
+power, workload at TT             76.09 mW         88.77 mW         76.23 mW
+supply current on each rail       109 mA           127 mA           109 mA
+static drop, VDD and VSS          0.79%, 1.02%     0.92%, 1.20%     1.03%, 1.37%
+standard-cell area                9,235.4 um2      9,346.7 um2      7,755.1 um2
+================================  ===============  ===============  ===============
+
+The supply current is the workload power over the 0.7 V nominal supply,
+reckoned as in sections 14.1 and 15.3. The
+tile's own drop adds to the block's, and the two together must stay within
+the tile's share of the supply budget.
+
+16.3 Clocks and timing models
+-----------------------------
+
+The tile balances its registers that exchange data with the block to the
+block's clock pin plus the mean insertion, as in section 6. The insertion
+of revision 4 is listed below, in ps, in mode ``func``, measured as in
+section 14.2.
+
+==========  ======  ===============  ===============  ===============
+Corner      Clock   32 KB block      Fast grade       Derivative
+                    mean, skew       mean, skew       mean, skew
+==========  ======  ===============  ===============  ===============
+SS          clk     272.5, 32.4      246.7, 20.0      267.5, 26.3
+SS          hclk    150.5, 6.5       114.1, 5.2       110.1, 3.7
+TT          clk     201.4, 25.2      184.5, 17.8      198.7, 20.3
+TT          hclk    110.4, 5.8       84.2, 4.3        82.5, 5.3
+FF          clk     161.6, 24.1      149.6, 16.9      159.8, 21.4
+FF          hclk    87.5, 5.7        67.2, 6.1        67.0, 6.1
+==========  ======  ===============  ===============  ===============
+
+The timing models, budgets files and portable SDC of each configuration are
+written from its own layout, extraction and constraints. A tile times each
+configuration with the views of that configuration and must not mix them.
+
+16.4 Derivative pins
+--------------------
+
+The derivative's pins are placed from its revision 4 netlist, so they keep
+the sides, layers and shapes of section 15.2 but not its positions. A tile
+built for release 1.4's derivative must route its nets to the windows
+below, with x from the west edge and y from the south edge in R0 (``make
+rev4-16k-pin-report``).
+
+======================  ======  =======  ======  ======  ===================
+Ports                   In      Out      Edge    Layers  Window (um)
+======================  ======  =======  ======  ======  ===================
+``core0_*``             86      67       south   M5      x 31.404 to 45.996
+``core1_*``             86      67       south   M5      x 70.668 to 93.036
+``core2_*``             86      67       south   M5      x 107.436 to 141.324
+``core3_*``             86      67       south   M5      x 146.220 to 160.812
+``clk``, ``rst_n``      2       0        south   M5      x 97.932 to 98.028
+``fill_*``              145     1        west    M4, M6  y 41.232 to 80.940
+``wb_*``                1       140      west    M4, M6  y 36.300 to 74.988
+AHB-Lite (``h*`` bus)   52      34       north   M5      x 2.124 to 94.092
+``hclk``                1       0        north   M5      x 93.132
+``hresetn``             1       0        north   M5      x 89.868
+``scan_in[i]``,         8       8        north   M5      x 2.028 to 189.996
+``scan_out[i]``
+``scan_en``,            2       0        north   M5      x 94.188 to 102.060
+``test_mode``
+======================  ======  =======  ======  ======  ===================
+
+16.5 Flow hand-off
+------------------
+
+The layouts of the 32 KB site read the settings, RC tables and stage
+margins of revision 4 (rev4/settings_base.tcl, rev4/settings_fast.tcl,
+rev4/layer_rc_base.tcl and rev4/layer_rc_fast.tcl) in place of those of
+section 11. The RC tables were fitted to the sign-off extraction of each
+configuration's release 1.5 layout with each net's error weighted by the
+square root of its capacitance, and each margin's reason gives the loss
+that it covers. On run ``release-1.6`` both flow results held on all three
+configurations (the derivative's as in release 1.5).
+
+17. Open Items
 ==============
 
 The following points are known and left open. Each is stated where it
@@ -905,3 +1023,5 @@ matters above.
   tried only on the two nets of the tile check's tile.
 - The derivative's pins, supply and timing models were checked as for the
   32 KB block, and its abstract was routed only in that tile check.
+- The derivative's pins moved from release 1.4's to those of section 16.4,
+  and no check compares them with an earlier release.

@@ -36,15 +36,21 @@ Each release was signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout of its commit with an empty build folder. The commit, release
 run and final DEF of each release are listed below.
 
-=======  =======  ===============  ===================  =================
-Release  Commit   Run              Configuration        Final DEF SHA-256
-=======  =======  ===============  ===================  =================
-1.0      1c1493f  ``release-1.0``  ``naknek_spm``       fdeffb61...
-1.1      0bb8db0  ``release-1.1``  ``naknek_spm-eco1``  73dfde31...
-1.2      b91f7d3  ``release-1.2``  ``naknek_spm-eco2``  850c1bc4...
-1.3      f54b9b4  ``release-1.3``  ``naknek_spm_fast``  5314ffac...
-1.4      20725df  ``release-1.4``  ``naknek_spm_16k``   e622282f...
-=======  =======  ===============  ===================  =================
+=======  =======  ===============  ========================  =================
+Release  Commit   Run              Configuration             Final DEF SHA-256
+=======  =======  ===============  ========================  =================
+1.0      1c1493f  ``release-1.0``  ``naknek_spm``            fdeffb61...
+1.1      0bb8db0  ``release-1.1``  ``naknek_spm-eco1``       73dfde31...
+1.2      b91f7d3  ``release-1.2``  ``naknek_spm-eco2``       850c1bc4...
+1.3      f54b9b4  ``release-1.3``  ``naknek_spm_fast``       5314ffac...
+1.4      20725df  ``release-1.4``  ``naknek_spm_16k``        e622282f...
+1.5      23117d0  ``release-1.5``  ``naknek_spm-rev4``       fc366d89...
+1.5      23117d0  ``release-1.5``  ``naknek_spm_fast-rev4``  59bc3f30...
+1.5      23117d0  ``release-1.5``  ``naknek_spm_16k-rev4``   5e602883...
+1.6      61d5626  ``release-1.6``  ``naknek_spm-rev4``       4c539dfc...
+1.6      61d5626  ``release-1.6``  ``naknek_spm_fast-rev4``  6e6390ba...
+1.6      61d5626  ``release-1.6``  ``naknek_spm_16k-rev4``   5e602883...
+=======  =======  ===============  ========================  =================
 
 A release run rebuilds the releases before it and signs them off again. The
 release 1.1, 1.2 and 1.3 runs rebuilt release 1.0's final DEF with the same
@@ -68,6 +74,12 @@ sums, and the sign-off command gave SIGNOFF PASS with the release bars on all fi
 configurations. Every project check passed on each layout but the
 derivative's tile check, which stays open (section 8.1), so the derivative
 is not signed off in full (run record Release 1.4).
+
+From release 1.5 on, ``make signoff`` builds the three configurations of
+revision 4 alone, and the releases before it are rebuilt at commit
+20725df. The release 1.6 run rebuilt the derivative's release 1.5 DEF with
+the same sum, and its 32 KB block supersedes release 1.5's, whose pins are
+not release 1.0's (section 11).
 
 3. Release 1.0
 ==============
@@ -627,7 +639,7 @@ the derivative's tile check.
 - The abstract has been routed only in a small tile of two copies with 18
   nets, without supply connections, standard cells or a tile-level DRC. An
   MY copy needs a second M5 track pattern whose cost in the tile's routing
-  capacity was not measured (Integration Notes, section 16).
+  capacity was not measured (Integration Notes, section 17).
 - With a driver on each input, the models read the longest input port nets
   up to 10.2 ps apart from the routed block (hold up to 6.3 ps better at
   FF), because a model has a lumped pin capacitance (Integration Notes,
@@ -900,5 +912,72 @@ Check                           Target
 - The derivative's tile check fails as for release 1.4 (section 8.1).
 - The flow results miss on the fast grade (87.1% within 30 ps), and the
   global-route margins of the 32 KB block and the fast grade are under
-  their measured losses. The fast grade's abstract pins differ from the
-  32 KB block's of revision 4. All stand in signoff/pending.
+  their measured losses. The 32 KB block's abstract pins are not release
+  1.0's. Release 1.6 mends all three (section 11).
+
+11. Release 1.6 (Revision 4, the 32 KB Site Laid Out Again)
+===========================================================
+
+11.1 Change
+-----------
+
+Release 1.6 is release 1.5 with the 32 KB block and the fast grade laid out
+again, from the same netlists. The 32 KB block's floorplan placed its pins
+with the pin placer, which follows the netlist, so 860 of its 1,013 signal
+pins had left release 1.0's positions. It now reads release 1.0's pin table,
+as the fast grade has since release 1.3. Global route read the worst
+endpoints 15 to 18 ps better than sign-off in release 1.5, because the RC
+table, fitted with relative weights, left the capacitance of long and
+many-pin nets 14% low. Each configuration of the 32 KB site now has its own
+table, fitted to its release 1.5 layout with square-root weights (run
+record Release 1.6: Pins and Flow Results of the 32 KB Site). The
+derivative is release 1.5's layout, rebuilt unchanged.
+
+11.2 Figures
+------------
+
+The table below gives the sign-off figures of release 1.6, from run
+``release-1.6`` on commit 61d5626, against release 1.5. The run gave
+SIGNOFF PASS with the release bars on all three configurations, and every
+project check passed but the derivative's tile check (run record Release
+1.6: Pins and Flow Results of the 32 KB Site, section 4).
+
+==========================  =========  =========  =========  ===========  ========  ==============
+Configuration               Setup ps   Hold ps    Area um2   Wire length  Power mW  Flow results
+==========================  =========  =========  =========  ===========  ========  ==============
+``naknek_spm-rev4``, 1.5    +47.7      +12.1      9,255      758,890      76.21     97.6%, +11.9
+``naknek_spm-rev4``, 1.6    +61.0      +13.3      9,235      736,777      76.09     99.9%, -2.1
+``naknek_spm_fast-rev4``,   +39.8      +13.1      9,270      750,872      87.89     87.1%, -12.2
+1.5
+``naknek_spm_fast-rev4``,   +32.4      +14.1      9,347      745,211      88.77     97.6%, -11.4
+1.6
+``naknek_spm_16k-rev4``     +59.4      +15.3      7,755      580,421      76.23     93.5%, +8.2
+==========================  =========  =========  =========  ===========  ========  ==============
+
+The flow results give the share of the 1,000 worst endpoints within 30 ps
+of sign-off and the gap of the worst slacks in ps. Every stage margin
+covered its measured loss on all three configurations of release 1.6.
+
+11.3 Project's checks
+---------------------
+
+``make signoff`` runs the checks of section 10.3, and the two
+configurations of the 32 KB site also run the check below.
+
+==============================  ================================================================
+Check                           Target
+==============================  ================================================================
+``check-site-pins``             the abstract's 1,013 signal pins against release 1.0's pin
+                                table, each with its one shape and layer; a copy with moved
+                                pins must fail
+==============================  ================================================================
+
+11.4 Known weaknesses
+---------------------
+
+- The starting utilization misses as in release 1.5 (section 10.4).
+- The RC tables were fitted on release 1.5's layouts and not again on
+  release 1.6's.
+- The derivative's pins are placed from its own netlist and moved from
+  release 1.4's. No check compares them with an earlier release.
+- The other weaknesses of section 10.4 stand.

@@ -48,7 +48,12 @@ patch's layouts, ``rev4-so-pre`` every group on the working build (the 32
 KB block's gate-level groups could not build the bench there, and the
 derivative's layout was rebuilt after it), ``rev4-3`` gives the final
 layouts' routed extraction, and ``rev4-record`` the groups that give the
-recorded figures, with ``--record``.
+recorded figures, with ``--record``. The last rows are release 1.6's:
+``rc-trial-base`` and ``rc-trial-fast`` give release-1.5's global routes of
+the 32 KB block and the fast grade again with their new RC tables, and
+``site-1`` ran every group on the working build with ``--record``, 32 KB
+block first. ``release-1.6`` gives a row for each configuration, the
+derivative's last.
 
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflow  DRC  Area um2
@@ -135,6 +140,13 @@ Run                    Tags      Stage        WNS ps   TNS ps  Hold ps   Overflo
 ``rev4-record``        28        sign-off     +47.7    0       +12.1     0         0    9,255
 ``rev4-record``        28        sign-off     +39.8    0       +13.1     0         0    9,270
 ``rev4-record``        28        sign-off     +59.4    0       +15.3     0         0    7,755
+``rc-trial-base``      28        groute       +39.8    0       n/a       n/a       n/a  n/a
+``rc-trial-fast``      28        groute       +27.8    0       n/a       n/a       n/a  n/a
+``site-1``             28        sign-off     +61.0    0       +13.3     0         0    9,235
+``site-1``             28        sign-off     +32.4    0       +14.1     0         0    9,347
+``release-1.6``        28        sign-off     +61.0    0       +13.3     0         0    9,235
+``release-1.6``        28        sign-off     +32.4    0       +14.1     0         0    9,347
+``release-1.6``        28        sign-off     +59.4    0       +15.3     0         0    7,755
 =====================  ========  ===========  =======  ======  ========  ========  ===  =========
 
 The records below explain the runs that decided something.
@@ -166,4 +178,7 @@ The records below explain the runs that decided something.
 - Release 1.4: the 16 KB Derivative Released (``release-1.4``)
 - Revision 4: Repair of Four RTL Defects (``rev4-1`` to ``rev4-3``,
   ``rev4-quick``, ``rev4-so-pre``, ``rev4-record``, ``release-1.5``)
+- Release 1.6: Pins and Flow Results of the 32 KB Site
+  (``site-pins-before``, ``rc-trial-base``, ``rc-trial-fast``, ``site-1``,
+  ``release-1.6``)
 - RTL Freeze

@@ -13,16 +13,22 @@ on a smaller outline.
 
 ![Routed layout of the 32 KB block, revision 4](doc/img/rev4_base_routed.png)
 
-Release 1.5 is the current release: revision 4 of the RTL in all three
+Release 1.6 is the current release: revision 4 of the RTL in all three
 configurations, signed off as `naknek_spm-rev4`, `naknek_spm_fast-rev4` and
 `naknek_spm_16k-rev4`. Revision 4 repairs four defects of revisions 1 to 3
 (the first AHB transfer after `hresetn`, registers behind clock gates in
-test mode, the aging of a core against a fill stream, and the FLUSH rate),
-and each configuration was laid out again with it by a new run of the flow
-on its frozen outline. One run of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 23117d0 (run `release-1.5`) gave SIGNOFF PASS with the release bars on all three configurations. The design is not signed off in full: the starting utilization misses on all three locked outlines, and the flow results of the 32 KB block and the fast grade, the derivative's tile check and the abstract pin comparison fail (see Closed and open).
+test mode, the aging of a core against a fill stream, and the FLUSH rate).
+Release 1.6 lays out the 32 KB block and the fast grade again with release
+1.0's pins and with RC tables fitted to their own layouts, so that both
+abstracts fit release 1.0's site and both flow results hold. One run of
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+61d5626 (run `release-1.6`) gave SIGNOFF PASS with the release bars on all
+three configurations. The design is not signed off in full: the starting
+utilization misses on all three locked outlines, and the derivative's tile
+check fails (see Closed and open).
 
-The figures below come from run `release-1.5` on commit 23117d0 unless a cell
-names another run.
+The figures below come from run `release-1.6` on commit 61d5626 unless a
+cell names another run.
 
 ## Targets and results
 
@@ -35,30 +41,30 @@ layout.
 | Target | Limit | 32 KB block (`naknek_spm-rev4`) | Fast grade (`naknek_spm_fast-rev4`) | Derivative (`naknek_spm_16k-rev4`) |
 |---|---|---|---|---|
 | `clk` period | 1.176 ns (32 KB, derivative), 1.0 ns (fast) | 1.176 ns | 1.0 ns | 1.176 ns |
-| Setup, `clk` at SS, `func` | >= 0 | +47.7 ps | +39.8 ps | +59.4 ps |
-| Hold, both modes, every corner | >= 0 | +12.1 ps (FF) | +13.1 ps (FF) | +15.3 ps (FF) |
-| Shift mode setup, 100 MHz | >= 0 | +4.81 ns | +4.86 ns | +4.83 ns |
-| Port register skew to the mean | <= 5% of the period (58.8 ps, 50 ps) | 17.5 ps | 16.4 ps | 12.6 ps |
-| Clock-pin slew at the typical corner | <= 60 ps | 26.2 ps | 32.0 ps | 27.6 ps |
-| Clock arrival at SS (mean), skew | none | 307 ps, 29 ps | 255 ps, 31 ps | 292 ps, 27 ps |
+| Setup, `clk` at SS, `func` | >= 0 | +61.0 ps | +32.4 ps | +59.4 ps |
+| Hold, both modes, every corner | >= 0 | +13.3 ps (FF) | +14.1 ps (FF) | +15.3 ps (FF) |
+| Shift mode setup, 100 MHz | >= 0 | +4.82 ns | +4.85 ns | +4.83 ns |
+| Port register skew to the mean | <= 5% of the period (58.8 ps, 50 ps) | 20.1 ps | 13.1 ps | 12.6 ps |
+| Clock-pin slew at the typical corner | <= 60 ps | 26.9 ps | 26.7 ps | 27.6 ps |
+| Clock arrival at SS (mean), skew | none | 300 ps, 32 ps | 274 ps, 20 ps | 292 ps, 27 ps |
 | Clock gates in the layout | none | 1,008 | 420 | 986 |
 | Core accepts, fill beats per cycle | >= 4.0, >= 1.0 | 4.0, 1.0 | 4.0, 1.0 | 4.0, 1.0 |
 | Load latency | <= 5 cycles | 4 cycles | 4 cycles | 4 cycles |
 | FLUSH rate with `wb_ready` high | four beats in six cycles (Interface Datasheet, section 7) | 0.668 beats a cycle (bench) | 0.668 | 0.668 |
 | Die | 3:2 at 52%, fixed at RTL freeze; 38,580 to 38,585 um2 (32 KB), 24,697 to 24,702 um2 (derivative) | 240.570 x 160.380 um, 38,582.6 um2 | the same outline | 192.186 x 128.520 um (ratio 1.4954), 24,699.7 um2 |
-| Starting, final utilization | 52% within 0.5 points (fast: 52.42% measured) | **52.70%** (missed), 55.91% | **53.74%** (missed), 55.95% | **53.52%** (missed), 58.37% |
-| Standard cells, synthesized and placed | about 50,000 (32 KB), at most 100,000 (fast), at most 82,300 (derivative) | 52,584 (9,695 registers), 64,648 | 56,624 (9,695 registers), 66,708 | 42,741 (8,002 registers), 55,325 |
-| LVT, RVT, SLVT cells | SLVT <= 35% | 5,283, 59,365, 0 | 25,480, 41,228, 0 | 4,126, 51,199, 0 |
-| Standard-cell area | none | 9,255.1 um2 | 9,269.5 um2 | 7,755.1 um2 |
-| Hold buffers | none | 3,953 | 3,636, none at an SRAM pin | 4,943, none at an SRAM pin |
-| Static IR drop, worst rail | <= 2% per rail | 0.80%, 1.03% (VDD, VSS) | 0.92%, 1.20% (VDD, VSS) | 1.03%, 1.37% (VDD, VSS) |
-| Power, workload at TT | none | 76.21 mW, an estimate | 87.89 mW, an estimate | 76.23 mW, an estimate |
-| Wire length, overflow, router violations, DRC | none | 758,890 um, 0, 0, none in the draw of 85 of 425 windows | 750,872 um, 0, 0, none in the draw of 85 of 425 windows | 580,421 um, 0, 0, none in the draw of 52 of 260 windows |
+| Starting, final utilization | 52% within 0.5 points (fast: 52.42% measured) | **52.70%** (missed), 55.86% | **53.74%** (missed), 56.16% | **53.52%** (missed), 58.37% |
+| Standard cells, synthesized and placed | about 50,000 (32 KB), at most 100,000 (fast), at most 82,300 (derivative) | 52,584 (9,695 registers), 64,177 | 56,624 (9,695 registers), 66,454 | 42,741 (8,002 registers), 55,325 |
+| LVT, RVT, SLVT cells | SLVT <= 35% | 5,447, 58,730, 0 | 25,583, 40,871, 0 | 4,126, 51,199, 0 |
+| Standard-cell area | none | 9,235.4 um2 | 9,346.7 um2 | 7,755.1 um2 |
+| Hold buffers | none | 3,954 | 3,233, none at an SRAM pin | 4,943, none at an SRAM pin |
+| Static IR drop, worst rail | <= 2% per rail | 0.79%, 1.02% (VDD, VSS) | 0.92%, 1.20% (VDD, VSS) | 1.03%, 1.37% (VDD, VSS) |
+| Power, workload at TT | none | 76.09 mW, an estimate | 88.77 mW, an estimate | 76.23 mW, an estimate |
+| Wire length, overflow, router violations, DRC | none | 736,777 um, 0, 0, none in the draw of 85 of 425 windows | 745,211 um, 0, 0, none in the draw of 85 of 425 windows | 580,421 um, 0, 0, none in the draw of 52 of 260 windows |
 | Coverage, lines and branches | >= 90% | 100.0%, 99.6% | 100.0%, 99.6% | 99.5%, 98.9% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Scan | 8 chains, nearly equal | 1,211 to 1,212 flops, shift passes | 1,211 to 1,212 flops, shift passes | 1,000 to 1,001 flops, shift passes |
-| LEF abstract | release 1.0's pins (32 KB site) | abstract check passed; pins differ from the fast grade's (see Open items) | abstract check passed; pins differ from the 32 KB block's (see Open items) | its own pins, abstract check passed, tile check failed (see Open items) |
-| Flow results: global-route slack within 30 ps of sign-off, WNS gap | >= 90% of the 1,000 worst endpoints, within 20 ps | 97.6%, +11.9 ps; global-route margin under its loss (see Open items) | **87.1%** (missed), -12.2 ps (see Open items) | 93.5%, +8.2 ps |
+| LEF abstract | release 1.0's pins (32 KB site) | release 1.0's 1,013 signal pins, abstract check passed | release 1.0's 1,013 signal pins, all 1,015 pins equal to the 32 KB block's, abstract check passed | its own pins, abstract check passed, tile check failed (see Open items) |
+| Flow results: global-route slack within 30 ps of sign-off, WNS gap | >= 90% of the 1,000 worst endpoints, within 20 ps | 99.9%, -2.1 ps; every margin covers its loss | 97.6%, -11.4 ps; every margin covers its loss | 93.5%, +8.2 ps |
 
 The SRAM is the kit's black box with a typical view only, so the power and
 IR drop figures are estimates. The figures of releases 1.0 to 1.4, the
@@ -71,7 +77,10 @@ Releases 1.0 to 1.4 were each signed off by `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of their commit with an empty
 build folder (runs `release-1.0` to `release-1.4`), and the release 1.4 run
 rebuilt all five of their final DEFs to their recorded SHA-256 sums.
-Release 1.5 was signed off by run `release-1.5` on a clean checkout of commit 23117d0 (run record Revision 4: Repair of Four RTL Defects, section 4).
+Release 1.5 was signed off by run `release-1.5` on a clean checkout of
+commit 23117d0 (run record Revision 4: Repair of Four RTL Defects, section
+4), and release 1.6 by run `release-1.6` on commit 61d5626 (run record
+Release 1.6: Pins and Flow Results of the 32 KB Site, section 4).
 
 | Release | Commit | Configuration | What changed |
 |---|---|---|---|
@@ -81,9 +90,11 @@ Release 1.5 was signed off by run `release-1.5` on a clean checkout of commit 23
 | 1.3 | f54b9b4 | `naknek_spm_fast` | Fast grade of revision 2 for 1.0 GHz in the same site, with releases 1.0 to 1.2 unchanged |
 | 1.4 | 20725df | `naknek_spm_16k` | 16 KB derivative (revision 3 at 256 lines) on its own outline, with releases 1.0 to 1.3 unchanged |
 | 1.5 | 23117d0 | `naknek_spm-rev4`, `naknek_spm_fast-rev4`, `naknek_spm_16k-rev4` | Revision 4 (a patch on revision 3) in all three configurations, each laid out by a new run |
+| 1.6 | 61d5626 | the same | The 32 KB block and the fast grade laid out again with release 1.0's pins and their own RC tables; the derivative unchanged |
 
-The releases before 1.5 and their ECO scripts and patches (eco/,
-flow/eco1.tcl, flow/eco2*.tcl, mk/eco*.mk and the configurations
+Release 1.5's 32 KB block does not have release 1.0's pins and is
+superseded by release 1.6. The releases before 1.5 and their ECO scripts
+and patches (eco/, flow/eco1.tcl, flow/eco2*.tcl, mk/eco*.mk and the configurations
 `naknek_spm`, `naknek_spm-eco1`, `naknek_spm-eco2`, `naknek_spm_fast`,
 `naknek_spm_16k`) stay in the tree. They are outside `make signoff` and CI
 from release 1.5 on, and they run at commit 20725df, whose `make signoff`
@@ -98,21 +109,25 @@ Closed:
   8, `make rev4-bench-released`) and passes on revision 4 in all three
   configurations (`make rev4-benches`). Two bad variants of revision 4 are
   caught (`make rev4-bench-bad`).
-- SIGNOFF PASS with the release bars, 29 passed, on `naknek_spm-rev4`,
-  `naknek_spm_fast-rev4` and `naknek_spm_16k-rev4` in run `release-1.5`,
-  whose clean checkout rebuilt the three final DEFs (fc366d89...,
-  59bc3f30..., 5e602883...) equal to those of the working build.
+- SIGNOFF PASS with the release bars on `naknek_spm-rev4`,
+  `naknek_spm_fast-rev4` and `naknek_spm_16k-rev4` in run `release-1.6`,
+  whose clean checkout rebuilt the three final DEFs (4c539dfc...,
+  6e6390ba..., 5e602883...) equal to those of the working build (runs
+  `site-1` and `rev4-3`).
+- Both abstracts of the 32 KB site have release 1.0's 1,013 signal pins
+  (`make rev4-check-site-pins`, `make rev4-fast-check-site-pins`), and all
+  1,015 pins of the two are equal (`make rev4-fast-check-abstract-pins`).
+- Both flow results hold on all three configurations, and every stage
+  margin covers its measured loss: 99.9% and -2.1 ps (32 KB), 97.6% and
+  -11.4 ps (fast), 93.5% and +8.2 ps (derivative).
 - Every other project check passed on each layout, the floorplan checks
   with only their listed utilization item open: scan shift, four-state
   check, views of the 32 KB block and the fast grade, equivalence of the
-  routed netlists, the fast grade's and the derivative's census with no hold
-  cell at an SRAM pin, and the derivative's flow results (93.5%, +8.2 ps).
-  The 32 KB block's census ran as `make rev4-buffer-census` after the run,
-  which had run the SRAM pin case that its grade does not set.
+  routed netlists, and the buffer census, with no hold cell at an SRAM pin
+  in the fast grade and the derivative.
 - The landing checks (`make ci`, run by `.ci/run` on a clean clone with an
-  empty home folder) passed 16 of 16 on commit 8631f2e in 15.8 minutes.
-  Later commits change documents, records and the list of make signoff's
-  checks.
+  empty home folder) passed 16 of 16 on commit 61d5626 in 17.5 minutes.
+  Later commits change documents and records only.
 
 Open items:
 
@@ -124,14 +139,6 @@ Open items:
   their targets, and the three misses stand in `signoff/pending`, which
   lets the checks report them as open (`flow/open_items.py`). Every layout
   routes with no overflow and signs off.
-- The flow results miss on the 32 KB block, whose global-route setup
-  margin of 30 ps is under the measured loss of 35.7 ps, and on the fast
-  grade (87.1% within 30 ps, against 90%, and a margin of 45 ps under a
-  loss of 56.2 ps). No endpoint that met a margin fails at sign-off. A
-  larger global-route margin needs a new layout run, which was not made.
-- The fast grade's abstract pins differ from the 32 KB block's of revision
-  4 (`make rev4-fast-check-abstract-pins`), so at least one of the two does
-  not have release 1.0's pins. The cause was not found.
 - The derivative's tile check (`make rev4-16k-views`, as `make 16k-views`
   for release 1.4) fails, because two nets over the copies' reserved M7
   stripes are routed around a copy. Three attempts at its cause were made,
@@ -169,12 +176,13 @@ sections 8 and 10:
 - Equivalence holds `scan_en` and `test_mode` at 0, scan is covered by the
   shift simulation only, and there is no ATPG.
 - The abstract was routed only in a small tile of two copies (Integration
-  Notes, section 16).
+  Notes, section 17).
 - The views are rebuilt by `make rev4-views` and are not kept in the
   repository.
-- The per-layer RC values are effective values fitted on the released
-  layouts, and were not refitted for revision 4. The fast grade's table is
-  the base grade's.
+- The per-layer RC values are effective values. Those of the 32 KB site
+  were fitted on release 1.5's layouts and not again on release 1.6's.
+- The derivative's pins are placed from its own netlist and moved from
+  release 1.4's (Integration Notes, section 16.4).
 - Two full sign-off runs at once exceed the machine's memory.
 
 ## Using it
@@ -203,6 +211,8 @@ the targets build the released configurations as before.
 | `make rev4-check-floorplan`, `make rev4-check-routed` | floorplan, pin, layer, scan and Vt targets on the placed and the routed design |
 | `make rev4-eq-routed`, `make rev4-buffer-census` | the RTL against its synthesis and that netlist against the routed one; hold and clock-tree buffer census |
 | `make rev4-correlate`, `make rev4-rc-fit` | slack correlation, margin table and RC fit against a sign-off run |
+| `make rev4-rc-trial RC_TRIAL_TABLE=FILE` | a finished layout's global route estimated again with another RC table, and correlated with its sign-off |
+| `make rev4-check-site-pins` | the abstract's signal pins against release 1.0's pin table (32 KB site) |
 | `make model` | the protocol models (outside CI, needs the `rumur` package) |
 | `make rev3-eq`, `make rev3-eq-bad` | revision 3 at 512 lines proved equal to revision 2; an altered copy found different |
 | `make open-items-cases` | the open-item verdict script on its good and bad logs |
