@@ -432,13 +432,17 @@ below gives the findings on the first form of the patch.
    * - 37
      - Three or four cores that load one bank on one edge against a
        gapless fill stream are answered after 10, 11, 12 (and 13) edges,
-       so the third is served in its ninth cycle, beyond the eight of
-       section 9.
+       so the third is served in its ninth cycle and the fourth in its
+       tenth.
      - low
-     - None. With cores aged after six lost cycles, a third aged core of
-       one bank cannot be served within eight cycles. Section 9 of the
-       Interface Datasheet gives the bound for two, three and four cores.
-     - the review's cases; not checked by the bench
+     - None in the RTL. Aged cores are served in round-robin order, so a
+       core that ages later can be served first, and a store that reads
+       back a partial word takes a cycle more. The number of cores that
+       age together therefore does not bound the wait. Section 9 of the
+       Interface Datasheet gives the bounds that hold: the tenth cycle
+       while stores write full words, the fifteenth otherwise.
+     - the review's cases; not checked by the bench or by a check of the
+       project
    * - 38
      - The enables that revision 4 gives the response queue and the fill
        queue took ``rsp_ready`` (470 ps of input delay) and the fill

@@ -885,10 +885,10 @@ releases of each configuration. Revision 4 changes what the block does at
 three interfaces, each stated in the Naknek-SPM Interface Datasheet: the
 first AHB-Lite transfer after ``hresetn`` is taken and held with wait
 states (section 10.2), a FLUSH sends four beats in six cycles while
-``wb_ready`` is high (section 7), and aged cores of a bank are served one a
-cycle (section 9). Its views are built and checked as in section 10, into
-build/rev4/CONFIGURATION/views, by ``make rev4-views``, ``make
-rev4-fast-views`` and ``make rev4-16k-views``.
+``wb_ready`` is high (section 7), and an aged core outranks a fill beat
+from its seventh cycle (section 9). Its views are built and checked as in
+section 10, into build/rev4/CONFIGURATION/views, by ``make rev4-views``,
+``make rev4-fast-views`` and ``make rev4-16k-views``.
 
 16.1 The 32 KB site
 -------------------

@@ -565,9 +565,9 @@ store against a fill                cannot meet: a fill writes only pending
 store or load against a FLUSH       decided by the line's clear: before it,
                                     the store is in the written-back data;
                                     after it, the access fails
-fill against FLUSH on a bank pair   both proceed; the fill beat wins the pair,
-                                    and the FLUSH read waits at most eight
-                                    cycles
+fill against FLUSH on a bank pair   both proceed; the fill beat wins the pair
+                                    until the FLUSH read has lost seven
+                                    cycles, and the aged read then wins it
 tag OPEN or CANCEL against a        OPEN overlapping the region is rejected
 running FLUSH or VALIDATE           (code 5); CANCEL cannot overlap, since the
                                     region cannot overlap an open tag
@@ -592,12 +592,26 @@ of its cycles), a requester that has waited long enough to be aged (FLUSH,
 then fill, then the cores), a fill beat, the cores in round-robin order, a
 FLUSH read, and a write-back in an otherwise idle cycle. Round robin starts
 from the port after the one last served in that bank, and idle cycles do not
-move it. After ``rst_n`` it starts from port 0. A core counts as
-aged after six lost cycles, and the aged cores of a bank are served one a
-cycle. Against a stream of fill beats, a core that ages alone or with one
-other is served within eight cycles, the third of three that age together
-in its ninth cycle, and the last of four in its tenth. An OPEN or FLUSH
-waits at most three cycles on the buffers.
+move it. After ``rst_n`` it starts from port 0.
+
+A core counts as aged after six lost cycles, and a fill beat at the head of
+the queue (section 6.3) or a FLUSH read after seven. The aged cores of a
+bank are served in round-robin order, so a core that ages later can be
+served before one that aged earlier. Each takes one grant, and a store that
+must first read back the partial word in the buffer (section 5.3) holds the
+bank for one cycle more. Against a stream of fill beats alone, every core
+is served by its tenth cycle while every store to the bank pair writes a
+full word, and by its fifteenth cycle otherwise. An aged FLUSH read gives
+way only to a write-back that an OPEN waits on, and an aged fill beat also
+to one that a FLUSH waits on and to an aged FLUSH read of its bank pair. A
+FLUSH read is served by its thirteenth cycle, and a fill beat by its
+fifteenth cycle at the head of the queue.
+
+An OPEN waits at most six cycles on the buffers. A bank's range flag lags
+its buffer by one cycle, so a bank whose last buffered word lay in the
+range and that takes a store of another line during the wait holds the
+OPEN for one cycle more. A FLUSH waits at most three cycles on the buffers
+for each line.
 
 10. Resets
 ==========
